@@ -81,8 +81,10 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice_grt,
     flow/rseq_slice/route.mk flow/rseq_slice/grt_pre.tcl)
 	$(SLICE_ORFS) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+include flow/rseq_slice/drt.mk
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,slice_drt,flow/rseq_slice/drt.mk)
+	$(SLICE_ORFS) $(SLICE_DRT_ARGS) do-5_2_route
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, SPEF and GDS
 $(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(call stamp,slice_final, \

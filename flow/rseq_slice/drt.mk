@@ -1,0 +1,13 @@
+# Slice detailed route settings, passed on the command line of the route step
+# The router ends after its fifth pass. In drt-2 and drt-4 the passes after
+# the fifth (guide-tile iterations) ran on about one core for an hour each
+# and took 70 violations to 43; what is left after the fifth pass is mended
+# by the scripted ECO on the routed database instead.
+SLICE_DRT_END_ITERATION ?= 5
+# Threads of the detailed route, pinned so that the run repeats
+SLICE_DRT_CORES ?= 11
+# The kit has no antenna diode cell (GRT-0246 at global route), so the
+# repair after detailed routing has nothing to insert.
+SLICE_DRT_ARGS = NUM_CORES=$(SLICE_DRT_CORES) \
+  DETAILED_ROUTE_END_ITERATION=$(SLICE_DRT_END_ITERATION) \
+  SKIP_ANTENNA_REPAIR_POST_DRT=1
