@@ -33,6 +33,7 @@ top place-15    detailed placement  -425.0   n/a         -34.8    5           n/
 top cts-4       clock tree, hold    -542.4   -3.49e5     +9.9     n/a         n/a     n/a          rseq_top/cts-4.rst
 top grt-4       global route, 15    n/a      n/a         n/a      212         n/a     n/a          rseq_top/grt-4.rst (stopped)
 top grt-5       global route, 5     n/a      n/a         n/a      6           n/a     n/a          rseq_top/grt_channel_mouth.rst (M4 and M5 at 0, scratch)
+top grt-6       global route        -689.1   -6.64e5     -61.1    0           n/a     n/a          rseq_top/grt_channel_mouth.rst (M4 and M5 at 0)
 top place-20    detailed placement  -5266.7  -3.35e7     -36.9    n/a         n/a     76.1%        rseq_top/place_spine_regions.rst (DPL-0033)
 top cts-1       clock tree          -909.4   -2.6e6      -0.3     n/a         n/a     n/a          rseq_top/cts_first_tree.rst
 top grt-1       global route, 10    n/a      n/a         n/a      3,388       n/a     n/a          rseq_top/grt_m7_over_slices.rst

@@ -5,6 +5,7 @@ SLICE_WORK ?= $(CURDIR)/build/rseq_slice
 SLICE_CORES ?= 8
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/rseq_slice/base
 SLICE_LOGS = $(SLICE_WORK)/logs/asap7/rseq_slice/base
+SLICE_REPORTS = $(SLICE_WORK)/reports/asap7/rseq_slice/base
 SLICE_RTL ?= $(wildcard rtl/common/*.sv rtl/slice/*.sv)
 SLICE_PLACED_ODB = $(SLICE_RESULTS)/3_3_place_gp.odb
 SLICE_VIEWS = $(SLICE_RESULTS)/rseq_slice.lef \
@@ -81,9 +82,18 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice_grt,
     flow/rseq_slice/route.mk flow/rseq_slice/grt_pre.tcl)
 	$(SLICE_ORFS) do-5_1_grt
 
-include flow/rseq_slice/drt.mk
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,slice_drt,flow/rseq_slice/drt.mk)
+# The router's own result and report are kept beside the reroute's
+include flow/rseq_slice/drt.mk flow/rseq_slice/eco.mk
+$(SLICE_RESULTS)/5_2_route_drt.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,slice_drt,flow/rseq_slice/drt.mk)
 	$(SLICE_ORFS) $(SLICE_DRT_ARGS) do-5_2_route
+	mv $(SLICE_RESULTS)/5_2_route.odb $@.tmp
+	cp $(SLICE_REPORTS)/5_route_drc.rpt $(SLICE_REPORTS)/5_route_drc_drt.rpt
+	mv $@.tmp $@
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_drt.odb $(call stamp,slice_eco, \
+    flow/rseq_slice/eco.mk flow/common/drt_eco.tcl)
+	$(SLICE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, SPEF and GDS

@@ -75,8 +75,19 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt,flow/r
     flow/rseq_top/grt_pre.tcl)
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router's own result and report are kept beside the reroute's
+include flow/rseq_top/drt.mk flow/rseq_top/eco.mk
+$(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top_drt,flow/rseq_top/drt.mk flow/rseq_top/drt_pre.tcl)
+	$(TOP_ORFS) $(TOP_DRT_ARGS) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $@.tmp
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_drt.rpt
+	mv $@.tmp $@
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(call stamp,top_eco, \
+    flow/rseq_top/eco.mk flow/common/drt_eco.tcl)
+	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, SPEF and GDS
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top_final,flow/rseq_top/final.mk \

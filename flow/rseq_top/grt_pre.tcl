@@ -12,10 +12,15 @@ set_global_routing_layer_adjustment M8 1.0
 # Routing capacity
 # The cells' pins are reached on M2 and M3, which keep the platform's 25%.
 # Across the spine between slices 1 and 2 the placed design needs about 74%
-# of the raw M4 tracks, so M4 and the layers above keep more of theirs.
+# of the raw M4 tracks. A gcell holds about eleven M4 tracks, and the router
+# rounds each edge's adjusted capacity down, so 10% on M4 cost two tracks in
+# eleven; at the mouth of the channel between slices 1 and 2 that was the
+# spine's whole shortfall (five-round trials in the run record of the
+# channel mouth: 92 overflows with M4 at 0.10 and M5 at 0.15, 6 with both
+# at 0). M4 and M5 therefore keep all their tracks.
 set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M5 0.15
+set_global_routing_layer_adjustment M4 0
+set_global_routing_layer_adjustment M5 0
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10

@@ -156,3 +156,29 @@ placement change at the mouth was not tried, because placement and the tree
 were not rebuilt. We read only the round 5 reports and stopped the runs
 after them, so the later rounds, where grt-4 oscillated, were not seen. The runs skipped pin access,
 as noted above.
+
+Result in the flow: grt-6
+-------------------------
+
+The flow's global route settings now leave M4 and M5 unadjusted (M2 and M3
+at 0.25, M6 and M7 at 0.10). Run grt-6 repeated the global route step on
+cts-4's database with that change alone, on 4 threads. It ended with no
+overflow in 37 minutes, pin access included::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M4             1660825        568641           34.24%             0 /  0 /  0
+    M6             1030623        343712           33.35%             0 /  0 /  0
+    Total          8764197       1828117           20.86%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 1181008 um
+
+The report after 10 rounds still listed six overflowed tiles, two at the
+mouth (x 452 and 477 um, one net over a capacity of 24 to 25) and four at
+the north edge, where an AXI net's pin over slice 1 or 2 takes a tile with
+no east-west capacity. All were gone by the end of the run.
+
+With the global route's parasitics, the worst setup path is -689.1 ps at SS
+(TNS -664.4 ns) and the worst hold path -61.1 ps at FF (TNS -4.17 ns), from
+``u_ingress.new_tag[26]`` into ``u_dispatch.lookup_tag[116]``. Neither
+setup nor hold was repaired at this step (the flow leaves the top's setup
+repair to the RTL and the floorplan); hold is repaired again after detailed
+routing.

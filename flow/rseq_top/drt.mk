@@ -1,0 +1,10 @@
+# Top detailed route settings, passed on the command line of the route step
+# As in the slice, the router ends after its fifth pass and the nets left in
+# violation are routed again on the routed database.
+TOP_DRT_END_ITERATION ?= 5
+# Threads of the detailed route, pinned so that the run repeats
+TOP_DRT_CORES ?= 4
+TOP_DRT_ARGS = NUM_CORES=$(TOP_DRT_CORES) \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/rseq_top/drt_pre.tcl \
+  DETAILED_ROUTE_ARGS='-verbose 1 -drc_report_iter_step 5 -droute_end_iter $(TOP_DRT_END_ITERATION)' \
+  SKIP_ANTENNA_REPAIR_POST_DRT=1
