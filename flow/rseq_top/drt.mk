@@ -1,7 +1,8 @@
 # Top detailed route settings, passed on the command line of the route step
-# As in the slice, the router ends after its fifth pass and the nets left in
-# violation are routed again on the routed database.
-TOP_DRT_END_ITERATION ?= 5
+# The top's first pass takes about 100 minutes on 4 threads after 20 minutes
+# of pin access, so the router ends after it and the nets left in violation
+# are routed again on the routed database.
+TOP_DRT_END_ITERATION ?= 1
 # Threads of the detailed route, pinned so that the run repeats
 TOP_DRT_CORES ?= 4
 TOP_DRT_ARGS = NUM_CORES=$(TOP_DRT_CORES) \
