@@ -29,6 +29,9 @@ $(STAMP_DIR)/%.sha: FORCE
 include flow/rseq_slice/flow.mk
 include flow/rseq_top/flow.mk
 
+# Project checks, whole sign-off and hand-off
+include flow/common/checks.mk
+
 # Reference model and generated cases
 cases:
 	$(PYTHON) model/gen_cases.py

@@ -1,6 +1,6 @@
-"""Holds the placed slice and its flow settings to the floorplan and scan targets.
+"""Holds the placed or final slice and its flow settings to the floorplan and scan targets.
 
-Run from the project root: python3 scripts/check_floorplan.py [PLACED.odb [CONFIG.mk]]
+Run from the project root: python3 scripts/check_floorplan.py [SLICE.odb [CONFIG.mk]]
 """
 
 import os
@@ -22,6 +22,7 @@ COLUMN_MIN = 10.0
 ROOT_GATE_REACH = 10.0
 SIGNAL_TOP = "M6"
 SUPPLY_LAYER = "M7"
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 failures = []
 
@@ -89,7 +90,8 @@ def driver_port(net, block):
 
 placed = sys.argv[1] if len(sys.argv) > 1 else PLACED
 if not os.path.exists(placed):
-    sys.exit(f"check_floorplan: no database {placed}")
+    print(f"check_floorplan: FAIL: no database {placed}")
+    sys.exit(2)
 db = odb.dbDatabase.create()
 odb.read_db(db, placed)
 block = db.getChip().getBlock()
@@ -104,10 +106,14 @@ cells = [inst for inst in insts if not inst.getMaster().isBlock()]
 # Outline and utilization
 ratio = die.width / die.height
 check(1.8 <= ratio <= 2.2, f"outline {die.width / um:.2f} x {die.height / um:.2f} um is about twice as wide as tall ({ratio:.2f})")
-used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+
+# Fill and decap cells of the routed slice take up free space and are not counted
+counted = [inst for inst in insts if not FILL.match(inst.getMaster().getName())]
+used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in counted)
 utilization = 100.0 * used / (core.width * core.height)
 target = float(config["SLICE_UTILIZATION"])
-check(abs(utilization - target) <= 1.0, f"utilization {utilization:.2f}% within 1 point of {target:.0f}%")
+check(abs(utilization - target) <= 1.0, f"utilization {utilization:.2f}% within 1 point of {target:.0f}%"
+      + (f", {len(insts) - len(counted)} fill and decap cells left out" if len(counted) < len(insts) else ""))
 check(all(inst.isPlaced() for inst in insts), "every instance is placed")
 
 # Macros
@@ -268,5 +274,7 @@ for chain in range(int(config["SCAN_CHAINS"])):
     check(ended and length > 0, f"chain {chain} runs from {scan_in} to {scan_out} ({length} flops)")
 check(len(chained) == len(flops), f"every scan flop is on a chain ({len(chained)} of {len(flops)})")
 
-print(f"{len(failures)} failure(s)")
+print(f"slice_utilization_pct {block.getName()} {utilization:.2f}")
+print(f"slice_aspect_ratio {block.getName()} {ratio:.2f}")
+print(f"floorplan_failures {block.getName()} {len(failures)}")
 sys.exit(1 if failures else 0)

@@ -39,6 +39,45 @@ puts "FLAT_SLACK hold [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd 
 puts "FLAT_DONE"
 """
 
+# A net that reaches no load and no port has no wire, so its driver has no
+# parasitics after extraction either. Only the other drivers count as bare.
+ANNOTATION = """\
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set listed 0
+set bare 0
+set loadless 0
+foreach line [split $annotation "\\n"] {
+  if { [string match "Found * partially unannotated drivers." $line] } {
+    set listed 0
+    puts $line
+  } elseif { [string match "Found * unannotated drivers." $line] } {
+    set listed 1
+  } elseif { $listed && [regexp {^ (\\S+)$} $line -> name] } {
+    # A port's net carries the port's name in the flow's netlists
+    set driver [get_pins -quiet $name]
+    set net [expr { $driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver] }]
+    set ends [expr { $net eq "" ? 2 : [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] }]
+    if { $ends <= 1 } {
+      incr loadless
+    } else {
+      incr bare
+      if { $bare <= 5 } {
+        puts "Unannotated driver $name"
+      }
+    }
+  }
+}
+puts "PARASITICS bare $bare loadless $loadless"
+"""
+
+
+def read_problem(line):
+    """True for a tool message that names something it could not read or find."""
+    return bool(re.match(r"^(Error|Warning)( \d+)?: ", line)) and not PHYSICAL_CELL.search(line) \
+        and (line.startswith("Error") or bool(re.search(r"not found|unknown|cannot|no .* found|black box", line)))
+
 
 def corner_libraries(corner, macros):
     libraries = []
@@ -61,7 +100,9 @@ def verilog(path, work):
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no such file")
     if path.endswith(".odb"):
-        scratch = os.path.join(work, "netlist_" + os.path.basename(os.path.dirname(os.path.abspath(path))))
+        # Every level's results folder ends in base/, so the scratch folder is
+        # named after the whole path.
+        scratch = os.path.join(work, "netlist_" + re.sub(r"\W+", "_", os.path.abspath(path)).strip("_"))
         os.makedirs(scratch, exist_ok=True)
         try:
             path = write_verilog_from_odb(path, scratch)
@@ -76,8 +117,11 @@ def instances_of(netlist, module):
     return re.findall(rf"^\s*{module}\s+(\\?\S+)\s*\(", text, re.MULTILINE)
 
 
-def spef(directory, corner):
-    path = os.path.join(directory, f"{corner}.spef")
+def spef(path, corner):
+    # ASAP7 has one set of extraction rules, so the flow writes one SPEF that
+    # serves every corner. A folder holds one file a corner instead.
+    if os.path.isdir(path):
+        path = os.path.join(path, f"{corner}.spef")
     if not os.path.isfile(path):
         raise CheckError(f"{path}: no such file")
     return os.path.abspath(path)
@@ -88,9 +132,9 @@ def session(mode, corner, args, netlists, config, work):
     libraries = corner_libraries(corner, config["macros"])
     parasitics = []
     if args.parasitics:
-        for module, directory in args.block_parasitics:
+        for module, source in args.block_parasitics:
             for instance in config["instances"][module]:
-                parasitics.append(f"read_spef -path {instance} {spef(directory, corner)}")
+                parasitics.append(f"read_spef -path {instance} {spef(source, corner)}")
         parasitics.append(f"read_spef {spef(args.parasitics, corner)}")
     script = SESSION.format(
         libraries="\n".join(f"read_liberty {path}" for path in libraries),
@@ -102,7 +146,7 @@ def session(mode, corner, args, netlists, config, work):
         parasitics="\n".join(parasitics),
         tree="" if args.ideal_clocks else "set clock_tree_built 1",
         constraints="\n".join(f"read_sdc {os.path.join(ROOT, path)}" for path in config["modes"][mode]),
-        annotation="report_parasitic_annotation" if args.parasitics else "",
+        annotation=ANNOTATION if args.parasitics else "",
     )
     name = f"{mode}_{corner}"
     path = os.path.join(work, f"{name}.tcl")
@@ -113,23 +157,25 @@ def session(mode, corner, args, netlists, config, work):
 
     slack = {}
     errors = []
-    unannotated = 0
+    unannotated = None
     partial = 0
     with open(log) as handle:
         for line in handle:
             words = line.split()
             if words[:1] == ["FLAT_SLACK"] and len(words) == 4:
                 slack[words[1]] = (float(words[2]), float(words[3]))
-            elif re.match(r"^(Error|Warning)( \d+)?: ", line) and not PHYSICAL_CELL.search(line) \
-                    and (line.startswith("Error") or re.search(r"not found|unknown|cannot|no .* found|black box", line)):
+            elif words[:2] == ["PARASITICS", "bare"] and len(words) == 5:
+                unannotated = (int(words[2]), int(words[4]))
+            elif read_problem(line):
                 errors.append(line.strip())
-            elif re.match(r"^\s*Found \d+ unannotated drivers", line):
-                unannotated = int(line.split()[1])
             elif re.match(r"^\s*Found \d+ partially unannotated drivers", line):
                 partial = int(line.split()[1])
     if "FLAT_DONE" not in open(log).read() or len(slack) != 2:
         raise CheckError(f"{name}: the timing session ended early (see {log})")
-    return name, slack, errors, (unannotated, partial), log
+    if args.parasitics and unannotated is None:
+        raise CheckError(f"{name}: no count of drivers without parasitics (see {log})")
+    bare, loadless = unannotated or (0, 0)
+    return name, slack, errors, (bare, partial, loadless), log
 
 
 def read_config(path, top_netlist, block_netlists, modes=None, top=None):
@@ -162,9 +208,10 @@ def main():
     parser.add_argument("netlist", help="top level's final netlist (.v or .odb)")
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST",
                         help="a hardened block's final netlist, linked flat into every instance")
-    parser.add_argument("--parasitics", help="folder with the top level's SS.spef and FF.spef")
-    parser.add_argument("--block-parasitics", action="append", default=[], metavar="MODULE=FOLDER",
-                        help="folder with a block's SS.spef and FF.spef, read into each of its instances")
+    parser.add_argument("--parasitics", metavar="SPEF",
+                        help="top level's SPEF, or a folder with its SS.spef and FF.spef")
+    parser.add_argument("--block-parasitics", action="append", default=[], metavar="MODULE=SPEF",
+                        help="a block's SPEF (or folder of them), read into each of its instances")
     parser.add_argument("--no-parasitics", action="store_true",
                         help="time without wires, for netlists that have no extraction yet (an estimate)")
     parser.add_argument("--ideal-clocks", action="store_true", help="for netlists without a clock tree (an estimate)")
@@ -185,10 +232,10 @@ def main():
             raise CheckError("give --parasitics and --block-parasitics, or --no-parasitics for an estimate")
         pairs = []
         for entry in args.block_parasitics:
-            module, separator, directory = entry.partition("=")
+            module, separator, source = entry.partition("=")
             if not separator:
-                raise CheckError(f"--block-parasitics {entry}: expected MODULE=FOLDER")
-            pairs.append((module, directory))
+                raise CheckError(f"--block-parasitics {entry}: expected MODULE=SPEF")
+            pairs.append((module, source))
         args.block_parasitics = pairs
         top_netlist = verilog(args.netlist, work)
         block_netlists = [verilog(path, work) for path in args.block]
@@ -230,7 +277,8 @@ def main():
         if args.parasitics and unannotated[0]:
             unreadable.append(f"{name}: {unannotated[0]} drivers without parasitics (see {log})")
         elif args.parasitics:
-            print(f"  {name}: every driver has parasitics, {unannotated[1]} of them in part")
+            print(f"  {name}: every driver has parasitics, {unannotated[1]} of them in part "
+                  f"({unannotated[2]} drive no load and have none)")
         for check, figure in (("hold", "flat_hold_ns"), ("setup", "flat_setup_ns")):
             worst, total = slack[check]
             if abs(worst) > 1.0:

@@ -8,7 +8,7 @@ import re
 import sys
 from concurrent.futures import ThreadPoolExecutor
 
-from flat_timing import corner_libraries, read_config, spef, verilog
+from flat_timing import ANNOTATION, corner_libraries, read_config, read_problem, spef, verilog
 from gated_flops import NetlistError, Parser, constant_bits
 from reset_xcheck import CheckError, run, strip_specify
 from scan_shift import ScanDesign, cell_models
@@ -55,6 +55,8 @@ read_verilog {top_netlist}
 link_design {top}
 {parasitics}
 {constraints}
+{parasitics}
+{annotation}
 read_saif -scope power_tb/bench/dut {saif}
 report_activity_annotation
 report_power -digits 6
@@ -283,21 +285,29 @@ def bit_names(module, expression):
     return [f"{name}[{index}]" for index in range(high, low + step, step)]
 
 
-def power(name, saif, args, netlists, config, work):
+def spef_commands(args, config):
+    """read_spef lines for the top and each block instance, checked before the long build."""
+    if not args.parasitics:
+        return []
+    commands = []
+    for module, source in args.block_parasitics:
+        for instance in config["instances"][module]:
+            commands.append(f"read_spef -path {instance} {spef(source, args.corner)}")
+    commands.append(f"read_spef {spef(args.parasitics, args.corner)}")
+    return commands
+
+
+def power(name, saif, args, netlists, config, parasitics, work):
     top_netlist, block_netlists = netlists
-    parasitics = []
-    if args.parasitics:
-        for module, directory in args.block_parasitics:
-            for instance in config["instances"][module]:
-                parasitics.append(f"read_spef -path {instance} {spef(directory, args.corner)}")
-        parasitics.append(f"read_spef {spef(args.parasitics, args.corner)}")
     script = SESSION.format(
         libraries="\n".join(f"read_liberty {path}" for path in corner_libraries(args.corner, config["macros"])),
         top_netlist=top_netlist,
         block_netlists="\n".join(f"read_verilog {path}" for path in block_netlists),
         top=config["top"],
+        # As in the timing check, the SPEF is read again after the SDC's loads.
         parasitics="\n".join(parasitics),
         constraints="\n".join(f"read_sdc {os.path.join(ROOT, path)}" for path in config["modes"]["func"]),
+        annotation=ANNOTATION if parasitics else "",
         saif=saif,
     )
     path = os.path.join(work, f"{name}_power.tcl")
@@ -321,10 +331,17 @@ def power(name, saif, args, netlists, config, work):
             origins[words[0]] = int(words[1])
     if "Total" not in groups:
         raise CheckError(f"{name}: no power table (see {log})")
+
+    # Lines that the tools could not read, and drivers without parasitics
+    problems = [line.strip() for line in text.splitlines() if read_problem(line)]
+    problems = [f"{name}: {len(problems)} errors or unmatched names, such as {problems[0]}"] if problems else []
+    bare = re.search(r"^PARASITICS bare (\d+) loadless \d+$", text, re.MULTILINE)
+    if parasitics and (not bare or int(bare.group(1))):
+        problems.append(f"{name}: {bare.group(1) if bare else 'an unknown number of'} drivers without parasitics")
     cells = groups["Total"] - groups.get("Macro", 0.0) - groups.get("Pad", 0.0)
     pins = sum(origins.values())
     annotated = 100.0 * origins.get("saif", 0) / pins if pins else None
-    return cells, groups, annotated, log
+    return cells, groups, annotated, log, problems
 
 
 def main():
@@ -332,9 +349,9 @@ def main():
     parser.add_argument("netlist", help="top level's final netlist (.v or .odb)")
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST",
                         help="a hardened block's final netlist, linked into every instance")
-    parser.add_argument("--parasitics", help="folder with the top level's CORNER.spef")
-    parser.add_argument("--block-parasitics", action="append", default=[], metavar="MODULE=FOLDER",
-                        help="folder with a block's CORNER.spef, read into each of its instances")
+    parser.add_argument("--parasitics", metavar="SPEF", help="top level's SPEF, or a folder with its CORNER.spef")
+    parser.add_argument("--block-parasitics", action="append", default=[], metavar="MODULE=SPEF",
+                        help="a block's SPEF (or folder of them), read into each of its instances")
     parser.add_argument("--no-parasitics", action="store_true",
                         help="count pin loads only, for netlists that have no extraction yet (an estimate)")
     parser.add_argument("--corner", default="TT", choices=("TT", "SS", "FF"))
@@ -355,10 +372,10 @@ def main():
             raise CheckError("give --parasitics and --block-parasitics, or --no-parasitics for an estimate")
         pairs = []
         for entry in args.block_parasitics:
-            module, separator, directory = entry.partition("=")
+            module, separator, source = entry.partition("=")
             if not separator:
-                raise CheckError(f"--block-parasitics {entry}: expected MODULE=FOLDER")
-            pairs.append((module, directory))
+                raise CheckError(f"--block-parasitics {entry}: expected MODULE=SPEF")
+            pairs.append((module, source))
         args.block_parasitics = pairs
         netlists = (verilog(args.netlist, work), [verilog(path, work) for path in args.block])
         if not netlists[1]:
@@ -366,12 +383,13 @@ def main():
         config = read_config(args.config, netlists[0], netlists[1])
         if args.parasitics and sorted(config["instances"]) != sorted(module for module, _ in pairs):
             raise CheckError(f"give --block-parasitics for each of {sorted(config['instances'])}")
+        parasitics = spef_commands(args, config)
 
         binary, modules = build(netlists, work, args.threads)
         with ThreadPoolExecutor(max_workers=args.threads) as pool:
             simulations = {name: pool.submit(simulate, name, binary, modules, work, args.seed) for name in RUNS}
             windows = {name: future.result() for name, future in simulations.items()}
-            sessions = {name: pool.submit(power, name, windows[name][0], args, netlists, config, work)
+            sessions = {name: pool.submit(power, name, windows[name][0], args, netlists, config, parasitics, work)
                         for name in RUNS}
             results = {name: future.result() for name, future in sessions.items()}
     except (CheckError, NetlistError, OSError, KeyError, AttributeError) as error:
@@ -382,7 +400,7 @@ def main():
           f"{'no parasitics (estimate)' if args.no_parasitics else 'extracted parasitics'}, {args.corner} corner")
     low_annotation = []
     for name in RUNS:
-        cells, groups, annotated, log = results[name]
+        cells, groups, annotated, log, _ = results[name]
         window = windows[name][1]
         print(f"  {name}: {window:.0f} ns window, standard cells {cells * 1e3:.3f} mW "
               f"(sequential {groups.get('Sequential', 0) * 1e3:.3f}, combinational {groups.get('Combinational', 0) * 1e3:.3f}, "
@@ -400,6 +418,13 @@ def main():
     quarter_pct = 100.0 * results["quarter"][0] / full
     print(f"idle_power_pct rseq_top {idle_pct:.2f}")
     print(f"quarter_power_pct rseq_top {quarter_pct:.2f}")
+
+    # The figures are printed for diagnosis, but they do not count
+    problems = [problem for name in RUNS for problem in results[name][4]]
+    if problems:
+        for problem in problems:
+            print(f"power_ratios: FAIL: {problem} (see {os.path.join(work, problem.split(':')[0] + '_power.log')})")
+        return 2
     failed = False
     if idle_pct > args.idle_max:
         print(f"power_ratios: FAIL: idle power is {idle_pct:.2f}% of full load, above the specification's {args.idle_max:g}%")

@@ -44,11 +44,12 @@ def read_netlists(paths, work):
     """Verilog files for the simulator and the modules parsed from them."""
     files = []
     modules = {}
-    for path in paths:
+    for index, path in enumerate(paths):
         if not os.path.isfile(path):
             raise NetlistError(f"{path}: no such file")
         if path.endswith(".odb"):
-            scratch = os.path.join(work, "netlist_" + os.path.basename(path)[:-4])
+            # Both levels' databases are named 6_final.odb, so the scratch folder is numbered too
+            scratch = os.path.join(work, f"netlist_{index}_" + os.path.basename(path)[:-4])
             os.makedirs(scratch, exist_ok=True)
             path = write_verilog_from_odb(path, scratch)
         if path.endswith(".gz"):

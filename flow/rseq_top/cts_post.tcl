@@ -44,7 +44,9 @@ proc sta_pin { iterm } {
 proc create_buffer { name master x y } {
   global block site_width row_height
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # Verilator refuses a netlist where a net has its driver's name, and STA
+  # reads such a net's SPEF nodes as the instance's pins.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $buffer setLocation [expr { ($x / $site_width) * $site_width }] [expr { ($y / $row_height) * $row_height }]

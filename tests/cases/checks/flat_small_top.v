@@ -1,7 +1,8 @@
-// Two flops at the top around one instance of a small hardened block
-module flat_small(clk, d, q);
+// Two flops at the top around one instance of a small hardened block, and an unused input
+module flat_small(clk, d, spare, q);
   input clk;
   input d;
+  input spare;
   output q;
   wire launch;
   wire block_out;

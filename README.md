@@ -98,11 +98,54 @@ models need rumur (Debian package `rumur`), outside CI.
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, databases under `build/rseq_slice`; `slice-place-views` and `slice-cts-views` write views of the unrouted slice for the top |
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final` | the top flow by stage, under `build/rseq_top` |
 | `make bench-slice`, `bench-top` | `signoff run --only lock,design,bench,coverage,mutants` per level |
+| `make checks` | the project's own checks on both levels' final results (below) |
+| `make handoff` | copies the hand-off views into `build/handoff/rseq_slice` and `build/handoff/rseq_top` |
+| `make signoff` | the whole sign-off from a clean checkout, outside CI (below) |
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
 build folder reruns only the stages whose sources changed.
+
+## Project checks
+
+These checks cover the targets that `signoff` does not measure. They run on
+the final routed results (`6_final.odb`, `.v` and `.spef` under each level's
+`results/asap7/LEVEL/base`). Each writes its figures and verdict to
+`build/checks/CHECK.txt`, and fails when an input is missing, a report cannot
+be read, or a tool crashes or runs out of time. `make checks` runs them all
+and fails when any one fails, and `make check-CHECK` runs one alone.
+
+| Check | Limit | Input | Target |
+|---|---|---|---|
+| Flat timing of the unit | no negative setup or hold slack, functional and shift modes, SS and FF | both final netlists, linked flat, with the slice's SPEF read into each of its four instances | `check-flat_timing` |
+| Control outputs after reset, four-state (Icarus) | no unknown sample | RTL | `check-reset_xcheck` |
+| Idle and quarter-load power | at most 15% and 40% of full load | both final netlists with their SPEF, activity from the bench, TT | `check-power_ratios` |
+| Flops behind clock gates | at least 90% of the unit | both final netlists, each slice counted four times | `check-gated_flops` |
+| SRAM accesses per hit header | at most 3 | RTL, all-hit stream | `check-sram_accesses` |
+| SLVT cells | at most 28% at each level | each level's final netlist | `check-vt_share` |
+| Slice outline and channels | utilization 56% +-1 (fill and decap left out), about 2:1, signal pins on the south edge; channels at most 10 um | both final databases | `check-outline` |
+| Static IR drop, slice and top added | at most 2.4% per rail at full load | the `ir` check in `report.json` of both whole sign-off runs | `check-ir_drop` |
+| Scan shift | 8 chains in the slice and 9 in the unit, each shifting as traced | the slice's final netlist, then the top's with the slice's linked in | `check-scan_shift` |
+
+ASAP7 has one set of extraction rules, so the flow's single SPEF serves both
+corners. The top's chains pass through the slices, so the top is only
+shifted with them. The flat timing and power sessions do not count a net
+that reaches no load as missing parasitics, because it has no wire.
+
+`make signoff` builds the slice to GDS and its views, and the top to GDS
+against those views. It then runs `signoff run` on the slice and then on the
+top (`build/signoff/rseq_slice_full` and `rseq_top_full`, with a log beside
+each), followed by `make checks` and `make handoff`. A failed build stops it,
+but the runs, the checks and the hand-off each go ahead when the one before
+fails. The target fails unless both runs end in SIGNOFF PASS and all checks
+pass. It takes hours. `CHECK_THREADS` (2) and `SIGNOFF_CORES` (4) set the
+threads of the checks and of each run.
+
+`make handoff` copies each level's GDS, netlist, SPEF and SDC, and the
+slice's abstract LEF and its slow, typical and fast Liberty views, from the
+results folders. It fails without copying anything when a view is missing or
+a slice view is older than the slice's final database.
 
 ## Layout of the repository
 
