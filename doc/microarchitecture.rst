@@ -341,7 +341,14 @@ and a header still on its way to the slice can take an entry.
 
 The top sends a fill or a flush only when a victim entry is free and reserves
 it for the eviction. A fill done without an eviction, a refused fill or a
-flush done without one frees it again. A miss request whose peer still has a
+flush done without one frees it again. The dispatch decides on a flush from
+a flag that it forms a cycle ahead, from the reservation it saw then, so that
+its choice of operation and the replay accept behind it start from its own
+flops. This is safe because the victim buffer takes a reservation back only
+at an eviction, which arrives in the cycle that ends the slice's wait for its
+flush or fill, or when the slice stops wanting an entry, which it never does
+while the flush walks its sets. Each flush operation starts one cycle later
+than it would from the reservation itself. A miss request whose peer still has a
 write-back outstanding waits at the head of the fetch queue for its B
 response, and the requests behind it wait too.
 
@@ -355,12 +362,13 @@ replay or miss request, once it has the credit, into the operation at cycle 5
 responses of every earlier lookup. A park at cycle 5 into an entry that places
 its replay request in the same cycle becomes that request's tail. The top
 finishes the writes of every park of a slice before it reads a list of that
-slice, so a list is always complete when it is replayed. The write itself
-leaves from a park register beside the banks, one cycle after the park leaves
-the merge, while the count of written parks moves at once. The first read of
-a list comes three clock edges after its last park is counted and the write
-one edge after, so the register never makes a list wait, and assertions in
-the buffer check that no header or followed link is read before its write.
+slice, so a list is always complete when it is replayed. A park passes two
+registers on its way to the banks, one that can sit by the in-flight table
+and one beside the banks, while the count of written parks moves as soon as
+the park leaves the merge. The bank write comes two clock edges after the
+count and the first read of a list three edges after its last park is
+counted, so the registers never make a list wait. Assertions in the buffer
+check that no header or followed link is read before its write.
 The merge queues
 parks for the buffer's single write port, up to two a cycle. A resend goes
 beside a new header only while that queue is empty, but the parks of such
@@ -368,7 +376,17 @@ pairs return about nine cycles after they leave, so the queue has 16
 entries. A replay request
 names its head and tail. The top reads the headers from head to tail by
 their links and sends each to the slice as a replayed header, ahead of new
-headers. When the tail has been sent it returns a replay credit. A slot
+headers. When the tail has been sent it returns a replay credit.
+
+The replay engine picks the next list from one flag a slice, kept in a flop,
+that says whether the slice's oldest request is ready. The flag is formed
+from the next values of the request counters, so it is never late. When the
+dispatch takes a list's tail, the list ends at once, but its request is
+popped and its credit returned one cycle later from a flop, so the accept
+reaches no further than the engine's own state. In that cycle the slice's
+request flops still show the popped request, so that slice is left out of
+the pick. Only a slice whose next list is ready at once loses a cycle by
+this, and lists of other slices start as before. A slot
 returns to the free pool when the result of its replayed header passes the
 merge register, not when the header is read for replay, so every link write
 that names the slot reaches the buffer first.
@@ -382,19 +400,22 @@ entries, and a new header never takes the last four free ones, so retried
 headers that hold every other entry can never block the replays that free
 miss entries.
 
-The table has two read ports, each addressed by a one-hot select that
-leaves from flops. One serves the result register. The other is shared by
-the early-header buffer's write of a park and by the dispatch's resend. The
-park queue keeps its head entry and the head's select in registers.
+The table has three read ports, each addressed by a one-hot select that
+leaves from flops. One serves the result register, one the early-header
+buffer's write of a park, and one, of the 64-bit body only, the dispatch's
+resend. The park queue keeps its head entry and the head's select in
+registers. One read shared by parks and resends would need a choice between
+them on every select line, driven by one flop, in front of both destinations,
+so the resend has a read of its own.
 
 A retried or waiting header passes two registers on its way out. It is picked
 into the resend register by its id alone. In a cycle with no park queued, its
 lookup fields are read from the table into the send register, and it goes to
 its slice from there. So the pick, the table read and the slice port each get
 a cycle of their own, and only flops drive the long wires to the slice port
-registers. A park has the shared read first, and a resend in the send
-register also waits while parks are queued, which keeps the park queue within
-its 16 entries as before. The dispatch treats a header in either register as
+registers. The send register loads only while no park is queued, and a
+resend in it also waits while parks are queued, which keeps the park queue
+within its 16 entries. The dispatch treats a header in either register as
 the slice's next header, so no new header overtakes it.
 
 Retry and hold at the dispatch

@@ -45,10 +45,16 @@ module early_header_buffer
 
   localparam int BANKS = 2;
 
-  // Park register. A park is written a cycle after it leaves the merge's
-  // queue, from flops beside the banks, while parks_written counts it at once.
-  // The first read of a list comes three edges after its last park is
-  // counted and the write one edge after, so the list is still complete.
+  // Parks pass two registers on the way to the banks, one that can sit by the
+  // in-flight table and one beside the banks, while parks_written counts a
+  // park as it leaves the merge's queue. The bank write comes two edges after
+  // the count, and the first read of a list three edges after its last park
+  // is counted, so every list is complete when it is read.
+  logic              staged_valid;
+  logic [SLOT_W-1:0] staged_slot;
+  logic [DESC_W-1:0] staged_header;
+  logic              staged_link_valid;
+  logic [SLOT_W-1:0] staged_link;
   logic              write_valid;
   logic [SLOT_W-1:0] write_slot;
   logic [DESC_W-1:0] write_header;
@@ -57,18 +63,29 @@ module early_header_buffer
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      staged_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      write_valid <= park_write;
+      staged_valid <= park_write;
+      write_valid <= staged_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (park_write) begin
-      write_slot <= park_slot;
-      write_header <= park_header;
-      write_link_valid <= park_link_valid;
-      write_link <= park_link;
+      staged_slot <= park_slot;
+      staged_header <= park_header;
+      staged_link_valid <= park_link_valid;
+      staged_link <= park_link;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (staged_valid) begin
+      write_slot <= staged_slot;
+      write_header <= staged_header;
+      write_link_valid <= staged_link_valid;
+      write_link <= staged_link;
     end
   end
 
@@ -285,9 +302,34 @@ module early_header_buffer
     end
   end
 
+  // Whether each slice's oldest request is ready is formed from the next
+  // values and kept in a flop, so that the pick of the next list starts from
+  // flops
+  logic [REPLAY_CREDITS-1:0] ready_next [SLICES];
+  logic [1:0]                first_next [SLICES];
+  logic [2:0]                count_next [SLICES];
+  logic [SLICES-1:0]         list_ready_next;
+
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      list_ready[s] = (request_count[s] != 3'd0) && request_ready[s][request_first[s]];
+      for (int r = 0; r < REPLAY_CREDITS; r++) begin
+        if (replay_request[s] && request_last[s] == 2'(r)) begin
+          ready_next[s][r] = 1'b0;
+        end else begin
+          ready_next[s][r] = request_ready[s][r] || parks_done[s][r];
+        end
+      end
+      first_next[s] = request_first[s] + {1'b0, request_pop[s]};
+      count_next[s] = request_count[s] + {2'b0, replay_request[s]} - {2'b0, request_pop[s]};
+      list_ready_next[s] = (count_next[s] != 3'd0) && ready_next[s][first_next[s]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      list_ready <= '0;
+    end else begin
+      list_ready <= list_ready_next;
     end
   end
 
@@ -318,11 +360,24 @@ module early_header_buffer
   logic               read_valid;
   logic [SLOT_W-1:0]  read_slot;
   logic               read_is_tail;
-  logic               start_found;
-  logic [SLICE_W-1:0] start_slice;
   logic               list_begin;
   logic               list_end;
+  logic               pop_pending;
   logic [SLOT_W-1:0]  link_next;
+
+  // A list that ends pops its request a cycle later, from a flop, so that the
+  // accept from the dispatch goes no further than the engine. Its slice is
+  // left out of the pick in that cycle, because the request flops still show
+  // the popped request.
+  logic [SLICES-1:0]  list_open;
+  logic               start_found;
+  logic [SLICE_W-1:0] start_slice;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      list_open[s] = list_ready[s] && !(pop_pending && list_slice == SLICE_W'(s));
+    end
+  end
 
   round_robin #(
     .WIDTH(SLICES),
@@ -330,7 +385,7 @@ module early_header_buffer
   ) u_list_pick (
     .clk(clk),
     .rst_n(rst_n),
-    .request(list_ready),
+    .request(list_open),
     .advance(!list_active),
     .found(start_found),
     .index(start_slice)
@@ -346,6 +401,7 @@ module early_header_buffer
     if (!rst_n) begin
       list_active <= 1'b0;
       read_valid <= 1'b0;
+      pop_pending <= 1'b0;
     end else begin
       if (list_begin) begin
         list_active <= 1'b1;
@@ -357,6 +413,7 @@ module early_header_buffer
       end else if (replay_accept) begin
         read_valid <= 1'b0;
       end
+      pop_pending <= list_end;
     end
   end
 
@@ -380,7 +437,7 @@ module early_header_buffer
   always_comb begin
     request_pop = '0;
     replay_credit = '0;
-    if (list_end) begin
+    if (pop_pending) begin
       request_pop[list_slice] = 1'b1;
       replay_credit[list_slice] = 1'b1;
     end
@@ -405,9 +462,11 @@ module early_header_buffer
   always_ff @(posedge clk) begin
     if (rst_n && read_issue) begin
       assert (!(park_write && issue_slot == park_slot));
+      assert (!(staged_valid && issue_slot == staged_slot));
       assert (!(write_valid && issue_slot == write_slot));
       if (issue_slot != list_tail) begin
         assert (!(park_write && park_link_valid && issue_slot == park_link));
+        assert (!(staged_valid && staged_link_valid && issue_slot == staged_link));
         assert (!(write_valid && write_link_valid && issue_slot == write_link));
       end
     end

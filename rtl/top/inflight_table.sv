@@ -42,12 +42,14 @@ module inflight_table
   input  logic                park_release,
   input  logic [ID_W-1:0]     park_release_id,
 
-  // Read for the result register, and the read shared by parks and resends,
-  // both by one-hot selects that leave from flops
+  // Reads for the result register, the park write and the resend, each by a
+  // one-hot select that leaves from flops
   input  logic [INFLIGHT-1:0] out_read_select,
   output logic [DESC_W-1:0]   out_read,
-  input  logic [INFLIGHT-1:0] entry_read_select,
-  output logic [DESC_W-1:0]   entry_read,
+  input  logic [INFLIGHT-1:0] park_read_select,
+  output logic [DESC_W-1:0]   park_read,
+  input  logic [INFLIGHT-1:0] resend_read_select,
+  output logic [63:0]         resend_read,
 
   output logic                empty
 );
@@ -216,14 +218,18 @@ module inflight_table
     end
   end
 
-  // Reads as AND-OR over the one-hot selects
+  // Reads as AND-OR over the one-hot selects. Parks and resends get a read
+  // each, because the choice between them on a shared read would fan out to
+  // every select line in front of both destinations.
   always_comb begin
     out_read = '0;
-    entry_read = '0;
+    park_read = '0;
+    resend_read = '0;
     replay_result_slot = '0;
     for (int e = 0; e < INFLIGHT; e++) begin
       out_read = out_read | ({DESC_W{out_read_select[e]}} & {body[e], handle[e]});
-      entry_read = entry_read | ({DESC_W{entry_read_select[e]}} & {body[e], handle[e]});
+      park_read = park_read | ({DESC_W{park_read_select[e]}} & {body[e], handle[e]});
+      resend_read = resend_read | ({64{resend_read_select[e]}} & body[e]);
       replay_result_slot = replay_result_slot | ({SLOT_W{replay_result_id == ID_W'(e)}} & slot[e]);
     end
   end

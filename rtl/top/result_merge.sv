@@ -54,7 +54,6 @@ module result_merge
   output logic                             park,
   output logic [ID_W-1:0]                  park_id,
   output logic [INFLIGHT-1:0]              park_select,
-  output logic                             park_read,
   output logic                             parks_waiting,
 
   // Early-header buffer
@@ -436,23 +435,12 @@ module result_merge
   );
 
   // The head's table select is decoded on the way into flops, because it
-  // drives the shared read across the spine. The read's choice between park
-  // and resend has a flop of its own, apart from the queue's nonempty flag,
-  // whose other loads lie at the far end of the spine.
+  // drives the park read across the spine
   always_ff @(posedge clk) begin
     if (parks_next_nonempty) begin
       for (int e = 0; e < INFLIGHT; e++) begin
         park_select[e] <= (park_next_head[PARK_W-1 -: ID_W] == ID_W'(e));
       end
-    end
-  end
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      park_read <= 1'b0;
-    end else begin
-      park_read <= parks_next_nonempty;
     end
   end
 

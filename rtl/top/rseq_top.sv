@@ -177,19 +177,15 @@ module rseq_top
   logic                            park;
   logic [ID_W-1:0]                 park_id;
   logic [INFLIGHT-1:0]             park_select;
-  logic                            park_read;
   logic                            parks_waiting;
   logic [INFLIGHT-1:0]             resend_read_select;
-  logic [INFLIGHT-1:0]             entry_read_select;
-  logic [DESC_W-1:0]               entry_read;
+  logic [DESC_W-1:0]               park_read;
+  logic [63:0]                     resend_body;
   logic                            table_empty;
   logic                            replay_offer_valid;
   logic [SLICE_W-1:0]              replay_offer_slice;
   logic [SLOT_W-1:0]               replay_offer_slot;
   logic [DESC_W-1:0]               replay_offer_header;
-
-  // A park has the shared read first, and a resend waits for it
-  assign entry_read_select = park_read ? park_select : resend_read_select;
 
   inflight_table u_inflight (
     .clk(core_clk),
@@ -220,8 +216,10 @@ module rseq_top
     .park_release_id(park_id),
     .out_read_select(out_read_select),
     .out_read(out_read),
-    .entry_read_select(entry_read_select),
-    .entry_read(entry_read),
+    .park_read_select(park_select),
+    .park_read(park_read),
+    .resend_read_select(resend_read_select),
+    .resend_read(resend_body),
     .empty(table_empty)
   );
 
@@ -379,7 +377,6 @@ module rseq_top
     .park(park),
     .park_id(park_id),
     .park_select(park_select),
-    .park_read(park_read),
     .parks_waiting(parks_waiting),
     .park_slot(park_slot),
     .park_link_valid(park_link_valid),
@@ -432,7 +429,7 @@ module rseq_top
     .rst_n(core_reset_n),
     .park_write(park),
     .park_slot(park_slot),
-    .park_header(entry_read),
+    .park_header(park_read),
     .park_link_valid(park_link_valid),
     .park_link(park_link),
     .park_seen(park_seen),
@@ -555,7 +552,7 @@ module rseq_top
     .new_tag(new_tag),
     .new_psn(new_psn),
     .resend_read_select(resend_read_select),
-    .resend_body(entry_read[DESC_W-1:HANDLE_W]),
+    .resend_body(resend_body),
     .replay_offer_valid(replay_offer_valid),
     .replay_offer_slice(replay_offer_slice),
     .replay_offer_slot(replay_offer_slot),

@@ -26,7 +26,6 @@ module slice_dispatch
   input  logic [PSN_W-1:0]                   new_psn,
 
   // Resend read of the in-flight table, by the header in the resend register
-  // and shared with parks
   output logic [INFLIGHT-1:0]                resend_read_select,
   input  logic [63:0]                        resend_body,
 
@@ -143,8 +142,8 @@ module slice_dispatch
   logic [SLICES-1:0]        wait_nonempty;
 
   // Resends pass two registers. The resend register holds a picked header by
-  // id until the shared table read is free, and the send register holds it
-  // with its lookup fields until its slice takes it.
+  // id until the send register is free, and the send register holds it with
+  // its lookup fields from the table until its slice takes it.
   logic                     resend_valid;
   logic [SLICE_W-1:0]       resend_slice;
   logic [ID_W-1:0]          resend_id;
@@ -195,13 +194,30 @@ module slice_dispatch
     end
   end
 
+  // A flush is started from a flag formed a cycle ahead, with the reservation
+  // that the copy held then, so that the operation choice, and the replay
+  // accept behind it, start from flops beside the dispatch. The victim buffer
+  // takes a reservation back only at an eviction, which comes in the cycle
+  // that ends walk_wait or the fill wait, or when the slice stops wanting
+  // one, which it does not while it walks. The flag drops in the cycle after
+  // its flush is sent, and walk_wait holds it low from then on.
+  logic [SLICES-1:0] flush_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_ready <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        flush_ready[s] <= walking && !walk_done[s] && !walk_wait[s] && victim_reserved[s]
+                          && (fill_state[s] == FILL_IDLE) && !flush_op_go[s];
+      end
+    end
+  end
+
   // One fill or flush operation a cycle, lowest slice first
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      op_request[s] = (blank[s] == 2'd0)
-                      && ((fill_state[s] == FILL_OP)
-                          || (walking && !walk_done[s] && !walk_wait[s] && victim_reserved[s]
-                              && (fill_state[s] == FILL_IDLE)));
+      op_request[s] = (blank[s] == 2'd0) && ((fill_state[s] == FILL_OP) || flush_ready[s]);
     end
   end
 
@@ -220,8 +236,8 @@ module slice_dispatch
 
   // A new header that can go straight to its slice goes first. A resend goes
   // beside it to another slice while no park waits for the buffer, because a
-  // park has the table read that the resend needs. The merge's park queue is
-  // sized for the parks of the pairs sent before the first of them returns.
+  // resend can come back as a park. The merge's park queue is sized for the
+  // parks of the pairs sent before the first of them returns.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       replay_go[s] = replay_here[s] && lookup_free[s];
@@ -294,7 +310,8 @@ module slice_dispatch
     end
   end
 
-  // A park has the shared read first
+  // The send register also waits while parks queue, which keeps the resend
+  // timing that the park queue's depth was sized for
   assign send_leaving = send_valid && resend_go[send_slice];
   assign resend_read = resend_valid && !parks_waiting && (!send_valid || send_leaving);
   assign resend_open = !resend_valid || resend_read;

@@ -340,3 +340,144 @@ the median of its flops is at 616 um, and the merge sits west of the fetch,
 against the plan's order. Most of the worst paths run 400 to 800 um. Keeping
 each unit's cells in its own stretch of the spine is the next step, before
 more RTL.
+
+Replay accept, request flags and park read after place-15
+---------------------------------------------------------
+
+Place-15 left three groups of functional endpoints at SS after placement,
+all crossing the spine between the dispatch, the in-flight table and the
+early-header buffer::
+
+    -425.0  u_dispatch.victim_reserved[2]$_SDFFE_PN0P_/QN -> u_early_headers.request_count[3][1]$_SDFFCE_PN0P_/D
+    -410.6  u_early_headers.request_first[3][0]$_SDFFCE_PN0P_/QN -> u_early_headers.list_tail[1]$_DFFE_PP_/D
+    -371.1  u_merge.park_read$_SDFF_PN0_/QN -> u_early_headers.write_header[43]$_DFFE_PP_/D
+
+The first runs from the dispatch's copy of the victim reservation flags
+through its choice of fill or flush operation into ``replay_accept``, which
+popped the buffer's replay request and moved its counters and front
+registers in the same cycle. About 550 ps of it is logic in the dispatch and
+about 500 ps is buffered wire to the buffer's request flops. The second goes
+from the request pointer through the ready flag of each slice's oldest
+request and the list pick to the list registers, with two long wires on the
+way. The third is the choice between park and resend in front of the table's
+shared read, which one flop drove on all 24 select lines.
+
+Changes
+~~~~~~~
+
+All changes keep the port behaviour and the 10-cycle hit latency:
+
+* The buffer pops a finished list's request and returns its replay credit a
+  cycle after the accept, from a flop (``pop_pending``), so the accept ends
+  only the list. In that cycle the slice of the finished list is left out of
+  the pick, because its request flops still show the popped request. Only a
+  slice whose next list is ready at once loses a cycle.
+* The ready flag of each slice's oldest request is kept in a flop
+  (``list_ready``), formed from the next values of the request counters, so
+  it is never late and the pick starts from flops.
+* The in-flight table has a read of its own for the resend (the 64-bit body),
+  and the park read takes the park queue's select directly. The merge's
+  ``park_read`` flop is gone. The send register still loads only while no
+  park is queued, as before.
+* A park passes a second register (``staged_*``) on its way to the banks.
+  The bank write now comes two edges after the park is counted, and the first
+  read of a list three edges after, so no list waits. The buffer's assertions
+  cover the new register as well.
+* The dispatch starts a flush from a flag formed a cycle ahead
+  (``flush_ready``) from the reservation it saw then, so its operation choice,
+  and the replay accept behind it, no longer start from the reservation copy.
+  The victim buffer takes a reservation back only at an eviction, which comes
+  in the cycle that ends the slice's flush or fill wait, or when the slice
+  stops wanting one, which it does not while the flush walks. Each flush
+  operation starts a cycle later.
+
+Three other versions were tried and left out. Picking the next list a cycle
+ahead, with its head and tail in flops, took the workload run to 94.26
+headers per 100 cycles at seed 1, below the check's 95. Starting fills as
+well as flushes from the one-cycle-old reservation, which would remove the
+reservation copy from the fill offer, was run only in the workload test. It
+gave 95.30 at seed 1
+and 91.48, 96.68, 96.30 and 95.32 at seeds 2 to 5, against 97.74, 93.12,
+92.16, 97.92 and 92.80 for the kept RTL at seeds 1 to 5 (97.74, 90.64, 92.16,
+97.92 and 92.80 for the committed RTL). It was left out because the fill path
+is not among the worst after these changes and seed 1 came close to the
+check. A decoded-id form of the merge's direct select was also synthesized,
+and its path grew from 665 to 762 ps, so it was dropped.
+
+Results at synthesis
+~~~~~~~~~~~~~~~~~~~~
+
+No placement was run in this round, because the machine's cores were taken
+by routing runs. The paths below were timed by OpenSTA on the synthesized
+netlists at SS without wires (ideal clocks, 30 ps uncertainty), the
+committed RTL from place-15's ``1_2_yosys.v`` and the new RTL from its own
+synthesis. Levels count cell outputs after the launching flop.
+
+======================================================  ===============  ===============
+path                                                    place-15 RTL     new RTL
+======================================================  ===============  ===============
+reservation copy to request count                       16 lv, 640 ps    no path
+reservation copy to front head and tail                 17 lv, 672 ps    no path
+reservation copy to the slice's replay credit           13 lv, 531 ps    no path
+dispatch to ``pop_pending`` (replay accept)             not a flop       8 lv, 369 ps
+dispatch to ``tail_issued``                             13 lv, 562 ps    11 lv, 478 ps
+dispatch to the bank read enable                        12 lv, 560 ps    10 lv, 506 ps
+request pointer to list head                            12 lv, 521 ps    7 lv, 344 ps
+  (to ``list_ready``, then ``list_ready`` to head)                       10 lv, 408 ps
+park choice to the buffer's park register               9 lv, 448 ps     5 lv, 277 ps
+park choice to the send register                        9 lv, 448 ps     5 lv, 258 ps
+reservation copy to ``fill_data``                       13 lv, 530 ps    13 lv, 510 ps
+cells after synthesis (``synth_stat.txt``)              45,274           46,821
+flops behind clock gates (``gated_flops.py``)           91.92%           91.95%
+======================================================  ===============  ===============
+
+The new RTL's park paths start at ``park_select`` and ``resend_read_select``.
+The dispatch's paths into the buffer now start at its own flops
+(``fill_state``, ``flush_ready``), which the placer keeps beside the dispatch,
+rather than at the reservation copy, which it put beside the victim buffer.
+By module (``synth_module_cells.txt``) the in-flight table grew by 1,046
+cells for the resend read and the buffer by 489 for its park register and
+flags. Path delays move by about 50 ps between syntheses of the same logic
+with unrelated changes, so the table gives levels as well.
+
+Still open: the merge's direct select from the slice's ``resp_id`` pins
+(15 levels, 665 ps at synthesis, -240.5 ps at place-15) is now the longest
+top path at synthesis. The fill offer still starts from the reservation copy
+(-165.6 ps at place-15). The replay accept still reaches the bank read
+enables in the cycle of the accept, because the engine follows one link a
+cycle. None of these figures has been placed yet, so the placement target
+of -45 ps is not shown to be met.
+
+Placement: place-21
+~~~~~~~~~~~~~~~~~~~
+
+place-21 placed this RTL with the committed flow on 4 threads, against the
+placed slice's views, once cores were free. The worst functional path is now
+a single one, into the slice 0 gate enable, and the rest of the spine moved
+up by 150 to 250 ps::
+
+    slow  functional setup WNS   -498.8 ps
+    slow  functional setup TNS   -32096.8 ps over the worst 2346 endpoints
+
+      -498.8  u_dispatch.send_valid$_SDFFE_PN0P_/QN -> u_dispatch.gate_en[0]$_SDFF_PN1_/D
+      -255.9  u_core_reset.u_sync.sync_out$_DFF_P_/QN -> axi_arvalid
+      -196.5  u_core_reset.u_sync.sync_out$_DFF_P_/QN -> axi_awvalid
+      -133.8  u_slice0/resp_id[0] -> u_merge.direct_select[18]$_DFFE_PP_/D
+
+==========================================  ==============  ==============
+figure                                      place-15        place-21
+==========================================  ==============  ==============
+functional setup WNS at SS                  -425.0 ps       -498.8 ps
+functional setup TNS, worst 2,346           -180.5 ns       -32.1 ns
+second worst functional endpoint            -416.2 ps       -255.9 ps
+hold WNS at FF                              -34.8 ps        -5.3 ps
+instances                                   54,463          55,419
+==========================================  ==============  ==============
+
+The gate enable of each slice is launched from a flop beside the slice's
+clock pin (the slice gives it 250 ps), and it opens for anything that may
+reach the slice's port registers in the next cycle, a resend among them.
+``send_valid`` now has 24 loads after buffering, since the resend read also
+waits on it, and its path to slice 0's enable flop is about 650 ps of logic
+and 350 ps of buffered wire. The reset synchronizer's paths to the AXI valids
+and the merge's direct select from ``resp_id`` follow.
