@@ -4,8 +4,10 @@
 # and took 70 violations to 43; what is left after the fifth pass is mended
 # by the scripted ECO on the routed database instead.
 SLICE_DRT_END_ITERATION ?= 5
-# Threads of the detailed route, pinned so that the run repeats
-SLICE_DRT_CORES ?= 11
+# Threads of the detailed route, pinned so that the run repeats. On 11
+# threads (drt-5) the second pass stood between 60% and 70% for almost two
+# hours, a stretch that drt-2 and drt-4 crossed in 11 minutes on 8.
+SLICE_DRT_CORES ?= 8
 # The kit has no antenna diode cell (GRT-0246 at global route), so the
 # repair after detailed routing has nothing to insert.
 SLICE_DRT_ARGS = NUM_CORES=$(SLICE_DRT_CORES) \

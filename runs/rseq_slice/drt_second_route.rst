@@ -99,3 +99,36 @@ cut the work rather than wait for it: end the router after its fifth pass
 and mend the few violations left by an ECO on the routed database, and
 lower the pin density in the middle of the core, where most of each pass's
 time goes.
+
+Five passes and an ECO: drt-5
+-----------------------------
+
+The route step now ends the router after its fifth pass and keeps that
+database (``5_2_route_drt.odb``) with its violation report. A scripted ECO
+(``flow/common/drt_eco.tcl``) follows on the routed database: hold repair on
+the global route's wires with every placed cell locked, then a reroute of
+the nets that the repair changed and of every net that the report names.
+The ECO was tried on the platform's small example design first, with a hold
+margin large enough to force a buffer and one violation written into its
+report: the buffer was placed and routed, the named net was routed again,
+and the router ended with no violations.
+
+drt-5 ran the route step on grt-4's database with 11 threads. Its first
+pass matched drt-2 and drt-4 (16,887 violations) and took 39 minutes.
+Its second pass reached 60% in 32 minutes, as before, and then printed
+nothing more for 1 h 50 min::
+
+    [INFO DRT-0195] Start 1st optimization iteration.
+        Completing 50% with 12716 violations.
+        elapsed time = 00:28:16, memory = 18508.29 (MB).
+        Completing 60% with 8652 violations.
+        elapsed time = 00:32:27, memory = 19396.14 (MB).
+
+drt-2 and drt-4 crossed the same stretch, 60% to 70% of the second pass, in
+about 11 minutes on 8 threads. All 11 threads stayed busy throughout; two
+stack samples taken 25 minutes apart found them in the router's workers
+(cost setup and maze routing), not waiting on each other. The run was
+stopped, since the three passes after it could not end within the session.
+We have no explanation yet. The thread count is back at 8, on which the
+same database routed twice to 70 violations, and drt-6 was started with it
+to see whether the stall follows the thread count.

@@ -29,6 +29,7 @@ cts-7    clock tree               +4.9   0      +6.0   n/a        n/a         n/
 grt-5    global route             +5.2   0      +6.0   0          n/a         57.19%       drt_second_route.rst
 drt-3    detailed route, stopped  n/a    n/a    n/a    0          n/a         57.19%       drt_second_route.rst
 drt-4    detailed route, stopped  n/a    n/a    n/a    0          43          57.24%       drt_second_route.rst
+drt-5    detailed route, stopped  n/a    n/a    n/a    0          n/a         57.24%       drt_second_route.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 The WNS of place and place-6 is the worst path of all. For place-7 it is the
