@@ -18,12 +18,12 @@ blue, flops in green, the M7 supply straps in orange and the port pins along
 the south edge.
 
 **The design is not signed off.** Both levels have been placed at the real
-clock. The slice also has its clock tree and a global route that meets
-timing, but its detailed route was still clearing its last 43 violations
-in the router's slow last iterations, so there is no GDS and no full sign-off run
-at either level yet. The top's flow runs through its clock tree (hold
-repaired), and its global route still overflows at the mouth of the channel
-between slices 1 and 2. Every miss stands in `signoff/pending`.
+clock and have a clock tree and a global route with no overflow; the slice's
+meets timing there. Neither has finished detailed routing: the slice's
+router reaches 70 violations after five passes in about four hours on 8
+threads, and the top's first pass needs far more than the 4 threads it has
+had so far. There is no GDS and no full sign-off run at either level yet.
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,9 +36,10 @@ parasitics or on the SRAMs' typical-only views.
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps | place-7, cts-6, grt-4 ([runs](runs/rseq_slice/runs.rst)) |
 | Core clock, top, SS | 909 ps | placed: functional WNS -425 ps (open); clock tree: hold +9.9 ps after repair, setup -542 ps unrepaired | place-15 and cts-4 of the top ([runs](runs/index.rst)) |
-| Slice detailed route | no violations | 16,887 after the first pass, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration, not finished (open) | drt-2 and drt-4 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Slice detailed route | no violations | 16,887 after the first pass, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration, not finished; on 11 threads the second pass stalled (open) | drt-2, drt-4 and drt-5 ([record](runs/rseq_slice/drt_second_route.rst)) |
 | Top clock tree | balanced to the slices' views | 630 ps mean insertion, 190 ps skew at SS; slices' flops 2 to 12 ps ahead of the top's mean | cts-4 ([record](runs/rseq_top/cts-4.rst)) |
-| Top global route | no overflow | five-round estimate 5 on place-15; after the tree 189, 317 and 212 after 5, 10 and 15 rounds (open) | place-15, grt-4 of the top ([record](runs/rseq_top/grt-4.rst)) |
+| Top global route | no overflow | none after the tree, with M4 and M5 unadjusted; setup -689.1 ps and hold -61.1 ps on the global route's wires, both unrepaired | grt-6 of the top ([record](runs/rseq_top/grt_channel_mouth.rst)) |
+| Top detailed route | no violations | not finished: the first pass was a fifth done after 35 minutes on 4 threads (open) | drt-3 of the top ([record](runs/rseq_top/drt_first_pass.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
@@ -59,9 +60,12 @@ parasitics or on the SRAMs' typical-only views.
 | Sign-off | `signoff` PASS at every level | not run in full yet | |
 
 The slice is larger than planned because the miss entries (40 of them, set
-by the full-load rate) and the write-combining buffer are flops. The outline
-that 56% gives is 213 x 106 um, so four slices with 8 um channels need about
-884 um of die width against the plan's 830.
+by the full-load rate) and the write-combining buffer are flops. At global
+route (grt-4) its standard cells, taps, tree and hold buffers take 5,935 um2
+and its five SRAMs 7,022 um2. At 56% that needs a core of 215.35 x 107.46 um
+(398 rows), or a die of 217.51 x 109.62 um with the 1.08 um margins, so four
+slices with 8 um channels need about 894 um of die width against the plan's
+830. The current outline (core 212.81 x 106.38 um) is 1.2 points over 56%.
 
 ## Status
 
@@ -70,14 +74,15 @@ generated cases, the two Murphi models of the replay protocol, the RTL of
 every unit, the self-checking testbench (twelve runs, all passing, with
 coverage and mutants at both levels), constraints by mode for both levels
 with early sign-off runs passing, the slice flow through global route with
-timing met, the top flow through placement, and the project's own checks
-(each shown failing on a bad input).
+timing met, the top flow through global route with no overflow, the
+routed-database ECO stage, and the project's own checks with their make
+targets (each shown failing on a bad input, none yet run on routed results).
 
-Open: the slice's detailed route, GDS and views; the top's timing at
-placement, its global route at the mouth of the middle channel, its clock
-skew, routing and GDS; the full sign-off runs; the power ratio at one header
+Open: detailed routing at both levels, and with it GDS, views and the full
+sign-off runs; the top's timing at placement; the power ratio at one header
 per four cycles, IR and flat timing on routed netlists; the full-load rate
-over seeds.
+over seeds; RTL freeze, which waits for the sign-off runs that may call for
+the last changes.
 
 ## Tools
 
