@@ -2,8 +2,9 @@
 # The router ends after its fifth pass. In drt-2 and drt-4 the passes after
 # the fifth (guide-tile iterations) ran on about one core for an hour each
 # and took 70 violations to 43; what is left after the fifth pass is mended
-# by the scripted ECO on the routed database instead.
-SLICE_DRT_END_ITERATION ?= 5
+# by the scripted ECO on the routed database instead. The router counts its
+# passes from 0 and runs the last one named, so pass 5 is number 4.
+SLICE_DRT_END_ITERATION ?= 4
 # Threads of the detailed route, pinned so that the run repeats. On 11
 # threads (drt-5) the second pass stood between 60% and 70% for almost two
 # hours, a stretch that drt-2 and drt-4 crossed in 11 minutes on 8.

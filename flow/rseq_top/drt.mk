@@ -1,8 +1,8 @@
 # Top detailed route settings, passed on the command line of the route step
-# The top's first pass takes about 100 minutes on 4 threads after 20 minutes
-# of pin access, so the router ends after it and the nets left in violation
+# The top's first pass takes hours on 4 threads (drt-3), so the router ends
+# after it (the router counts passes from 0) and the nets left in violation
 # are routed again on the routed database.
-TOP_DRT_END_ITERATION ?= 1
+TOP_DRT_END_ITERATION ?= 0
 # Threads of the detailed route, pinned so that the run repeats
 TOP_DRT_CORES ?= 4
 TOP_DRT_ARGS = NUM_CORES=$(TOP_DRT_CORES) \
