@@ -31,6 +31,7 @@ top place-11    detailed placement  -817.3   -6.1e6      -35.2    561         n/
 top place-14    detailed placement  -826.5   -5.32e6     -35.7    8           n/a     74.7%        rseq_top/top_spine_timing.rst
 top place-15    detailed placement  -425.0   n/a         -34.8    5           n/a     74.7%        rseq_top/place-15.rst
 top place-21    detailed placement  -498.8   -5.51e6     -5.3     n/a         n/a     n/a          rseq_top/top_spine_timing.rst (functional TNS -32.1 ns)
+top place-22    detailed placement  -452.8   -5.29e6     -7.4     7           n/a     74.8%        rseq_top/top_spine_timing.rst (RTL not kept)
 top cts-4       clock tree, hold    -542.4   -3.49e5     +9.9     n/a         n/a     n/a          rseq_top/cts-4.rst
 top grt-4       global route, 15    n/a      n/a         n/a      212         n/a     n/a          rseq_top/grt-4.rst (stopped)
 top grt-5       global route, 5     n/a      n/a         n/a      6           n/a     n/a          rseq_top/grt_channel_mouth.rst (M4 and M5 at 0, scratch)
@@ -44,9 +45,9 @@ top cts-3       clock tree, hold    n/a      n/a         -65.3    n/a         n/
 top grt-3       global route, 22    n/a      n/a         n/a      300         n/a     n/a          rseq_top/cts_slice_trunks.rst (stopped)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
-For place-15 and place-21 the WNS column gives the worst functional path,
-and for place-21 the TNS column is that of every path, scan enable
-included.
+For place-15, place-21 and place-22 the WNS column gives the worst
+functional path, and for place-21 and place-22 the TNS column is that of
+every path, scan enable included.
 
 The bench's figures (hit throughput, latency, full-load rate) and the choice
 of 40 miss entries are in miss_entries.rst. The slice's own table is

@@ -481,3 +481,163 @@ reach the slice's port registers in the next cycle, a resend among them.
 waits on it, and its path to slice 0's enable flop is about 650 ps of logic
 and 350 ps of buffered wire. The reset synchronizer's paths to the AXI valids
 and the merge's direct select from ``resp_id`` follow.
+
+Gate-enable copies, reset copies and the direct select: place-22 and place-23
+-----------------------------------------------------------------------------
+
+The RTL of this round is not kept. place-22 cut the worst path by 46 ps but
+left five times place-21's functional TNS, and place-23, which carries the
+fix for place-22's worst paths, was stopped before its placement ended. The
+committed RTL is place-21's.
+
+Place-21 left three groups of functional endpoints. The gate enable of
+slice 0 waited on ``send_valid``, which drives the resend read and the
+lookup field selects. The synchronized core reset ran in one tree to every
+flop of the spine and into the handshake outputs. The merge's direct select
+looked up the replayed flag by ``resp_id`` before it chose the slice.
+
+Changes
+~~~~~~~
+
+All changes keep the port behaviour in functional mode and the 10-cycle hit
+latency. Place-22 carries the first two, place-23 all four:
+
+* Every ``drive_next`` term that came from a widely loaded flop now comes
+  from a one-hot copy with one flop per slice: ``send_here`` and
+  ``high_here`` in the dispatch, ``new_here`` in the ingress and
+  ``replay_offer_here`` in the early-header buffer. Each copy is loaded from
+  the next values of its originals, and the dispatch asserts in every cycle
+  outside reset that each copy equals its original. The bench ran with the
+  assertions. The other terms (fill state, walk flags, port registers,
+  ``fill_waiting``, ``slot_wanted``, ``miss_waiting``) come from flops with
+  few loads or from shallow logic.
+* Each spine unit, the register block included, takes the core reset from a
+  flop of its own (``unit_reset_n``), all loaded on the same edge from the
+  synchronizer. The handshake outputs are ANDed in ``rseq_top`` with the
+  synchronizer output, so they still drop in the first cycle of the
+  synchronized reset, and inside each unit with its copy. The units enter and
+  leave reset one cycle later than before, so ``axi_bready`` and
+  ``axi_rready`` rise one cycle later after a release, which the interface
+  document would have to say. Place-22 still had a test-mode bypass mux behind each
+  copy; place-23 has none (see below).
+* The merge forms the select of the direct result from the lowest and the
+  second lowest result, decoded from the pins, and takes the second only
+  when the lowest was replayed. This is the same choice as before because at
+  most one result in the response registers is a replayed one, which an
+  assertion checks. The select register loads on any result, so its enable no
+  longer waits for the replayed flag.
+* The dispatch registers the flush drain's quiet flag, whose sources sit all
+  along the spine. The walk starts one cycle later.
+
+Place-22
+~~~~~~~~
+
+The gate enable paths fell out of the top of the list, and the reset's paths
+into the spine units got shorter, but the test-mode mux behind each reset
+copy was placed away from the copy's tree. The mux output carries a slew of
+more than 3 ns, and the register block's counters became the worst
+endpoints::
+
+    slow  functional setup WNS   -452.8 ps
+    slow  functional setup TNS  -177789.7 ps over the worst 2347 endpoints
+
+      -452.8  csr_reset_q$_DFF_P_/QN -> u_csr_regs.headers[30]$_SDFFCE_PN0P_/D
+      -278.5  unit_reset_q[4]$_DFF_P_/QN -> u_early_headers.list_ready[1]$_SDFF_PN0_/D
+      -258.7  u_merge.parked_headers[8]$_SDFFE_PN0P_/QN -> u_dispatch.walk_wait[1]$_SDFFE_PN0P_/D
+      -256.4  u_slice0/resp_id[0] -> u_merge.direct_select[8]$_DFFE_PP_/D
+      -209.1  u_dispatch.resend_slice[0]$_DFFE_PP_/QN -> u_dispatch.retry_head[2][4]$_DFFE_PP_/D
+      -206.4  u_dispatch.fill_state[0][1]$_SDFFCE_PP0P_/QN -> u_dispatch.fill_data[26]$_DFFE_PP_/D
+      -188.5  u_core_reset.u_sync.sync_out$_DFF_P_/QN -> axi_awvalid
+      -101.5  u_dispatch.replay_credit[0]$_SDFF_PN0_/QN -> u_dispatch.gate_en[0]$_SDFF_PN1_/D
+
+    csr_reset_q$_DFF_P_/QN                 65.0
+    _70798_/Y (OAI21x1_ASAP7_75t_R)       144.2   slew 3775.3
+    place23428/Y (BUFx5_ASAP7_75t_R)      819.9
+
+The worst gate enable path now starts at a port register beside slice 0
+(``replay_credit``). Its OR tree stays where global placement put it, near
+the dispatch, and only the launch flop is moved under the slice's clock pin,
+so about 400 ps of the path is buffered wire back to the pin. The AXI valids
+improved by 67 to 81 ps, but the synchronizer's own test-mode mux shows the
+same slew (772 ps) and leaves ``axi_awvalid`` at -188.5 ps. Hold at FF is
+-7.4 ps on 12 endpoints, before any repair, and the five-round global-route
+estimate gave 7 overflows.
+
+Most of the TNS comes from paths that were short of time in place-21 by
+much less, with the units at nearly the same x positions (medians within
+50 um):
+
+=============================================  ==========  ==========
+worst endpoint of the group                    place-21    place-22
+=============================================  ==========  ==========
+merge ``lane_select``                          -40.6 ps    -138.6 ps
+dispatch ``fill_data``                         -93.6 ps    -206.4 ps
+dispatch ``retry_head``                        -58.4 ps    -209.1 ps
+dispatch ``walk_wait`` (flush drain)           -17.0 ps    -258.7 ps
+buffer ``list_ready``                          -66.7 ps    -278.5 ps
+=============================================  ==========  ==========
+
+Only the last of these goes through a changed net (the buffer's reset copy
+and its mux). The others did not change in the RTL, so single paths move by
+100 ps or more between placements of similar netlists, and a comparison of
+two runs says little about one path.
+
+The copies then lost their test-mode bypass. In test mode the synchronizer
+is bypassed, so the copies take the port's value a cycle later, as the
+slices' reset flops in the dispatch already did.
+
+Place-23
+~~~~~~~~
+
+Place-23 was started with all four changes and stopped during global
+placement at the end of this round, so it has no placement figures. Its
+synthesis gave 46,856 cells (46,746 for place-22) with 91.69% of the flops
+behind clock gates (91.70% for place-22). The one-hot copies and the reset
+copies are not gated, like the flops they copy (``send_valid``,
+``high_pending``, ``new_valid``, ``read_valid`` and the slices' reset flops),
+and they cost 0.25 points against the committed RTL.
+
+OpenSTA on place-23's synthesized netlist at SS without wires (ideal clocks,
+30 ps uncertainty) gives these arrivals:
+
+===============================================  ================
+endpoint                                         arrival
+===============================================  ================
+``u_merge.direct_select[18]``                    741 ps, 14 levels
+``u_dispatch.walk_wait[1]``                      346 ps
+``u_dispatch.gate_en[0]``                        269 ps
+``axi_awvalid`` (379 ps required)                218 ps
+===============================================  ================
+
+The direct select is no shorter at synthesis than the 665 ps (15 levels)
+recorded for the committed RTL. The lookup of the replayed flag by id still
+comes first on the path, ahead of the final choice, so the change has not
+shown a gain yet and must be judged on a placement.
+
+Results
+~~~~~~~
+
+==========================================  ==============  ==============
+figure                                      place-21        place-22
+==========================================  ==============  ==============
+functional setup WNS at SS                  -498.8 ps       -452.8 ps
+functional setup TNS, worst 2,346           -32.1 ns        -177.8 ns
+setup WNS at SS, all paths                  -944.8 ps       -847.5 ps
+hold WNS at FF                              -5.3 ps         -7.4 ps
+instances                                   55,419          56,151
+cells after synthesis                       46,821          46,746
+flops behind clock gates                    91.95%          91.70%
+global-route overflow (estimate)            not recorded    7
+==========================================  ==============  ==============
+
+The bench (``lock,design,bench``) passed on every RTL of this round, and the
+workload run took 97.74 headers per 100 cycles at seed 1 each time, as
+before. Coverage and mutants passed on the RTL of place-22 and on that of
+place-23. The four-state reset check (``reset_xcheck.py``) passed on both.
+
+Still open: the placement target of -45 ps is not met, and place-23 is not
+placed. The gate enable of slice 0 waits on its OR tree, which the flow
+leaves near the dispatch when it moves the launch flop under the clock pin.
+The AXI valids still wait on the synchronizer's test-mode mux (-188.5 ps at
+place-22). The fill offer's round trip from the dispatch through the fetch
+into ``fill_data`` and the merge's direct select remain.

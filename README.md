@@ -35,7 +35,7 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps | place-7, cts-6, grt-4 ([runs](runs/rseq_slice/runs.rst)) |
-| Core clock, top, SS | 909 ps | placed: functional WNS -425 ps (open); clock tree: hold +9.9 ps after repair, setup -542 ps unrepaired | place-15 and cts-4 of the top ([runs](runs/index.rst)) |
+| Core clock, top, SS | 909 ps | placed: functional WNS -498.8 ps on one path, next -255.9 ps, TNS -32.1 ns (open); the committed tree and global route are of the previous RTL (place-15, cts-4: hold +9.9 ps after repair, setup -542 ps unrepaired) | place-21, cts-4 of the top ([runs](runs/index.rst)) |
 | Slice detailed route | no violations | 16,887 after the first pass, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration, not finished; on 11 threads the second pass stalled (open) | drt-2, drt-4 and drt-5 ([record](runs/rseq_slice/drt_second_route.rst)) |
 | Top clock tree | balanced to the slices' views | 630 ps mean insertion, 190 ps skew at SS; slices' flops 2 to 12 ps ahead of the top's mean | cts-4 ([record](runs/rseq_top/cts-4.rst)) |
 | Top global route | no overflow | none after the tree, with M4 and M5 unadjusted; setup -689.1 ps and hold -61.1 ps on the global route's wires, both unrepaired | grt-6 of the top ([record](runs/rseq_top/grt_channel_mouth.rst)) |
@@ -56,7 +56,7 @@ parasitics or on the SRAMs' typical-only views.
 | Static IR drop | 0.6% slice, 1.8% top at full load | top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | `make top-ir` on place-11, an estimate |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift at global route; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on grt-4, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
-| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,030; top 45,274, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-14 for the top) |
+| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,030; top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
 | Sign-off | `signoff` PASS at every level | not run in full yet | |
 
 The slice is larger than planned because the miss entries (40 of them, set
