@@ -49,7 +49,7 @@ parasitics or on the SRAMs' typical-only views.
 | Slice outline | about 2:1, ports on the long south edge | core 212.8 x 106.4 um, 389 signal pins on the south edge | `scripts/check_floorplan.py` |
 | Channels between slices | at most 10 um | 8 um | `make top-floorplan` |
 | SLVT cells per level | at most 28% | slice 9.00% at global route, top 0% placed | grt-4, place-7 of the top, `scripts/vt_share.py` |
-| Flops behind clock gates | at least 90% | slice 100%, top 91.92% | `scripts/gated_flops.py` on synthesized netlists |
+| Flops behind clock gates | at least 90% | slice 100%, top 91.95% (place-21) | `scripts/gated_flops.py` on synthesized netlists |
 | Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
 | One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | estimate with ideal clocks and no wires: func setup -37 ps at SS, hold -14 ps at FF, shift hold -1 ps at FF (open) | `scripts/flat_timing.py` on place-7 of the top with grt-4 slices |
