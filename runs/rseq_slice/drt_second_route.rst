@@ -132,3 +132,44 @@ stopped, since the three passes after it could not end within the session.
 We have no explanation yet. The thread count is back at 8, on which the
 same database routed twice to 70 violations, and drt-6 was started with it
 to see whether the stall follows the thread count.
+
+Two passes to a database: drt-7
+-------------------------------
+
+To carry the slice through the final stage at least once, drt-7 was asked
+for a single pass on 8 threads. The router runs the last pass that it is
+given, counting from 0, so it ran two passes, which is how the pass counts
+of the flow were found to be one too high (they are now 4 for five passes
+in the slice and 0 for one at the top). It repeated drt-2 pass for pass,
+16,887 and then 2,823 violations, in 51 and 67 minutes, so the stall of
+drt-5 did not recur on 8 threads. The second pass's table is drt-2's.
+
+The ECO was not run on it, because its reroute of 2,823 violations would
+have been another pass of an hour. The router's database went straight to
+fill and the final stage (run by hand with the flow's own steps), which
+extracts the wires and writes the GDS. The flow's final report, with the
+SPEF read for each corner::
+
+    Worst paths, slow corner
+    u_contexts.g_sram[0].u_context.u_ram/wd_in[19] (fakeram_256x128) 1091.95 1100.75   -8.80 (VIOLATED)
+    _64686_/ENA (ICGx2_ASAP7_75t_L)      1088.29 1096.41   -8.12 (VIOLATED)
+    u_contexts.g_sram[2].u_context.u_ram/wd_in[10] (fakeram_256x128) 1085.10 1085.20   -0.10 (VIOLATED)
+    Worst paths, fast corner
+    u_contexts.g_sram[1].u_context.u_ram/wd_in[66] (fakeram_256x128)  262.31  259.66   -2.65 (VIOLATED)
+    tns max -17.0
+    tns min -2.6
+
+==========================  ==============  ==============
+figure                      grt-4           drt-7 final
+==========================  ==============  ==============
+setup WNS at SS             +5.0 ps         -8.8 ps
+setup TNS                   0               -17.0 ps
+hold WNS at FF              +6.0 ps         -2.65 ps
+routing violations          n/a             2,823
+signal wire                 436,788 um      360,551 um
+==========================  ==============  ==============
+
+Three setup endpoints and one hold endpoint miss, all at SRAM inputs of the
+context store, by less than 9 ps. The hold repair of the ECO stage would
+take the one hold miss; the setup misses need a small repair on the routed
+database as well, which the ECO does not do yet.

@@ -19,11 +19,13 @@ the south edge.
 
 **The design is not signed off.** Both levels have been placed at the real
 clock and have a clock tree and a global route with no overflow; the slice's
-meets timing there. Neither has finished detailed routing: the slice's
-router reaches 70 violations after five passes in about four hours on 8
-threads, and the top's first pass needs far more than the 4 threads it has
-had so far. There is no GDS and no full sign-off run at either level yet.
-Every miss stands in `signoff/pending`.
+meets timing there. Neither has finished detailed routing. The slice has a
+first routed database after two router passes (2,823 violations left), with
+its GDS and views, and the layout, deck and timing groups of the sign-off
+have run on it; five passes reach 70 violations in about four hours on 8
+threads. The top's first pass needs far more than the 4 threads it has had
+so far. There is no full sign-off run at either level yet. Every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,7 +38,8 @@ parasitics or on the SRAMs' typical-only views.
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps | place-7, cts-6, grt-4 ([runs](runs/rseq_slice/runs.rst)) |
 | Core clock, top, SS | 909 ps | placed: functional WNS -498.8 ps on one path, next -255.9 ps, TNS -32.1 ns (open); the committed tree and global route are of the previous RTL (place-15, cts-4: hold +9.9 ps after repair, setup -542 ps unrepaired) | place-21, cts-4 of the top ([runs](runs/index.rst)) |
-| Slice detailed route | no violations | 16,887 after the first pass, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration, not finished; on 11 threads the second pass stalled (open) | drt-2, drt-4 and drt-5 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Slice detailed route | no violations | 16,887 after the first pass, 2,823 after the second, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration; on 11 threads the second pass stalled (open) | drt-2, drt-4, drt-5 and drt-7 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Slice, routed (two passes) | timing met at SS and FF | final report with extracted wires: setup -8.8 ps at SS (3 endpoints at context SRAM inputs), hold -2.65 ps at FF (1 endpoint) (open) | drt-7 ([record](runs/rseq_slice/drt_second_route.rst)) |
 | Top clock tree | balanced to the slices' views | 630 ps mean insertion, 190 ps skew at SS; slices' flops 2 to 12 ps ahead of the top's mean | cts-4 ([record](runs/rseq_top/cts-4.rst)) |
 | Top global route | no overflow | none after the tree, with M4 and M5 unadjusted; setup -689.1 ps and hold -61.1 ps on the global route's wires, both unrepaired | grt-6 of the top ([record](runs/rseq_top/grt_channel_mouth.rst)) |
 | Top detailed route | no violations | not finished: the first pass was a fifth done after 35 minutes on 4 threads (open) | drt-3 of the top ([record](runs/rseq_top/drt_first_pass.rst)) |
@@ -57,7 +60,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift at global route; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on grt-4, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,030; top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | not run in full yet | |
+| Sign-off | `signoff` PASS at every level | not run in full yet; on the slice's first routed database the layout, deck and timing groups find 130 LVS shorts, func-mode setup misses from `scan_en` and one hold miss of 2.6 ps (open) | drt-7 ([record](runs/rseq_slice/signoff_first_layout.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. At global
