@@ -33,6 +33,7 @@
   "bench": {
     "top": "rseq_tb",
     "files": [
+      "rtl/top/check_enable.sv",
       "rtl/top/context_fetch.sv",
       "rtl/top/csr_bridge.sv",
       "rtl/top/csr_regs.sv",

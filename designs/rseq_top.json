@@ -16,6 +16,7 @@
     "rtl/slice/window_check.sv",
     "rtl/slice/window_update.sv",
     "rtl/slice/write_combine_buffer.sv",
+    "rtl/top/check_enable.sv",
     "rtl/top/context_fetch.sv",
     "rtl/top/csr_bridge.sv",
     "rtl/top/csr_regs.sv",

@@ -196,7 +196,12 @@ freeze, and every exclusion carries its reason.
 
 The same runs pass on the synthesized and on the final netlist of each level,
 from three random starts and from all ones, with the slices' netlists inside
-the top.
+the top. The synchronized reset takes two clock edges to reach the logic, so
+until then the flops run from their start values. The assertions of the top's
+RTL therefore check only once the synchronized reset has been seen low
+(``check_enable``). Without that, the slice's gate-level runs around the top's
+RTL failed in their first cycle from seed 3 and from all ones, on the park
+queue's occupancy assertion.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

@@ -457,10 +457,19 @@ module early_header_buffer
     end
   end
 
+  // Checks start once the synchronized reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   // No header is read before its park is written, and no link that the list
   // follows. A park may link behind the tail of a list that is being read.
   always_ff @(posedge clk) begin
-    if (rst_n && read_issue) begin
+    if (rst_n && checks_on && read_issue) begin
       assert (!(park_write && issue_slot == park_slot));
       assert (!(staged_valid && issue_slot == staged_slot));
       assert (!(write_valid && issue_slot == write_slot));

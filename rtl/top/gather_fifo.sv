@@ -68,8 +68,17 @@ module gather_fifo #(
     end
   end
 
+  // Checks start once the synchronized reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ({1'b0, count} + {1'b0, push_count} <= (POINTER_W + 2)'(DEPTH));
     end
   end

@@ -628,8 +628,17 @@ module result_merge
 
   assign header_rest = on_header_lane & (on_header_lane - 1'b1);
 
+  // Checks start once the synchronized reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert ((header_rest & (header_rest - 1'b1)) == '0);
       assert ((on_replay_lane & (on_replay_lane - 1'b1)) == '0);
       assert ((low_beat & (low_beat - 1'b1)) == '0);

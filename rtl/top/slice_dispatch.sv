@@ -712,8 +712,17 @@ module slice_dispatch
     slice_rst_late_n <= slice_rst_n;
   end
 
+  // Checks start once the synchronized reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int s = 0; s < SLICES; s++) begin
         assert (gate_en[s] || (slice_rst_n[s] && slice_rst_late_n[s]));
       end
