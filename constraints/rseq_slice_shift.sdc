@@ -37,10 +37,9 @@ set_output_delay {*}$outside -max 450 $response_ports
 set_output_delay {*}$outside -min 0 $response_ports
 
 # Root gate enable
-# gate_en goes straight to the root clock gate, whose clock pin runs ahead of
-# the registers, so its 250 ps count from that pin and not from the mean.
-set root_gate [lindex [get_cells -filter "ref_name =~ ICG*" \
-  [get_fanout -from [get_ports gate_en] -endpoints_only -only_cells]] 0]
-set root_clock_pin [get_pins -of_objects $root_gate -filter "lib_pin_name == CLK"]
-set_input_delay -clock core_clk -reference_pin $root_clock_pin -max 250 [get_ports gate_en]
-set_input_delay -clock core_clk -reference_pin $root_clock_pin -min 0 [get_ports gate_en]
+# gate_en goes straight to the root clock gate. The sign-off counts a port's
+# budget from the registers' mean clock arrival and takes no clock gate as a
+# register clocked apart, so its 250 ps count from the mean (the functional
+# sign-off file says the same).
+set_input_delay {*}$outside -max 250 [get_ports gate_en]
+set_input_delay {*}$outside -min 0 [get_ports gate_en]

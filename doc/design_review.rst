@@ -115,9 +115,14 @@ run (``+test=...``), model or flow step that must show the fault is gone.
        registers' mean arrival the port path is short of time and fails the
        check of register arrivals on port paths.
      - medium
-     - The root gates are listed as registers clocked apart for pin timing,
-       the budget counts from the root gate's clock pin, and flat timing
-       checks the whole path from the top's flop.
+     - The flow counts the budget from the root gate's clock pin. The
+       sign-off takes no clock gate as a register clocked apart for pin
+       timing (it refused the root gate under ``[[timing.offset]]``), and
+       its check of register arrivals does not count the gate either, so
+       the sign-off constraints count the 250 ps from the registers' mean
+       arrival like every other port. That leaves the gate less setup time
+       than the flow gave it. Flat timing checks the whole path from the
+       top's flop.
      - Timing run of the slice in both modes, flat timing run.
    * - SRAMs use up the top's IR share
      - Five SRAMs at 4.0 mW draw about 1.04 W/mm2 over a slice. With VDD and

@@ -351,14 +351,14 @@ part of one cycle. The slice takes 909 - 30 - 450 = 429 ps at most inside, and
 the top has 450 ps for its flop and the wire to the slice pin.
 
 ``gate_en`` is the exception. It goes straight to the root clock gates, whose
-clock arrives about 100 ps (estimated) ahead of the slice's registers at SS.
-Counted from the registers' mean arrival the path would look 100 ps short, so
-the root gates are listed as registers clocked apart for pin timing
-(``[[timing.offset]]``) and the 250 ps budget counts from the root gate's
-clock pin. The top launches ``gate_en`` from a flop within 30 um of the
-slice's clock pin, and flat timing checks the whole path. We estimate the
-top's side at about 180 ps (100 ps of clock offset, clock to output and 30 um
-of wire).
+clock arrives ahead of the slice's registers (339 ps ahead of their mean at SS
+in the slice's first layout sign-off). The flow counts the 250 ps budget from
+the root gate's clock pin. The sign-off takes no clock gate as a register
+clocked apart for pin timing, so the sign-off constraints of both modes count
+the 250 ps from the registers' mean arrival, like every other port. Both edges
+then come later than in the flow, which leaves the root gate less setup time.
+The top launches ``gate_en`` from a flop within 30 um of the slice's clock
+pin, and flat timing checks the whole path.
 
 The only clock-domain crossings are in ``csr_bridge`` and the reset
 synchronizers. The bridge passes a four-phase handshake through two-flop

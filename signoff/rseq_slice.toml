@@ -10,7 +10,7 @@ gds = "build/rseq_slice/results/asap7/rseq_slice/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rseq_slice.sdc", "constraints/rseq_slice_scan.sdc"]
+sdc = ["constraints/rseq_slice.sdc", "constraints/rseq_slice_func.sdc", "constraints/rseq_slice_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -44,11 +44,6 @@ input_ns = [0.0, 0.450]
 [[timing.port]]
 name = ["scan_out*"]
 output_ns = [0.0, 0.450]
-
-# Root clock gate, clocked ahead of the slice's registers
-[[timing.offset]]
-name = ["u_root_gate.u_icg"]
-reason = "gate_en ends at the root clock gate, whose clock arrives ahead of the registers it feeds, so its budget counts from the gate's own clock pin"
 
 # Memories; the register files only serve the top's RTL around the slice in the bench
 [[macro]]
