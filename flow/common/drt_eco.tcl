@@ -1,7 +1,9 @@
-# Routed-database ECO: hold repair on the global route's wires, then a reroute of the
+# Routed-database ECO: hold repair on the global route's wires, a reroute of the
 # nets that the repair changed and of those that detailed routing left in
-# violation. The router's database (5_2_route_drt.odb) and its violation
-# report are kept; the result is written as 5_2_route.odb for the fill step.
+# violation, then threshold swaps on extracted parasitics. Each part runs
+# only when its settings are given. The router's database (5_2_route_drt.odb)
+# and its violation report are kept; the result is written as 5_2_route.odb
+# for the fill step.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 
@@ -51,68 +53,78 @@ if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
   utl::info FLW 966 "hold repair changed [dict size $changed] nets"
 }
 
-# Nets named in the router's report
-set report $::env(REPORTS_DIR)/5_route_drc_drt.rpt
-if { ![file exists $report] } {
-  utl::error FLW 960 "no violation report of the detailed route at $report"
-}
-set violations 0
-set named [dict create]
-set source [open $report]
-foreach line [split [read $source] "\n"] {
-  set text [string trim $line]
-  if { [string match "violation type:*" $text] } {
-    incr violations
-  } elseif { [regexp {^srcs:(.*)$} $text -> sources] } {
-    foreach item $sources {
-      if { [string match "net:*" $item] } {
-        dict set named [string range $item 4 end] 1
+if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
+  # Nets named in the router's report
+  set report $::env(REPORTS_DIR)/5_route_drc_drt.rpt
+  if { ![file exists $report] } {
+    utl::error FLW 960 "no violation report of the detailed route at $report"
+  }
+  set violations 0
+  set named [dict create]
+  set source [open $report]
+  foreach line [split [read $source] "\n"] {
+    set text [string trim $line]
+    if { [string match "violation type:*" $text] } {
+      incr violations
+    } elseif { [regexp {^srcs:(.*)$} $text -> sources] } {
+      foreach item $sources {
+        if { [string match "net:*" $item] } {
+          dict set named [string range $item 4 end] 1
+        }
       }
+    } elseif { $text ne "" && ![string match "bbox*" $text] && ![string match "comment:*" $text] } {
+      utl::error FLW 961 "unexpected line in $report: $text"
     }
-  } elseif { $text ne "" && ![string match "bbox*" $text] && ![string match "comment:*" $text] } {
-    utl::error FLW 961 "unexpected line in $report: $text"
   }
-}
-close $source
+  close $source
 
-# Rip-up
-# Supply nets keep their wiring; every other net in either list loses its
-# wires and is routed again, along new guides where the repair changed it.
-set ripped 0
-foreach name [lsort -unique [concat [dict keys $named] [dict keys $changed]]] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    utl::error FLW 962 "net $name of the violation report is not in the database"
+  # Rip-up
+  # Supply nets keep their wiring; every other net in either list loses its
+  # wires and is routed again, along new guides where the repair changed it.
+  set ripped 0
+  foreach name [lsort -unique [concat [dict keys $named] [dict keys $changed]]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 962 "net $name of the violation report is not in the database"
+    }
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
   }
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr ripped
-  }
-}
-utl::info FLW 964 "$violations violations in the detailed route, $ripped nets ripped up"
+  utl::info FLW 964 "$violations violations in the detailed route, $ripped nets ripped up"
 
-if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
-  global_route -end_incremental
-}
-# Global route may reach above the detailed route's layers (the top's
-# grt_pre.tcl), so the layers are set again once it is done.
-set layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
-if { [env_var_exists_and_non_empty MIN_CLK_ROUTING_LAYER] } {
-  lappend layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-set_routing_layers {*}$layers
-if { $ripped > 0 } {
-  detailed_route \
-    -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-    -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -verbose 1
+  if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
+    global_route -end_incremental
+  }
+  # Global route may reach above the detailed route's layers (the top's
+  # grt_pre.tcl), so the layers are set again once it is done.
+  set layers [list -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)]
+  if { [env_var_exists_and_non_empty MIN_CLK_ROUTING_LAYER] } {
+    lappend layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
+  set_routing_layers {*}$layers
+  if { $ripped > 0 } {
+    detailed_route \
+      -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
+      -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -verbose 1
+  }
+} elseif { [dict size $changed] > 0 } {
+  utl::error FLW 967 "hold repair changed [dict size $changed] nets, but no reroute is set"
 }
 
 if { ![design_is_routed] } {
   utl::error FLW 965 "nets left unrouted after the reroute"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# Threshold swaps, which write the result themselves
+if { [env_var_exists_and_non_empty ECO_VT_SETUP_MARGIN] } {
+  source $::env(ECO_VT_SCRIPT)
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}

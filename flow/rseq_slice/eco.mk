@@ -1,8 +1,19 @@
 # Slice routed-database ECO settings (flow/common/drt_eco.tcl)
-# Hold is repaired again on the global route's wires with the tree step's
-# margin, and the nets that it changes or that the router left in violation
-# are routed again for a few passes.
-SLICE_ECO_HOLD_MARGIN ?= 6
-SLICE_ECO_DRT_END_ITERATION ?= 4
+# The last misses after routing show only on extracted wires (drt-7: setup
+# -8.8 ps at three SRAM write-data pins, hold -2.6 ps at one), so they are
+# mended by threshold swaps on extracted parasitics, which need no new
+# routing. Margins in ps.
+SLICE_ECO_VT_SETUP_MARGIN ?= 5
+SLICE_ECO_VT_HOLD_MARGIN ?= 3
+# Hold repair on the global route's wires finds nothing of those, so it is
+# not run.
+SLICE_ECO_HOLD_MARGIN ?=
+# A reroute of the nets that the router leaves in violation starts with a
+# pass over the whole slice again (about half of the router's first pass on
+# the platform's small example design), so none is set while the router's
+# own five passes end near 70 violations.
+SLICE_ECO_DRT_END_ITERATION ?=
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
-  ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION)
+  ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) \
+  ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
+  ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl

@@ -91,7 +91,7 @@ $(SLICE_RESULTS)/5_2_route_drt.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,sl
 	mv $@.tmp $@
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_drt.odb $(call stamp,slice_eco, \
-    flow/rseq_slice/eco.mk flow/common/drt_eco.tcl)
+    flow/rseq_slice/eco.mk flow/common/drt_eco.tcl flow/common/eco_vt.tcl)
 	$(SLICE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_eco
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,8 +1,9 @@
 # Top routed-database ECO settings (flow/common/drt_eco.tcl)
-# Global route left hold at -61 ps at FF (grt-5), against +9.9 ps after the
-# tree, so hold is repaired again on the global route's wires with the tree
-# step's margin before the reroute.
-TOP_ECO_HOLD_MARGIN ?= 10
-TOP_ECO_DRT_END_ITERATION ?= 4
+# Hold is repaired on the global route's wires before detailed routing
+# (grt_post.tcl), so the ECO repairs none. The nets that the router's single
+# pass leaves in violation would need a reroute whose first pass again covers
+# the whole top, hours on this machine, so none is set.
+TOP_ECO_HOLD_MARGIN ?=
+TOP_ECO_DRT_END_ITERATION ?=
 TOP_ECO_ARGS = NUM_CORES=$(TOP_DRT_CORES) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
   ECO_DRT_END_ITERATION=$(TOP_ECO_DRT_END_ITERATION)

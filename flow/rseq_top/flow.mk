@@ -72,8 +72,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts,flow/r
 
 # Global route with its repairs, then detailed route and fill cells
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt,flow/rseq_top/route.mk \
-    flow/rseq_top/grt_pre.tcl)
-	$(TOP_ORFS) do-5_1_grt
+    flow/rseq_top/grt_pre.tcl flow/rseq_top/global_route.tcl)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The router's own result and report are kept beside the reroute's
 include flow/rseq_top/drt.mk flow/rseq_top/eco.mk
@@ -84,7 +84,7 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top_dr
 	mv $@.tmp $@
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(call stamp,top_eco, \
-    flow/rseq_top/eco.mk flow/common/drt_eco.tcl)
+    flow/rseq_top/eco.mk flow/common/drt_eco.tcl flow/common/eco_vt.tcl)
 	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_eco
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

@@ -1,0 +1,190 @@
+# Threshold swaps on extracted parasitics, sourced by drt_eco.tcl
+# The last setup and hold misses after routing show only with extracted
+# wires. A cell's LVT, RVT and SLVT flavours share one footprint and pin
+# layout, so swapping flavours on the failing paths needs no new routing.
+# Extraction rewrites every wire of the database it runs on, and drops the
+# router's patches (drt-8: 74,325 patch rectangles gone, thousands of
+# spacing and enclosure errors in the sign-off), so the swaps are chosen on
+# an extracted copy and applied to the database as it was before extraction.
+
+set vt_order {R L SL}
+set vt_spef $::env(RESULTS_DIR)/5_2_route_eco.spef
+# The kit's Liberty times are in ps, so the margins are too.
+set vt_setup_margin $::env(ECO_VT_SETUP_MARGIN)
+set vt_hold_margin $::env(ECO_VT_HOLD_MARGIN)
+
+proc vt_flavour {master step} {
+  global vt_order
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base flavour] } {
+    return ""
+  }
+  set index [expr {[lsearch -exact $vt_order $flavour] + $step}]
+  if { $index < 0 || $index >= [llength $vt_order] } {
+    return ""
+  }
+  set name $base[lindex $vt_order $index]
+  if { [get_lib_cells -quiet */$name] eq "" } {
+    return ""
+  }
+  return $name
+}
+
+# Data-path cells of a path, from the launching register up to the cell
+# of the endpoint, which is left alone since a clock gate can end a path
+proc vt_path_cells {path} {
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set started 0
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if { $name eq $start } {
+      set started 1
+    }
+    if { !$started || $name eq $end || [get_property $pin is_port] } {
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if { [lsearch -exact $cells $cell] < 0 } {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+
+# Cells of each endpoint's worst path under the margin, read before any
+# swap, since a swap stales the paths
+proc vt_failing {delay margin} {
+  set failing {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    lappend failing [vt_path_cells $path]
+  }
+  return $failing
+}
+
+proc vt_swap {cell master} {
+  global vt_swaps
+  puts "swap $cell [get_property [get_cells $cell] ref_name] -> $master"
+  replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+  dict set vt_swaps [[sta::sta_to_db_inst [get_cells $cell]] getName] $master
+}
+
+# A swap leaves the timer's view of the cell's nets stale (a session showed
+# -1139 ps that a fresh extraction of the written database did not), and
+# the footprint and wires are unchanged, so the extraction is read again.
+proc vt_read_parasitics {} {
+  global vt_spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $vt_spef
+  }
+}
+
+proc vt_cell_setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Extraction, one SPEF read for each corner as in the final report
+set vt_swaps [dict create]
+set vt_base $::env(RESULTS_DIR)/5_2_route_vt_base.odb
+write_db $vt_base
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $vt_spef
+vt_read_parasitics
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Setup
+# The first rounds only take RVT cells to LVT, later ones LVT to SLVT too.
+set swapped 0
+for {set round 1} {$round <= 6} {incr round} {
+  set failing [vt_failing max $vt_setup_margin]
+  if { [llength $failing] == 0 } {
+    break
+  }
+  set cells [concat {*}$failing]
+  set changed 0
+  foreach cell [lsort -unique $cells] {
+    set faster [vt_flavour [get_property [get_cells $cell] ref_name] 1]
+    if { $faster eq "" || ($round <= 2 && ![string match *_L $faster]) } {
+      continue
+    }
+    vt_swap $cell $faster
+    incr changed
+  }
+  vt_read_parasitics
+  utl::info FLW 970 "setup round $round: [llength $failing] endpoints under the margin, $changed cells swapped"
+  incr swapped $changed
+  if { $changed == 0 && $round > 2 } {
+    break
+  }
+}
+
+# Hold
+# The cell nearest each endpoint goes one flavour slower, and stays so only
+# where its own setup slack keeps the margin.
+for {set round 1} {$round <= 6} {incr round} {
+  set failing [vt_failing min $vt_hold_margin]
+  if { [llength $failing] == 0 } {
+    break
+  }
+  set changed 0
+  foreach path_cells $failing {
+    foreach cell [lreverse $path_cells] {
+      set master [get_property [get_cells $cell] ref_name]
+      set slower [vt_flavour $master -1]
+      if { $slower eq "" } {
+        continue
+      }
+      vt_swap $cell $slower
+      vt_read_parasitics
+      if { [vt_cell_setup_slack $cell] < $vt_setup_margin } {
+        vt_swap $cell $master
+        vt_read_parasitics
+        continue
+      }
+      incr changed
+      break
+    }
+  }
+  utl::info FLW 971 "hold round $round: [llength $failing] endpoints under the margin, $changed cells swapped"
+  incr swapped $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+
+utl::info FLW 972 "$swapped threshold swaps"
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 2
+report_checks -path_delay min -group_path_count 2
+report_tns -max
+report_tns -min
+file delete $vt_spef
+
+# The swaps on the database as it was before extraction
+set clean [odb::dbDatabase_create]
+odb::read_db $clean $vt_base
+set clean_block [[$clean getChip] getBlock]
+dict for {name master} $vt_swaps {
+  set inst [$clean_block findInst $name]
+  if { $inst eq "NULL" } {
+    utl::error FLW 973 "swapped cell $name is not in the database before extraction"
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    $inst swapMaster [$clean findMaster $master]
+  }
+}
+odb::write_db $clean $::env(RESULTS_DIR)/5_2_route.odb
+file delete $vt_base
