@@ -201,11 +201,24 @@ check(len(supply_ports) == 2 and supply_layers == {SUPPLY_LAYER},
 check(config.get("MIN_ROUTING_LAYER") == "M2" and config.get("MAX_ROUTING_LAYER") == SIGNAL_TOP,
       f"signal routing is set to M2..{SIGNAL_TOP} "
       f"({config.get('MIN_ROUTING_LAYER')}..{config.get('MAX_ROUTING_LAYER')})")
+def wire_layers(wire):
+    """Layers that a routed net's wire segments lie on."""
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.POINT, odb.dbWireDecoder.RECT):
+            layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
 high_wires = [
     net.getName() for net in block.getNets()
     if net.getSigType() not in ("POWER", "GROUND") and net.getWire() is not None
-    and any(layer_number(shape.getTechLayer().getName()) > layer_number(SIGNAL_TOP)
-            for shape in net.getWire().getShapes() if not shape.isVia())
+    and any(layer_number(layer) > layer_number(SIGNAL_TOP) for layer in wire_layers(net.getWire()))
 ]
 check(not high_wires, f"no signal wire above {SIGNAL_TOP}")
 

@@ -135,6 +135,7 @@ expect_edited() {
 expect floorplan design 0 python3 scripts/check_floorplan.py "$slice_odb"
 expect_edited floorplan filled 0 "$slice_legal_odb" tests/cases/checks/fill_cells.tcl python3 scripts/check_floorplan.py
 expect_edited floorplan pin_north 1 "$slice_odb" tests/cases/checks/pin_north.tcl python3 scripts/check_floorplan.py
+expect_edited floorplan wire_m7 1 "$slice_odb" tests/cases/checks/wire_m7.tcl python3 scripts/check_floorplan.py
 expect floorplan missing 2 python3 scripts/check_floorplan.py "$work/no_such_database.odb"
 
 expect channels design 0 python3 scripts/check_channels.py "$top_odb"
