@@ -43,9 +43,13 @@ top grt-2       global route, 5     n/a      n/a         n/a      9,862       n/
 top cts-2       clock tree, hold    n/a      n/a         -162.8   n/a         n/a     n/a          rseq_top/cts_slice_trunks.rst (stopped)
 top cts-3       clock tree, hold    n/a      n/a         -65.3    n/a         n/a     n/a          rseq_top/cts_slice_trunks.rst (stopped)
 top grt-3       global route, 22    n/a      n/a         n/a      300         n/a     n/a          rseq_top/cts_slice_trunks.rst (stopped)
+top place-24    detailed placement  -316.8   n/a         -26.0    5           n/a     n/a          rseq_top/first_route.rst (functional TNS -22.1 ns)
+top cts-5       clock tree, hold    -310.5   -1.43e5     +9.9     n/a         n/a     n/a          rseq_top/first_route.rst
+top grt-7       global route, 5     -399.2   -5.99e5     -13.5    30          n/a     n/a          rseq_top/first_route.rst (congestion allowed)
+top drt-4       detailed route, 1   n/a      n/a         n/a      30          87,543  n/a          rseq_top/first_route.rst
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
-For place-15, place-21 and place-22 the WNS column gives the worst
+For place-15, place-21, place-22 and place-24 the WNS column gives the worst
 functional path, and for place-21 and place-22 the TNS column is that of
 every path, scan enable included.
 

@@ -173,3 +173,112 @@ Three setup endpoints and one hold endpoint miss, all at SRAM inputs of the
 context store, by less than 9 ps. The hold repair of the ECO stage would
 take the one hold miss; the setup misses need a small repair on the routed
 database as well, which the ECO does not do yet.
+
+Five passes and threshold swaps: drt-8
+--------------------------------------
+
+drt-8 ran the flow's five passes on 8 threads from grt-4's database, beside
+the top's flow. It repeated drt-2 pass for pass (16,887, 2,823, 2,171, 133
+and 70 violations), in 48, 85, 61, 40 and about 25 minutes, slower than
+drt-2 because the machine was shared. The 70 that remain all lie within
+x 90 to 110 um and y 10 to 20 um, the middle of the south edge below the tag
+SRAM, where the clock pin, the ``gate_en`` pin and the root clock gates sit
+together with the clock trunk's wide-spaced wires:
+
+==========================  =====
+violation type              count
+==========================  =====
+metal spacing               29
+short                       12
+end-of-line keep-out        12
+cut spacing table           10
+recheck                     5
+cut short                   1
+end-of-line spacing         1
+==========================  =====
+
+A reroute of those nets would start with a pass over the whole slice again
+(half of the router's first pass on the platform's small example design),
+so the ECO stage now only swaps threshold flavours on extracted wires
+(``flow/common/eco_vt.tcl``): a cell's LVT, RVT and SLVT flavours share a
+footprint and pins, so no wire moves. Setup paths under a 5 ps margin get
+their data-path cells one flavour faster (RVT to LVT in the first two
+rounds, LVT to SLVT after), and each hold path under a 3 ps margin gets the
+cell nearest its endpoint one flavour slower, kept only where that cell's
+own setup slack stays above 5 ps. A swap leaves the timer's view of the
+cell's nets stale (one session reported -1,139 ps that a fresh extraction
+of the written database did not show), so the extraction is read again
+after every round and every hold swap.
+
+On a copy of drt-7 the swaps took setup from -8.8 to +8.6 ps and hold from
+-2.65 to +3.3 ps with 67 cells (61 for setup, 6 for hold); a fresh
+extraction of the written database gave the same figures. On drt-8:
+
+drt-8 was 0.02 ps and 0.4 ps apart from drt-7 before the swaps (setup
+-8.78 ps, hold -3.04 ps). The ECO swapped 44 cells for 8 setup endpoints and
+7 for hold in three rounds, in 8 minutes, and the flow's final report, with
+the SPEF written after fill and read for each corner, agrees with it::
+
+    Worst paths, slow corner
+    u_contexts.g_sram[0].u_context.u_ram/addr_in[4] (fakeram_256x128) 1091.78 1084.64    7.13 (MET)
+    Worst paths, fast corner (hold)
+    u_contexts.g_sram[1].u_context.u_ram/wd_in[122] (fakeram_256x128)  262.29  265.30    3.01 (MET)
+    tns max 0.0
+    tns min 0.0
+
+==========================  ==============  ==============
+figure                      drt-7 final     drt-8 final
+==========================  ==============  ==============
+router passes               2               5
+routing violations          2,823           70
+setup WNS at SS             -8.8 ps         +7.1 ps
+hold WNS at FF              -2.65 ps        +3.0 ps
+threshold swaps             0               51
+design area                 12,958 um2      12,958 um2
+==========================  ==============  ==============
+
+Fill, GDS and the four views (abstract and one timing view a corner, each in
+a session of its own) followed on drt-8's database.
+
+The ECO lost the router's patches
+---------------------------------
+
+The whole sign-off run on that first database (``signoff run
+signoff/rseq_slice.toml -j 7 --record``, 27 minutes) passed 22 checks.
+Slack and record failed only because their pending rows had nothing left
+under them (setup +1.7 ps and hold +3.0 ps in the sign-off's own
+extraction). But the run found 15,437 deck violations (13,853 of them V1 enclosure by M2) and
+21,152 routing markers, 13,573 of them M2 minimum area, where drt-7 had 56
+and none. A count of the wire opcodes of every net showed why::
+
+    5_2_route_drt.odb  paths 956,771  points 1,344,346  vias 486,837  patch rectangles 74,325
+    5_2_route.odb      paths  39,633  points   517,105  vias 486,837  patch rectangles 0
+
+Extraction in the ECO session had re-encoded every wire and dropped all of
+the router's patch rectangles, and the session then wrote that database.
+The ECO now chooses its swaps on the extracted session and applies them with
+odb to a copy of the database written before extraction. The rerun's
+database has the router's counts exactly and 50 cells on another flavour
+(51 swaps, one of them undone), and the final report again gives +7.13 ps
+and +3.01 ps.
+
+The layout, deck and timing groups were run again on the rerun's database
+(``--only lock,size,structure,crossings,layout,decks,timing --record``, 21
+minutes). Sixteen checks passed, slack among them (setup +1.7 ps, hold
++3.0 ps), and four stay open:
+
+==========  ======================================================
+check       drt-8 after the ECO
+==========  ======================================================
+routing     41 markers, all within x 95 to 99 um, y 12 to 19 um
+drc         1 (V4 spacing at 97.45, 16.98 um)
+lvs         10 shorts, in the same spot
+ir          VDD 0.80%, VSS 0.70% (the row end beside the tag SRAM)
+==========  ======================================================
+
+The seven M2 shapes that the first database's GDS lacked are not missing
+from the rerun's. Every remaining routing and deck finding sits in the one
+spot where the router's five passes also end, so a reroute of those few
+nets, or more room around the root gates, is what the slice's route still
+needs.
+

@@ -31,6 +31,7 @@ drt-3    detailed route, stopped  n/a    n/a    n/a    0          n/a         57
 drt-4    detailed route, stopped  n/a    n/a    n/a    0          43          57.24%       drt_second_route.rst
 drt-5    detailed route, stopped  n/a    n/a    n/a    0          n/a         57.24%       drt_second_route.rst
 drt-7    final, 2 route passes    -8.8   -17.0  -2.65  0          2,823       57.24%       drt_second_route.rst
+drt-8    final, 5 passes, ECO     +7.1   0      +3.0   0          70          57.24%       drt_second_route.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 The WNS of place and place-6 is the worst path of all. For place-7 it is the

@@ -88,9 +88,64 @@ fails::
 
     fail input_delay/func: gate_en: [-0.3385, -0.08853] ns against the mean clock arrival at SS (min at most 0, max at least 0.25)
 
-The entry has to name the gate in the form that the check expects; this was
-not looked into further.
+Not run in that first run: the function groups (bench, coverage, mutants
+and the netlist simulations) and the project groups.
 
-Not run: the function groups (bench, coverage, mutants and the netlist
-simulations) and the project groups, so there is no full sign-off report
-of the slice yet.
+Constraints after the first run
+-------------------------------
+
+The functional mode now reads ``constraints/rseq_slice_func.sdc`` after the
+main file, with ``scan_en`` and ``test_mode`` held at 0. The offset entry is
+gone: the sign-off takes no clock gate as a register clocked apart, so both
+modes' sign-off constraints count ``gate_en``'s 250 ps from the mean clock
+arrival, like every other port, which leaves the root gate less setup time
+than the flow gave it. A timing-group run on the same database then passed
+sdc, clocks, constrained and exceptions, and slack kept only the SRAM pins'
+misses::
+
+    fail setup/func/SS: -0.0088 ns (at least 0), set8[0]$_DFFE_PP_/QN to u_contexts.g_sram[0].u_context.u_ram/wd_in[19]; 4 of 14540 endpoints miss, by 0.01883 ns in all
+    fail hold/func/FF: -0.002648 ns (at least 0), u_contexts.u_buffer.entry_context[962]$_DFFE_PP_/QN to u_contexts.g_sram[1].u_context.u_ram/wd_in[66]; 1 of 14540 endpoints miss, by 0.002648 ns in all
+
+Whole run on drt-7
+------------------
+
+With those constraints the whole run (``signoff run signoff/rseq_slice.toml
+-j 3``, 65 minutes beside both levels' detailed routes) ended SIGNOFF FAIL
+with 21 checks passing: design, bench, coverage (100% of lines and
+branches), mutants (90% and 90%), size, equiv, rtl, structure, crossings,
+placement, macros, grid, power (42.3 mW), corners, parasitics, clocks
+(latency 343 ps, skew 102 ps, port skew 36 ps, clock slew 56 ps), electrical,
+sdc, constrained, exceptions and lock. Failed:
+
+==========  ===============================================================
+check       finding
+==========  ===============================================================
+gatesim     0 of 24: the top RTL's park-queue assertion fired in the first
+            cycle from seed 3 and from all ones (see below)
+routing     27 rule groups, 2,194 router markers, from the two-pass route
+drc         56 (M4, M5, V4 and V5 spacing, six M4 bends)
+lvs         130 shorts, from the unfinished route
+ir          VDD 0.80%, VSS 0.70% against 0.6%
+slack       setup -8.8 ps at SS (4 endpoints), hold -2.6 ps at FF (1)
+record      no row in ``runs/signoff.csv`` yet
+==========  ===============================================================
+
+The gate-level runs simulate the top's RTL around the slice's netlist. The
+reset synchronizer is two plain flops, so for two clock edges after the
+port reset falls the top's logic runs from the flops' start values, and the
+assertions, which checked whenever the synchronized reset was high, fired on
+that state (``gather_fifo.sv:73`` at time 0). The assertions now wait until
+the synchronized reset has been seen low (``check_enable``); with that gating
+written inline, a run of the design and gatesim checks on the same
+netlists passed 24 of 24.
+
+The IR peak sits at the end of a standard-cell row against the tag SRAM's
+halo (x 97.96 um, where the rows stop 1.08 um short of the SRAM at
+99.09 um). The nearest VDD strap that reaches the rails is the M5 strap at
+x 93.3 um; the next one (98.7 um) lies over the halo, past the rails' ends.
+That row end holds an 8x clock delay buffer of the tree and a 2x buffer
+beside it, so the last 4.6 um of M1 and M2 rail feed them from one side.
+Of 119,526 VDD points, 21 exceed 0.6%, all in that spot. A strap pair at
+each row end beside the SRAMs, or keeping large clock buffers off those row
+ends, would take it; both change the floorplan or the tree, so neither is in
+the routed database.

@@ -1,0 +1,48 @@
+RTL freeze
+==========
+
+The RTL is frozen at the commit that adds this record. Its logic is that of
+commit 04213a5 (top RTL round 4), from which every routed run here was made
+(drt-7 and drt-8 of the slice, grt-7 and drt-4 of the top). One change came
+after those runs: the top's assertions check only once the synchronized
+reset has been seen (``check_enable``), because the slice's gate-level runs
+failed without it. Synthesis removes assertions and that flop with them, so
+the netlists stand; the top has not been synthesized again to show it.
+
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason.
+
+Slice area and outline
+----------------------
+
+The slice's measured area comes from its routed database (drt-7, the final
+stage's database, read with odb; the later routes change no cell area, and
+threshold swaps keep each cell's footprint):
+
+=============================  ==============
+item                           area
+=============================  ==============
+standard cells with taps       5,935.2 um2
+five SRAMs                     7,022.4 um2
+total                          12,957.6 um2
+core of the current outline    212.814 x 106.380 um (22,639.2 um2)
+utilization                    57.24%
+=============================  ==============
+
+At the specification's 56% the core needs 23,138.6 um2. Kept near 2:1 on the
+row grid (0.27 um rows, 0.054 um sites), that is a core of
+215.35 x 107.46 um (398 rows), and with the 1.08 um margins on each side a
+die of 217.51 x 109.62 um. Four slices with 8 um channels then take about
+894 um of the top's width. The slice's current outline stays until the next
+floorplan change, since moving it means a new placement of both levels.
+
+Known reasons for changes after freeze
+--------------------------------------
+
+* Top placement timing: place-24 (the frozen RTL with the routed slice's
+  views) misses the -45 ps placement target by 272 ps (functional WNS
+  -316.8 ps at SS, TNS -22.1 ns over the worst 2,346 endpoints), on the
+  gate-enable, reset and merge paths that the top's timing record describes.
+* Power at one header per four cycles (47.30% against 40%, an estimate
+  without parasitics), which sits mostly in the slices' clock tree and port
+  logic.

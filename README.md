@@ -36,13 +36,13 @@ parasitics or on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps | place-7, cts-6, grt-4 ([runs](runs/rseq_slice/runs.rst)) |
-| Core clock, top, SS | 909 ps | placed: functional WNS -498.8 ps on one path, next -255.9 ps, TNS -32.1 ns (open); the committed tree and global route are of the previous RTL (place-15, cts-4: hold +9.9 ps after repair, setup -542 ps unrepaired) | place-21, cts-4 of the top ([runs](runs/index.rst)) |
-| Slice detailed route | no violations | 16,887 after the first pass, 2,823 after the second, 2,171 after the third, 70 after the fifth, 43 after an hour's guide-tile iteration; on 11 threads the second pass stalled (open) | drt-2, drt-4, drt-5 and drt-7 ([record](runs/rseq_slice/drt_second_route.rst)) |
-| Slice, routed (two passes) | timing met at SS and FF | final report with extracted wires: setup -8.8 ps at SS (3 endpoints at context SRAM inputs), hold -2.65 ps at FF (1 endpoint) (open) | drt-7 ([record](runs/rseq_slice/drt_second_route.rst)) |
-| Top clock tree | balanced to the slices' views | 630 ps mean insertion, 190 ps skew at SS; slices' flops 2 to 12 ps ahead of the top's mean | cts-4 ([record](runs/rseq_top/cts-4.rst)) |
-| Top global route | no overflow | none after the tree, with M4 and M5 unadjusted; setup -689.1 ps and hold -61.1 ps on the global route's wires, both unrepaired | grt-6 of the top ([record](runs/rseq_top/grt_channel_mouth.rst)) |
-| Top detailed route | no violations | not finished: the first pass was a fifth done after 35 minutes on 4 threads (open) | drt-3 of the top ([record](runs/rseq_top/drt_first_pass.rst)) |
+| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps; routed (drt-8 and the threshold-swap ECO), extracted: setup +7.1 ps, hold +3.0 ps at FF, TNS 0, after 51 threshold swaps | place-7, cts-6, grt-4, drt-8 ([runs](runs/rseq_slice/runs.rst)) |
+| Core clock, top, SS | 909 ps | placed: functional WNS -316.8 ps, TNS -22.1 ns (open); tree: hold +9.9 ps after repair, setup -310.5 ps unrepaired; global route: hold -13.5 ps after repair, setup -399.2 ps | place-24, cts-5, grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
+| Slice detailed route | no violations | five passes: 16,887, 2,823, 2,171, 133 and 70 (open); the passes repeat drt-2 on the same global route | drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Slice, routed | timing met at SS and FF | drt-7 (two passes): setup -8.8 ps at SS, hold -2.65 ps at FF, all at context SRAM pins; drt-8 after the ECO's threshold swaps: setup +7.1 ps, hold +3.0 ps at FF, TNS 0, after 51 threshold swaps | drt-7, drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Top clock tree | balanced to the slices' views | 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
+| Top global route | no overflow | 30 overflows left after five rounds, which the router is left to resolve (open); the rounds diverged beyond five on this placement | grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
+| Top detailed route | no violations | 87,543 violations after its one pass on 8 threads (2 h 36 min; the first attempt was killed for lack of memory) (open) | drt-4 of the top ([record](runs/rseq_top/first_route.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
@@ -51,16 +51,16 @@ parasitics or on the SRAMs' typical-only views.
 | Slice utilization | 56% | 55.93% placed, 57.24% at global route (open) | place-7, grt-4 |
 | Slice outline | about 2:1, ports on the long south edge | core 212.8 x 106.4 um, 389 signal pins on the south edge | `scripts/check_floorplan.py` |
 | Channels between slices | at most 10 um | 8 um | `make top-floorplan` |
-| SLVT cells per level | at most 28% | slice 9.00% at global route, top 0% placed | grt-4, place-7 of the top, `scripts/vt_share.py` |
+| SLVT cells per level | at most 28% | slice 9.00% on the routed slice after the ECO's swaps, top 0% placed | drt-8, place-7 of the top, `scripts/vt_share.py` |
 | Flops behind clock gates | at least 90% | slice 100%, top 91.95% (place-21) | `scripts/gated_flops.py` on synthesized netlists |
 | Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
 | One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | estimate with ideal clocks and no wires: func setup -37 ps at SS, hold -14 ps at FF, shift hold -1 ps at FF (open) | `scripts/flat_timing.py` on place-7 of the top with grt-4 slices |
 | Static IR drop | 0.6% slice, 1.8% top at full load | top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | `make top-ir` on place-11, an estimate |
-| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift at global route; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on grt-4, and on place-15 of the top with grt-4 slices |
+| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-8, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,030; top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | not run in full yet; on the slice's first routed database the layout, deck and timing groups find 130 LVS shorts, func-mode setup misses from `scan_en` and one hold miss of 2.6 ps (open) | drt-7 ([record](runs/rseq_slice/signoff_first_layout.rst)) |
+| Sign-off | `signoff` PASS at every level | slice on drt-8 after the ECO (layout, deck and timing groups): open only on routing (41 markers), drc (1), lvs (10 shorts), all in one spot at the south edge, and ir (0.80%); slack met (setup +1.7 ps, hold +3.0 ps); whole runs on drt-7 and on drt-8's first ECO database passed every function and logic check, gatesim after the assertion fix; the top has had no run (open) | drt-7, drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. At global
@@ -72,20 +72,25 @@ slices with 8 um channels need about 894 um of die width against the plan's
 
 ## Status
 
+RTL freeze is declared at the commit that adds
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst), which gives the slice's measured
+area and the outline that 56% yields. A later RTL change needs a reason from a
+report, a review finding or a failing test.
+
 Closed: the specification and its review table, the reference model and its
 generated cases, the two Murphi models of the replay protocol, the RTL of
 every unit, the self-checking testbench (twelve runs, all passing, with
-coverage and mutants at both levels), constraints by mode for both levels
-with early sign-off runs passing, the slice flow through global route with
-timing met, the top flow through global route with no overflow, the
-routed-database ECO stage, and the project's own checks with their make
-targets (each shown failing on a bad input, none yet run on routed results).
+coverage and mutants at both levels), constraints by mode for both levels,
+the slice flow to a routed database, GDS and views, the routed-database ECO
+by threshold swaps, the top flow through global route, and the project's own
+checks with their make targets (each shown failing on a bad input).
 
-Open: detailed routing at both levels, and with it GDS, views and the full
-sign-off runs; the top's timing at placement; the power ratio at one header
-per four cycles, IR and flat timing on routed netlists; the full-load rate
-over seeds; RTL freeze, which waits for the sign-off runs that may call for
-the last changes.
+Open: a clean detailed route at both levels (the slice ends its five passes
+with violations, the top has one pass); the slice's IR drop at one row end;
+the top's timing at placement; the whole sign-off run of the top and a whole
+run of the slice on its final database; the power ratio at one header per
+four cycles, IR and flat timing on routed netlists; the full-load rate over
+seeds.
 
 ## Tools
 
@@ -110,6 +115,10 @@ models need rumur (Debian package `rumur`), outside CI.
 | `make handoff` | copies the hand-off views into `build/handoff/rseq_slice` and `build/handoff/rseq_top` |
 | `make signoff` | the whole sign-off from a clean checkout, outside CI (below) |
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
+
+`runs/signoff.csv` holds the sign-off's main figures of the slice, written by
+`signoff run --record` (the whole run on drt-8 and the rerun of its layout,
+deck and timing groups) and never edited by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
