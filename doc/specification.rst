@@ -221,6 +221,12 @@ upright and take 84 um of the 98, which leaves a 14 um strip along the south
 edge for the port registers. The outline is fixed again from the measured
 cell area at RTL freeze, by the same arithmetic, and never grows after that.
 
+The flow sizes the core from the synthesized netlist, before the clock tree,
+hold buffers and repair have added their cells. Those took the first routed
+slice's standard cells 5% past the floorplan's estimate and its utilization
+from 56.0% to 57.2%, so the floorplan now counts the standard cells 5% larger
+when it sizes the core. The routed slice's figure is the one held to 56%.
+
 Floorplan
 ---------
 
@@ -249,6 +255,17 @@ The outer SRAMs are flush with the core edge, and context SRAM 1 and the tag
 SRAM stand back to back, where neither has pins. The port registers fill the
 south strip. The clock pin and ``gate_en`` sit together at the middle of the
 south edge, with the root clock gates right behind them.
+
+The standard-cell rows stop one halo short of each SRAM, so their M1 and M2
+rails reach only the M5 straps that lie beside the SRAM, not those over its
+halo. The three SRAMs with logic on both sides are therefore moved, by at
+most half the 5.4 um strap pitch, to where the spare width between the strap
+pairs on either side is shared equally, about 1.2 um from each row end to
+its strap pair. Below the tag SRAM's south-west corner, where the clock
+trunks, the tag array's pins and the traffic under the tag SRAM meet, the
+upper part of the south strip (8 um wide) gets a placement blockage, which
+the placers keep free of cells, and the clock nets keep the default routing
+rule.
 
 The port has 182 inputs and 205 outputs besides ``core_clk`` and
 ``core_rst_n``, 389 pins in all. They leave the south edge on M3 and M5, where

@@ -4,6 +4,11 @@
 export FLOORPLAN_DIR = $(WORK_HOME)/floorplan
 export SLICE_UTILIZATION = 56
 export SLICE_ASPECT = 2.0
+# Standard-cell area of the routed slice over the floorplan's estimate from
+# the synthesized netlist: the clock tree, hold buffers and repair took the
+# first routed slice (drt-7) from about 5,650 to 5,935 um2, and its
+# utilization from 56.0% to 57.2%.
+export SLICE_CELL_GROWTH = 1.05
 -include $(FLOORPLAN_DIR)/outline.mk
 
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl

@@ -35,6 +35,14 @@ PIN_WIDTH = 0.024
 PIN_LENGTH = 0.5
 CLOCK_GAP = 1.0
 
+# M5 supply strap pairs of the grid (flow/rseq_slice/pdn.tcl): VDD and VSS,
+# 0.12 um wide and 0.072 um apart, every 5.4 um, the first centred 0.3 um past the core's
+# west edge. The rows stop one halo short of an SRAM, so their M1 and M2
+# rails reach no strap that lies over the halo.
+M5_STRAP_OFFSET = 0.24
+M5_STRAP_PITCH = 5.4
+M5_STRAP_PAIR = 0.12 + 0.072 + 0.12
+
 TRACE_DEPTH = 8
 TRACE_FANOUT = 64
 
@@ -114,6 +122,7 @@ macro_area = sum(area(inst.getMaster()) for inst in macros)
 halo_x = float(os.environ["MACRO_ROWS_HALO_X"])
 halo_y = float(os.environ["MACRO_ROWS_HALO_Y"])
 utilization = float(os.environ["SLICE_UTILIZATION"]) / 100.0
+growth = float(os.environ["SLICE_CELL_GROWTH"])
 aspect = float(os.environ["SLICE_ASPECT"])
 
 
@@ -133,7 +142,39 @@ def layout(core_width, core_height):
         (context_rams[2], east[0], "MY"),
         (context_rams[3], east[1], "R0"),
     ]
-    return [(inst, snap_down(x, SITE), ram_y, orient) for inst, x, orient in places], column, middle
+    aligned = []
+    for index, (inst, x, orient) in enumerate(places):
+        if 0 < index < len(places) - 1:
+            x = strap_aligned(x)
+        aligned.append((inst, snap_down(x, SITE), ram_y, orient))
+    return aligned, column, middle
+
+
+def strap_aligned(x):
+    """Nearest SRAM place whose row ends on both sides have a strap pair close by.
+
+    In the first routed slice a row end 4.6 um from its nearest strap, beside
+    the tag SRAM, held the worst IR drop (0.80% against 0.6%). The SRAMs
+    between logic on both sides are moved by at most half a strap pitch so
+    that the spare width of the strap pitches that the SRAM and its halos
+    span is shared equally between the two row ends.
+    """
+    span = ram_width + 2 * halo_x
+    pitches = math.ceil((span + M5_STRAP_PAIR) / M5_STRAP_PITCH)
+    gap = (pitches * M5_STRAP_PITCH - span - M5_STRAP_PAIR) / 2
+    # Lower edge of the strap pair west of the SRAM, for each strap index
+    shift = halo_x + M5_STRAP_PAIR + gap + M5_STRAP_OFFSET
+    index = round((x - shift) / M5_STRAP_PITCH)
+    return index * M5_STRAP_PITCH + shift
+
+
+def row_end_gaps(x):
+    """Distances from the row ends beside an SRAM to the nearest strap pair inside the rows."""
+    west_end = x - halo_x
+    east_end = x + ram_width + halo_x
+    west = (west_end - M5_STRAP_OFFSET - M5_STRAP_PAIR) % M5_STRAP_PITCH
+    east = (M5_STRAP_OFFSET - east_end) % M5_STRAP_PITCH
+    return west, east
 
 
 def tap_count(core_width, core_height, places):
@@ -160,12 +201,15 @@ def tap_count(core_width, core_height, places):
     return count
 
 
-# Core size: the core is sized so that standard cells, taps and SRAMs fill
-# the specification's utilization, with the outline about twice as wide as tall.
+# Core size: the core is sized so that standard cells, taps and SRAMs of the
+# routed slice fill the specification's utilization, with the outline about
+# twice as wide as tall. The standard cells grow by the clock tree, hold
+# buffers and repair after this estimate (SLICE_CELL_GROWTH).
 taps = 0
 for _ in range(4):
     total = cell_area + scan_area + buffer_area + taps * area(tap_master) + macro_area
-    core_area = total / utilization
+    routed = (total - macro_area) * growth + macro_area
+    core_area = routed / utilization
     core_height = max(snap(math.sqrt(core_area / aspect), ROW), snap(ram_height + MIN_STRIP, ROW))
     core_width = snap(core_area / core_height, SITE)
     places, column, middle = layout(core_width, core_height)
@@ -174,6 +218,7 @@ for _ in range(4):
 die_width = core_width + 2 * MARGIN
 die_height = core_height + 2 * MARGIN
 measured = total / (core_width * core_height)
+expected = routed / (core_width * core_height)
 
 print("Slice core from the synthesized netlist (um2)")
 print(f"  standard cells            {cell_area:10.1f}  ({len(cells)} cells)")
@@ -182,11 +227,15 @@ print(f"  port buffers              {buffer_area:10.1f}  ({len(signal_ports) - 1
 print(f"  taps and endcaps          {taps * area(tap_master):10.1f}  ({taps} cells)")
 print(f"  SRAMs                     {macro_area:10.1f}  ({len(macros)} x {ram_width} x {ram_height})")
 print(f"  total                     {total:10.1f}")
-print(f"  core at {utilization:.0%}               {total / utilization:10.1f}")
+print(f"  routed, cells x {growth:.3f}      {routed:10.1f}")
+print(f"  core at {utilization:.0%}               {routed / utilization:10.1f}")
 print(f"  core {core_width:.3f} x {core_height:.3f} um = {core_width * core_height:.1f} um2, "
-      f"utilization {measured:.2%}, aspect {core_width / core_height:.2f}")
+      f"utilization {measured:.2%} here and {expected:.2%} routed, aspect {core_width / core_height:.2f}")
 print(f"  die {die_width:.3f} x {die_height:.3f} um")
 print(f"  logic columns {column:.2f} um, middle {2 * middle:.2f} um around the tag SRAM")
+for inst, x, _, _ in places:
+    west, east = row_end_gaps(x)
+    print(f"  {inst.getName():40s} x {MARGIN + x:7.3f}  row end to strap pair: west {west:.2f} um, east {east:.2f} um")
 
 # Data flow of each port: the SRAMs that it reaches within a few cells
 ram_centre = {
