@@ -131,33 +131,52 @@ for {set round 1} {$round <= 6} {incr round} {
 }
 
 # Hold
-# The cell nearest each endpoint goes one flavour slower, and stays so only
-# where its own setup slack keeps the margin.
+# In each round the cell nearest each failing endpoint that has a slower
+# flavour and has not been tried goes one flavour slower, all at once. After
+# one read of the extraction, a swapped cell whose own setup slack fell under
+# the margin goes back. One read per step: with a read after every single
+# swap, the routed slice of this outline (about 100 hold endpoints under the
+# margin after the setup swaps) took over two minutes a swap.
+set vt_tried [dict create]
 for {set round 1} {$round <= 6} {incr round} {
   set failing [vt_failing min $vt_hold_margin]
   if { [llength $failing] == 0 } {
     break
   }
-  set changed 0
+  set trial [dict create]
   foreach path_cells $failing {
     foreach cell [lreverse $path_cells] {
+      if { [dict exists $vt_tried $cell] || [dict exists $trial $cell] } {
+        continue
+      }
       set master [get_property [get_cells $cell] ref_name]
       set slower [vt_flavour $master -1]
       if { $slower eq "" } {
         continue
       }
+      dict set trial $cell $master
       vt_swap $cell $slower
-      vt_read_parasitics
-      if { [vt_cell_setup_slack $cell] < $vt_setup_margin } {
-        vt_swap $cell $master
-        vt_read_parasitics
-        continue
-      }
-      incr changed
       break
     }
   }
-  utl::info FLW 971 "hold round $round: [llength $failing] endpoints under the margin, $changed cells swapped"
+  if { [dict size $trial] == 0 } {
+    utl::info FLW 971 "hold round $round: [llength $failing] endpoints under the margin, no cell left to swap"
+    break
+  }
+  vt_read_parasitics
+  set undone 0
+  dict for {cell master} $trial {
+    dict set vt_tried $cell 1
+    if { [vt_cell_setup_slack $cell] < $vt_setup_margin } {
+      vt_swap $cell $master
+      incr undone
+    }
+  }
+  if { $undone > 0 } {
+    vt_read_parasitics
+  }
+  set changed [expr { [dict size $trial] - $undone }]
+  utl::info FLW 971 "hold round $round: [llength $failing] endpoints under the margin, [dict size $trial] cells swapped, $undone of them back"
   incr swapped $changed
   if { $changed == 0 } {
     break

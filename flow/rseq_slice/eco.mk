@@ -8,11 +8,12 @@ SLICE_ECO_VT_HOLD_MARGIN ?= 3
 # Hold repair on the global route's wires finds nothing of those, so it is
 # not run.
 SLICE_ECO_HOLD_MARGIN ?=
-# A reroute of the nets that the router leaves in violation starts with a
-# pass over the whole slice again (about half of the router's first pass on
-# the platform's small example design), so none is set while the router's
-# own five passes end near 70 violations.
-SLICE_ECO_DRT_END_ITERATION ?=
+# The nets that the router leaves in violation are ripped up and routed
+# again. Such a reroute starts with a pass over the whole slice; with the
+# room at the tag SRAM's corner the router's first pass takes about 12
+# minutes and its five passes leave one short, so three passes of the
+# reroute are allowed.
+SLICE_ECO_DRT_END_ITERATION ?= 2
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) \
   ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
