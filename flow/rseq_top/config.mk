@@ -91,7 +91,13 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_join.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_release.tcl
 else
 export GPL_TIMING_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 endif
+
+# Setup repair after detailed placement (place_repair.tcl) works on this
+# share of the violating endpoints, which bounds its time on the spine's many
+# near-critical paths.
+export PLACE_REPAIR_TNS_PERCENT ?= 20
 
 # Stages after placement
 include $(TOP_FLOW_DIR)/cts.mk

@@ -1,0 +1,30 @@
+# Setup repair on the legal placement, at SS with the placement's wire estimate
+# Placement alone leaves the spine's long wires as the placer drew them: a
+# reset or enable that fans out along 800 um of spine reaches its far loads
+# through whatever repair_design gave it for slew and load, and the AXI
+# ports' buffers keep the smallest size. This step sizes, rebuffers and
+# clones on the worst setup paths, then legalizes again. Hold is left to the
+# step after the clock tree, where the tree's latency is known.
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# scan_en and test_mode hold one value in each sign-off mode (the flow times
+# them at the core clock only so that the shift paths get hold repair), so
+# their fanout is no setup target here. The false path lives only in this
+# session; the written constraints keep them timed.
+set_false_path -from [get_ports {scan_en test_mode}]
+
+set before_cells [llength [$block getInsts]]
+set before_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+utl::info FLW 941 [format "Before placement repair: setup WNS %.1f ps, TNS %.1f ps" $before_wns $before_tns]
+
+repair_timing_helper -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT)
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set after_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set after_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+utl::info FLW 942 [format "After placement repair: setup WNS %.1f ps, TNS %.1f ps, %d cells added" \
+  $after_wns $after_tns [expr { [llength [$block getInsts]] - $before_cells }]]
