@@ -1,4 +1,4 @@
-# Routed-database ECO: hold repair on the global route's wires, a reroute of the
+# Routed-database ECO: slew and hold repair on the global route's wires, a reroute of the
 # nets that the repair changed and of those that detailed routing left in
 # violation, then threshold swaps on extracted parasitics. Each part runs
 # only when its settings are given. The router's database (5_2_route_drt.odb)
@@ -10,10 +10,13 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set changed [dict create]
 
-# Hold repair
-# ECO_HOLD_MARGIN (ps) empty skips it. Cells already placed are locked
-# through legalization, so only the new buffers move.
-if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
+# Slew and hold repair on the global route's wires
+# ECO_SLEW_MARGIN (percent) empty skips the slew repair, ECO_HOLD_MARGIN (ps)
+# empty the hold repair. Cells already placed are locked through
+# legalization, so only new buffers move; a resized cell keeps its place.
+set eco_slew [env_var_exists_and_non_empty ECO_SLEW_MARGIN]
+set eco_hold [env_var_exists_and_non_empty ECO_HOLD_MARGIN]
+if { $eco_slew || $eco_hold } {
   global_route -start_incremental
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
@@ -28,7 +31,15 @@ if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
     }
   }
 
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # The extracted wires of a routed database give some long nets more slew
+  # than the global route's estimate that the earlier repairs saw, so the
+  # slew repair here works to a margin under the limit.
+  if { $eco_slew } {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  }
+  if { $eco_hold } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  }
   detailed_placement
   check_placement -verbose
 
@@ -50,7 +61,7 @@ if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
   }
   report_worst_slack -min
   report_tns -min
-  utl::info FLW 966 "hold repair changed [dict size $changed] nets"
+  utl::info FLW 966 "repair on the global route's wires changed [dict size $changed] nets"
 }
 
 if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
@@ -85,6 +96,11 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
   foreach name [lsort -unique [concat [dict keys $named] [dict keys $changed]]] {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
+      # The report drops the escapes that the database keeps on a bus
+      # bit's brackets
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
+    if { $net eq "NULL" } {
       utl::error FLW 962 "net $name of the violation report is not in the database"
     }
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
@@ -98,7 +114,7 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
   }
   utl::info FLW 964 "$violations violations in the detailed route, $ripped nets ripped up"
 
-  if { [env_var_exists_and_non_empty ECO_HOLD_MARGIN] } {
+  if { $eco_slew || $eco_hold } {
     global_route -end_incremental
   }
   # Global route may reach above the detailed route's layers (the top's
@@ -115,7 +131,7 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
       -verbose 1
   }
 } elseif { [dict size $changed] > 0 } {
-  utl::error FLW 967 "hold repair changed [dict size $changed] nets, but no reroute is set"
+  utl::error FLW 967 "repair changed [dict size $changed] nets, but no reroute is set"
 }
 
 if { ![design_is_routed] } {

@@ -4,13 +4,14 @@ export LAYER_PARASITICS_FILE = $(SLICE_FLOW_DIR)/wire_rc.tcl
 # BUFx4 and BUFx8 only, no dummy loads, and clusters of up to 30 sinks. With
 # BUFx12 and the stock clusters the tree took 340 um2 (6% of the cells),
 # since each of the 200 stage gates got a three-level tree of its own.
+# Leaf clusters of at most 40 um: on drt-9 a BUFx8 leaf with 30 flops over
+# 57 um gave 69 ps of clock slew at TT against the sign-off's 60 ps.
 # No non-default rule: the root nets' wide spacing met the tag SRAM's pins
 # and the ports' traffic at the SRAM's south-west corner, where the second
-# routed slice's violations all lay; at these lengths the plain rule holds
-# the clock slew.
+# routed slice's violations all lay.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L} -root_buf BUFx8_ASAP7_75t_L \
-  -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none
+  -sink_clustering_size 30 -sink_clustering_max_diameter 40 -apply_ndr none
 
 export PRE_CTS_TCL = $(SLICE_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl

@@ -8,6 +8,12 @@ SLICE_ECO_VT_HOLD_MARGIN ?= 3
 # Hold repair on the global route's wires finds nothing of those, so it is
 # not run.
 SLICE_ECO_HOLD_MARGIN ?=
+# Slew repair on the global route's wires, to this margin (percent) under
+# the limit: on drt-9 the extracted wires gave 17 pins up to 394 ps of slew
+# against the sign-off's 320 ps (test_mode's branches to the clock gates'
+# SE pins and two clock-gate enables), which the repairs before routing had
+# seen under the limit.
+SLICE_ECO_SLEW_MARGIN ?= 25
 # The nets that the router leaves in violation are ripped up and routed
 # again. Such a reroute starts with a pass over the whole slice; with the
 # room at the tag SRAM's corner the router's first pass takes about 12
@@ -15,6 +21,7 @@ SLICE_ECO_HOLD_MARGIN ?=
 # reroute are allowed.
 SLICE_ECO_DRT_END_ITERATION ?= 2
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
+  ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
   ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) \
   ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
   ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl
