@@ -241,3 +241,22 @@ run (``+test=...``), model or flow step that must show the fault is gone.
      - ``+test=replay`` (late parks with 6 to 10 waiting headers on every
        slice, which fails on the eight-entry queue).
 
+   * - Row ends beside the SRAMs far from a strap
+     - The rows stop one halo short of each SRAM, so their M1 and M2 rails
+       reach only the M5 straps beside the SRAM. Where a strap pair fell over
+       the halo, the last 4.6 um of rail fed an 8x clock buffer from one side,
+       and the slice's static drop reached 0.80% against its 0.6% share.
+     - medium
+     - The SRAMs with logic on both sides are placed so that each row end
+       beside them lies about 1.2 um from a strap pair (specification,
+       Floorplan, Slice).
+     - The slice's IR check in the sign-off run (0.539% on the third routed
+       slice).
+   * - Outline sized before the tree and the repairs
+     - The core was sized from the synthesized netlist at 56%, and the clock
+       tree, hold buffers and repair then took the routed slice to 57.2%.
+     - low
+     - The floorplan counts the standard cells 5% larger when it sizes the
+       core (specification, Sizes).
+     - The project's floorplan check on the routed slice (56.07% on the
+       third routed slice).

@@ -32,9 +32,15 @@ drt-4    detailed route, stopped  n/a    n/a    n/a    0          43          57
 drt-5    detailed route, stopped  n/a    n/a    n/a    0          n/a         57.24%       drt_second_route.rst
 drt-7    final, 2 route passes    -8.8   -17.0  -2.65  0          2,823       57.24%       drt_second_route.rst
 drt-8    final, 5 passes, ECO     +7.1   0      +3.0   0          70          57.24%       drt_second_route.rst
+place-9  global placement         +7.1   0      -9.9   n/a        n/a         54.87%       drt_corner_room.rst
+cts-8    clock tree               +6.9   0      +6.0   n/a        n/a         n/a          drt_corner_room.rst
+grt-6    global route             +5.1   0      +6.0   0          n/a         n/a          drt_corner_room.rst
+drt-9    final, 5 passes, ECO     +5.3   0      +3.0   0          0           56.07%       drt_corner_room.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
-The WNS of place and place-6 is the worst path of all. For place-7 it is the
+From place-9 on the core is 215.03 x 107.73 um, sized for the routed
+slice (drt_corner_room.rst), and drt-9's utilization is that of its final
+database with fill cells left out. The WNS of place and place-6 is the worst path of all. For place-7 it is the
 worst functional path, because its worst path of all (-57.4 ps) runs from
 ``scan_en``, which is held in every sign-off mode and is not buffered before
 repair. place-8 had no place report.

@@ -10,22 +10,24 @@ duplicate or out of window with the updated window, one header per cycle at
 four hardened slices (`rseq_slice`, a 4-way, 256-set cache each) under the top
 level (`rseq_top`), on ASAP7 with 29 SRAMs.
 
-![Placed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_place.png)
+![Routed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_route.png)
 
-The picture is the slice after global placement (run place-7, `make
-slice-image`, drawn by `flow/rseq_slice/layout_image.py`): the five SRAMs in
-blue, flops in green, the M7 supply straps in orange and the port pins along
-the south edge.
+The picture is the routed slice's final database (run drt-9, drawn by
+`flow/rseq_slice/layout_image.py`): the five SRAMs in blue, flops in green,
+other cells and fill in grey, the M7 supply straps in orange and the port
+pins along the south edge. The white box below the tag SRAM's south-west
+corner is the placement blockage that keeps the router room there.
 
-**The design is not signed off.** Both levels have been placed at the real
-clock and have a clock tree and a global route with no overflow; the slice's
-meets timing there. Neither has finished detailed routing. The slice has a
-first routed database after two router passes (2,823 violations left), with
-its GDS and views, and the layout, deck and timing groups of the sign-off
-have run on it; five passes reach 70 violations in about four hours on 8
-threads. The top's first pass needs far more than the 4 threads it has had
-so far. There is no full sign-off run at either level yet. Every miss
-stands in `signoff/pending`.
+**The design is not signed off.** The slice has a routed database with no
+routing violation (drt-9), its GDS and views, and a whole sign-off run that
+passed 21 checks, IR (0.539%), DRC, LVS and timing among them. It fails on
+clock-pin slew at TT (69.3 ps against 60 ps, on one leaf of the tree) and on
+signal slew at 17 pins (up to 394 ps against 320 ps), which the flow's
+smaller leaf clusters and the ECO's slew repair address in the next route.
+The top has been placed again on the slice's new outline, with a setup
+repair after placement (functional WNS -151.6 ps against the -45 ps target);
+it has no route on this outline and no sign-off run. Every miss stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -36,39 +38,39 @@ parasitics or on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +33.7 ps; clock tree: +7.7 ps, hold +6.0 ps; global route: +5.0 ps, hold +6.0 ps; routed (drt-8 and the threshold-swap ECO), extracted: setup +7.1 ps, hold +3.0 ps at FF, TNS 0, after 51 threshold swaps | place-7, cts-6, grt-4, drt-8 ([runs](runs/rseq_slice/runs.rst)) |
-| Core clock, top, SS | 909 ps | placed: functional WNS -316.8 ps, TNS -22.1 ns (open); tree: hold +9.9 ps after repair, setup -310.5 ps unrepaired; global route: hold -13.5 ps after repair, setup -399.2 ps | place-24, cts-5, grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
-| Slice detailed route | no violations | five passes: 16,887, 2,823, 2,171, 133 and 70 (open); the passes repeat drt-2 on the same global route | drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
-| Slice, routed | timing met at SS and FF | drt-7 (two passes): setup -8.8 ps at SS, hold -2.65 ps at FF, all at context SRAM pins; drt-8 after the ECO's threshold swaps: setup +7.1 ps, hold +3.0 ps at FF, TNS 0, after 51 threshold swaps | drt-7, drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
-| Top clock tree | balanced to the slices' views | 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
-| Top global route | no overflow | 30 overflows left after five rounds, which the router is left to resolve (open); the rounds diverged beyond five on this placement | grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
-| Top detailed route | no violations | 87,543 violations after its one pass on 8 threads (2 h 36 min; the first attempt was killed for lack of memory) (open) | drt-4 of the top ([record](runs/rseq_top/first_route.rst)) |
+| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +6.9 ps, hold +6.0 ps; global route: +5.1 ps, hold +6.0 ps; routed and extracted, after the ECO: setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0, after 314 threshold swaps; the sign-off's own extraction agrees (+5.3 ps, +3.0 ps) | place-9, cts-8, grt-6, drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -187.9 ps, TNS -3.1 ns (place-25), -151.6 ps and -21.4 ns with an RTL change not kept (place-26) (open); place-24 on the previous outline: -316.8 ps before any repair; its tree and global route: hold +9.9 ps and -13.5 ps after repair, setup -310.5 ps and -399.2 ps unrepaired | place-25, place-26 ([record](runs/rseq_top/place_repair.rst)); place-24, cts-5, grt-7 ([record](runs/rseq_top/first_route.rst)) |
+| Slice detailed route | no violations | five passes: 16,444, 2,744, 2,091, 52 and 1 in 39 minutes on 8 threads; the ECO's reroute of that one net left none | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Slice, routed | timing met at SS and FF | setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0 (flow and sign-off extraction); the router left setup at -35.7 ps, which 298 threshold swaps took back | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Top clock tree | balanced to the slices' views | on the previous outline: 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
+| Top global route | no overflow | on the previous outline: 30 overflows left after five rounds, which the router is left to resolve (open); no global route on the current one | grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
+| Top detailed route | no violations | on the previous outline: 87,543 violations after its one pass on 8 threads (2 h 36 min; the first attempt was killed for lack of memory) (open) | drt-4 of the top ([record](runs/rseq_top/first_route.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 55.93% placed, 57.24% at global route (open) | place-7, grt-4 |
-| Slice outline | about 2:1, ports on the long south edge | core 212.8 x 106.4 um, 389 signal pins on the south edge | `scripts/check_floorplan.py` |
+| Slice utilization | 56% | 56.07% routed (54.87% placed, before the tree and repairs) | drt-9, `scripts/check_floorplan.py` |
+| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-9, `scripts/check_floorplan.py` |
 | Channels between slices | at most 10 um | 8 um | `make top-floorplan` |
-| SLVT cells per level | at most 28% | slice 9.00% on the routed slice after the ECO's swaps, top 0% placed | drt-8, place-7 of the top, `scripts/vt_share.py` |
+| SLVT cells per level | at most 28% | slice 9.26% on the routed slice after the ECO's swaps, top 0% placed | drt-9, place-7 of the top, `scripts/vt_share.py` |
 | Flops behind clock gates | at least 90% | slice 100%, top 91.95% (place-21) | `scripts/gated_flops.py` on synthesized netlists |
 | Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
 | One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | estimate with ideal clocks and no wires: func setup -37 ps at SS, hold -14 ps at FF, shift hold -1 ps at FF (open) | `scripts/flat_timing.py` on place-7 of the top with grt-4 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | `make top-ir` on place-11, an estimate |
-| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-8, and on place-15 of the top with grt-4 slices |
+| Static IR drop | 0.6% slice, 1.8% top at full load | slice 0.539% (3.77 mV) at sign-off; top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | drt-9 sign-off; `make top-ir` on place-11, an estimate |
+| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-9, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
-| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,030; top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice on drt-8 after the ECO (layout, deck and timing groups): open only on routing (41 markers), drc (1), lvs (10 shorts), all in one spot at the south edge, and ir (0.80%); slack met (setup +1.7 ps, hold +3.0 ps); whole runs on drt-7 and on drt-8's first ECO database passed every function and logic check, gatesim after the assertion fix; the top has had no run (open) | drt-7, drt-8 ([record](runs/rseq_slice/drt_second_route.rst)) |
+| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-9: 21 passed; open on clocks (clock-pin slew 69.3 ps at TT against 60 ps) and electrical (17 pins over 320 ps), while routing, drc, lvs and ir passed and only their pending rows remained; the top has had no run (open) | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
-by the full-load rate) and the write-combining buffer are flops. At global
-route (grt-4) its standard cells, taps, tree and hold buffers take 5,935 um2
-and its five SRAMs 7,022 um2. At 56% that needs a core of 215.35 x 107.46 um
-(398 rows), or a die of 217.51 x 109.62 um with the 1.08 um margins, so four
-slices with 8 um channels need about 894 um of die width against the plan's
-830. The current outline (core 212.81 x 106.38 um) is 1.2 points over 56%.
+by the full-load rate) and the write-combining buffer are flops. The flow
+now sizes the core for the routed slice (standard cells counted 5% larger
+than the synthesized estimate): core 215.03 x 107.73 um, die
+217.19 x 109.89 um, and the routed slice (drt-9) fills 56.07% of it. Four
+slices with 8 um channels take 898.56 um of the top's die width against the
+plan's 830.
 
 ## Status
 
@@ -85,12 +87,10 @@ the slice flow to a routed database, GDS and views, the routed-database ECO
 by threshold swaps, the top flow through global route, and the project's own
 checks with their make targets (each shown failing on a bad input).
 
-Open: a clean detailed route at both levels (the slice ends its five passes
-with violations, the top has one pass); the slice's IR drop at one row end;
-the top's timing at placement; the whole sign-off run of the top and a whole
-run of the slice on its final database; the power ratio at one header per
-four cycles, IR and flat timing on routed netlists; the full-load rate over
-seeds.
+Open: the slice's clock-pin and signal slew at sign-off; the top's timing
+at placement; the top's route on the current outline, its GDS and its whole
+sign-off run; the power ratio at one header per four cycles, IR and flat
+timing on routed netlists; the full-load rate over seeds.
 
 ## Tools
 
@@ -117,8 +117,8 @@ models need rumur (Debian package `rumur`), outside CI.
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the whole run on drt-8 and the rerun of its layout,
-deck and timing groups) and never edited by hand.
+`signoff run --record` (the last is the whole run on drt-9) and never edited
+by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
