@@ -49,10 +49,11 @@ top grt-7       global route, 5     -399.2   -5.99e5     -13.5    30          n/
 top drt-4       detailed route, 1   n/a      n/a         n/a      30          87,543  n/a          rseq_top/first_route.rst
 top place-25    placement, repair   -187.9   -3.1e3      -55.0    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional)
 top place-26    placement, repair   -151.6   -2.14e4     -54.4    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional, RTL not kept)
+top place-27    placement, repair   -67.4    -5.5e3      -55.3    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
-For place-15, place-21, place-22, place-24, place-25 and place-26 the WNS
-column gives the worst functional path (for place-25 and place-26 with the
+For place-15, place-21, place-22 and place-24 to place-27 the WNS column
+gives the worst functional path (for place-25 to place-27 with the
 functional TNS over the worst 2,346 endpoints, after the setup repair that
 placement now runs, and against the slice's views after its clock
 tree), and for place-21 and place-22 the TNS column is that of every path,

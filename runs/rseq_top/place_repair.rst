@@ -2,8 +2,8 @@ Top placement with setup repair: place-25 to place-27
 =====================================================
 
 The top was placed again on a new machine, against views of the slice of the
-new outline (drt_corner_room.rst of the slice) after its clock tree
-(``make slice-cts-views``: abstract, slow and fast, each in a session of
+new outline (drt_corner_room.rst of the slice) after its first clock tree,
+cts-8 (``make slice-cts-views``: abstract, slow and fast, each in a session of
 its own). Those views carry the slice's clock latency with the placement's
 wire estimate, so the figures here are not comparable with place-24, which
 used the routed slice's views (first_route.rst).
@@ -90,3 +90,41 @@ A second RTL change was tried on the bench only: the victim buffer took
 gate. Reservations then came a cycle later, and the full-load phase of
 ``test=workload`` fell to 94.16 headers per 100 cycles, under the bench's
 95% check, so it was not kept either.
+
+place-27
+--------
+
+The committed RTL again, with the reset flops under the slices' pins and
+the repair at 20%, from a new synthesis and placement. Global placement came
+out as in place-25 (-364.4 ps before the repair against -364.2 ps)::
+
+    [INFO FLW-0941] Before placement repair: setup WNS -364.4 ps, TNS -91570.6 ps
+    [INFO FLW-0942] After placement repair: setup WNS -67.4 ps, TNS -5480.2 ps, 0 cells added
+    slow  functional setup WNS    -67.4 ps
+    slow  functional setup TNS    -5480.2 ps over the worst 2346 endpoints
+
+The repair resized 1,171 cells (978 threshold swaps), inserted 40 buffers
+and removed 41, in 26 minutes. Of the functional endpoints 295 are negative
+and 21 are worse than the -45 ps target:
+
+=========  ====================================================================
+slack      path
+=========  ====================================================================
+-67.4 ps   ``u_dispatch.miss_credit[0]`` to ``u_dispatch.gate_en[0]``
+-59.0 ps   ``u_slice0/resp_id[1]`` to ``u_merge.direct_select[13]`` (and
+           seven more bits down to -47.6 ps)
+-53.7 ps   ``u_victims.axi_awaddr[49]`` to its port
+-52.2 ps   ``u_fetch.axi_araddr[19]`` to its port
+-51.5 ps   ``u_inflight.body[1][430]`` to ``scan_out[1]``
+-49.4 ps   ``u_merge.u_result_order.nonempty`` to ``u_merge.res_out_data[10]``
+-49.1 ps   ``u_merge.lane_select[3]`` to ``u_dispatch.next_id[7][1]`` (and
+           three more entries)
+-46.8 ps   ``u_core_reset.u_sync.sync_out`` to ``axi_wvalid``
+=========  ====================================================================
+
+The clock-gate enable of the victim buffer's ``in_use`` flags, -68.3 ps in
+place-25, is no longer among them. The placement target of -45 ps is missed
+by 22.4 ps. What is left: the gate-enable terms of slice 0 that the launch
+flop under the clock pin waits for, the slices' ``resp_id`` into the merge
+(about 380 ps of wire to the middle of the spine), the AXI output ports, the
+last flop of scan chain 1, and the merge's lane selects into the dispatch.

@@ -25,7 +25,7 @@ clock-pin slew at TT (69.3 ps against 60 ps, on one leaf of the tree) and on
 signal slew at 17 pins (up to 394 ps against 320 ps), which the flow's
 smaller leaf clusters and the ECO's slew repair address in the next route.
 The top has been placed again on the slice's new outline, with a setup
-repair after placement (functional WNS -151.6 ps against the -45 ps target);
+repair after placement (functional WNS -67.4 ps against the -45 ps target);
 it has no route on this outline and no sign-off run. Every miss stands in
 `signoff/pending`.
 
@@ -39,7 +39,7 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +6.9 ps, hold +6.0 ps; global route: +5.1 ps, hold +6.0 ps; routed and extracted, after the ECO: setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0, after 314 threshold swaps; the sign-off's own extraction agrees (+5.3 ps, +3.0 ps) | place-9, cts-8, grt-6, drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -187.9 ps, TNS -3.1 ns (place-25), -151.6 ps and -21.4 ns with an RTL change not kept (place-26) (open); place-24 on the previous outline: -316.8 ps before any repair; its tree and global route: hold +9.9 ps and -13.5 ps after repair, setup -310.5 ps and -399.2 ps unrepaired | place-25, place-26 ([record](runs/rseq_top/place_repair.rst)); place-24, cts-5, grt-7 ([record](runs/rseq_top/first_route.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -67.4 ps, TNS -5.5 ns over the worst 2,346 endpoints, 21 endpoints worse than the -45 ps target (place-27, open); -187.9 ps before the slices' reset flops moved to their pins (place-25); place-24 on the previous outline: -316.8 ps before any repair, its tree and global route hold +9.9 ps and -13.5 ps after repair | place-25 to place-27 ([record](runs/rseq_top/place_repair.rst)); place-24, cts-5, grt-7 ([record](runs/rseq_top/first_route.rst)) |
 | Slice detailed route | no violations | five passes: 16,444, 2,744, 2,091, 52 and 1 in 39 minutes on 8 threads; the ECO's reroute of that one net left none | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Slice, routed | timing met at SS and FF | setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0 (flow and sign-off extraction); the router left setup at -35.7 ps, which 298 threshold swaps took back | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Top clock tree | balanced to the slices' views | on the previous outline: 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
