@@ -126,3 +126,71 @@ them, 380 ps), two clock-gate enables driven by AO21x1 cells over long wires
 (394 ps and 350 ps) and one scan input (333 ps). The flow's final report
 lists the same pins; the repairs before routing, on the global route's
 estimate, had them under the limit.
+
+Smaller leaf clusters and the ECO's slew repair: cts-9 to drt-10
+----------------------------------------------------------------
+
+Two changes answer the two open checks: leaf clusters of at most 40 um
+(``cts.mk``), and a slew repair on the global route's wires in the ECO,
+25% under the limit, before the reroute (``drt_eco.tcl``, ``eco.mk``).
+The slice was taken again from place-9's database.
+
+==========================  ==========================================
+run and stage               result
+==========================  ==========================================
+cts-9, clock tree           setup +5.1 ps; 253 hold buffers (921 in
+                            cts-8); SRAM clocks 44.9 to 53.8 ps ahead
+                            of the register mean
+grt-7, global route         no overflow; 286 setup endpoints before
+                            repair, +5.5 ps after; 2 hold buffers,
+                            hold +6.0 ps; 493 mm of wire
+drt-10, detailed route      five passes: 16,534, 2,843, 2,113, 56 and
+                            3 violations in 38.6 minutes
+ECO                         slew repair: 18 nets over the margin, 6
+                            cells resized and 20 buffers inserted in 12
+                            nets, 63 nets changed; reroute of those and
+                            of the 4 nets in the router's report:
+                            767, 42 and 13 violations after its three
+                            passes; 187 threshold swaps, setup +5.3 ps,
+                            hold +3.0 ps
+final                       setup +5.27 ps at SS, TNS 0; area 12,992
+                            um2, 56%; the flow's final report lists no
+                            pin over its slew limit
+==========================  ==========================================
+
+The reroute's three passes do not finish what the slew repair moved: 13
+violations stay (4 shorts, 6 end-of-line keep-outs, 2 metal spacings and one
+cut spacing), at six spots in the south strip (x 36.8 to 144.9 um, y 1.4 to
+23.5 um). The first reroute on drt-9, of one net only,
+ended clean.
+
+The ECO's first attempt on drt-10 stopped at the rip-up: the router's report
+names a bus bit without the escapes that the database keeps on its brackets
+(``u_misses.tail[53]``), and the lookup now tries both forms.
+
+Whole sign-off run on drt-10
+----------------------------
+
+``signoff run signoff/rseq_slice.toml -j 8 --record`` (26 minutes) ended
+``SIGNOFF FAIL rseq_slice (not signed off): 23 passed; failed: routing, lvs,
+electrical; open: clocks``. Electrical failed only on its pending row: no
+pin is over its slew limit now. IR (0.538%), DRC (no violation on the
+windows drawn), slack (+5.3 ps and +3.0 ps), power (42.6 mW) and the
+function groups passed as on drt-9. What is left:
+
+==========  ==============================================================
+check       drt-10
+==========  ==============================================================
+routing     the reroute's 13 violations (cut spacing on V5, end-of-line
+            keep-outs on M2 and M3, shorts)
+lvs         4 shorts, at the same spots
+clocks      clock-pin slew 66.1 ps at TT against 60 ps, 7 of 6,825 pins
+            (``u_misses.match5[16]`` the worst); port-register skew at SS
+            48.0 ps against 45.5 ps, 27 of 771 port registers
+==========  ==============================================================
+
+The smaller clusters did not bring the clock slew under 60 ps: the worst pin
+moved to another leaf, and the spread of the port registers' clock arrival
+grew past its bar. The slew repair cleared the signal slews, but its reroute
+needs more than three passes, or a repair before routing instead. Its
+figures replaced drt-9's in ``runs/signoff.csv``.

@@ -36,6 +36,9 @@ place-9  global placement         +7.1   0      -9.9   n/a        n/a         54
 cts-8    clock tree               +6.9   0      +6.0   n/a        n/a         n/a          drt_corner_room.rst
 grt-6    global route             +5.1   0      +6.0   0          n/a         n/a          drt_corner_room.rst
 drt-9    final, 5 passes, ECO     +5.3   0      +3.0   0          0           56.07%       drt_corner_room.rst
+cts-9    clock tree               +5.1   0      +0.5   n/a        n/a         n/a          drt_corner_room.rst
+grt-7    global route             +5.5   0      +6.0   0          n/a         n/a          drt_corner_room.rst
+drt-10   final, 5 passes, ECO     +5.3   0      +3.0   0          13          56%          drt_corner_room.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed

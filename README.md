@@ -20,14 +20,15 @@ corner is the placement blockage that keeps the router room there.
 
 **The design is not signed off.** The slice has a routed database with no
 routing violation (drt-9), its GDS and views, and a whole sign-off run that
-passed 21 checks, IR (0.539%), DRC, LVS and timing among them. It fails on
-clock-pin slew at TT (69.3 ps against 60 ps, on one leaf of the tree) and on
-signal slew at 17 pins (up to 394 ps against 320 ps), which the flow's
-smaller leaf clusters and the ECO's slew repair address in the next route.
-The top has been placed again on the slice's new outline, with a setup
-repair after placement (functional WNS -67.4 ps against the -45 ps target);
-it has no route on this outline and no sign-off run. Every miss stands in
-`signoff/pending`.
+passed 21 checks, IR (0.539%), DRC, LVS and timing among them, and failed on
+clock-pin slew at TT (69.3 ps against 60 ps) and signal slew at 17 pins. The
+flow at this commit adds smaller leaf clusters and a slew repair in the ECO;
+its run (drt-10) passed 23 checks, electrical among them, but its reroute
+left 13 routing violations and 4 shorts, and the clock-pin slew (66.1 ps) and
+the port registers' clock skew stay open. The top has been placed again on
+the slice's new outline, with a setup repair after placement (functional WNS
+-67.4 ps against the -45 ps target); it has no route on this outline and no
+sign-off run. Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -40,7 +41,7 @@ parasitics or on the SRAMs' typical-only views.
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +6.9 ps, hold +6.0 ps; global route: +5.1 ps, hold +6.0 ps; routed and extracted, after the ECO: setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0, after 314 threshold swaps; the sign-off's own extraction agrees (+5.3 ps, +3.0 ps) | place-9, cts-8, grt-6, drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -67.4 ps, TNS -5.5 ns over the worst 2,346 endpoints, 21 endpoints worse than the -45 ps target (place-27, open); -187.9 ps before the slices' reset flops moved to their pins (place-25); place-24 on the previous outline: -316.8 ps before any repair, its tree and global route hold +9.9 ps and -13.5 ps after repair | place-25 to place-27 ([record](runs/rseq_top/place_repair.rst)); place-24, cts-5, grt-7 ([record](runs/rseq_top/first_route.rst)) |
-| Slice detailed route | no violations | five passes: 16,444, 2,744, 2,091, 52 and 1 in 39 minutes on 8 threads; the ECO's reroute of that one net left none | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Slice detailed route | no violations | drt-9: five passes, 16,444, 2,744, 2,091, 52 and 1, in 39 minutes on 8 threads, and none after the ECO's reroute of that net; drt-10 (this commit's flow): 3 after five passes and 13 after the reroute of the nets that the slew repair changed (open) | drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Slice, routed | timing met at SS and FF | setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0 (flow and sign-off extraction); the router left setup at -35.7 ps, which 298 threshold swaps took back | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Top clock tree | balanced to the slices' views | on the previous outline: 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
 | Top global route | no overflow | on the previous outline: 30 overflows left after five rounds, which the router is left to resolve (open); no global route on the current one | grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
@@ -62,7 +63,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-9, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-9: 21 passed; open on clocks (clock-pin slew 69.3 ps at TT against 60 ps) and electrical (17 pins over 320 ps), while routing, drc, lvs and ir passed and only their pending rows remained; the top has had no run (open) | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-9: 21 passed, routing, drc, lvs and ir clean, open on clocks (clock-pin slew 69.3 ps at TT against 60 ps) and electrical (17 pins over 320 ps); on drt-10 (this commit's flow): 23 passed, electrical clean, open on routing (13), lvs (4 shorts) and clocks (66.1 ps; port-register skew 48.0 ps against 45.5 ps); the top has had no run (open) | drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -87,7 +88,8 @@ the slice flow to a routed database, GDS and views, the routed-database ECO
 by threshold swaps, the top flow through global route, and the project's own
 checks with their make targets (each shown failing on a bad input).
 
-Open: the slice's clock-pin and signal slew at sign-off; the top's timing
+Open: the slice's clock-pin slew and port-register skew at sign-off, and a
+clean reroute after the ECO's slew repair; the top's timing
 at placement; the top's route on the current outline, its GDS and its whole
 sign-off run; the power ratio at one header per four cycles, IR and flat
 timing on routed netlists; the full-load rate over seeds.
@@ -117,7 +119,7 @@ models need rumur (Debian package `rumur`), outside CI.
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the last is the whole run on drt-9) and never edited
+`signoff run --record` (the last is the whole run on drt-10) and never edited
 by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
