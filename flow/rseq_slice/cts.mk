@@ -21,6 +21,16 @@ export POST_CTS_TCL = $(SLICE_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_SDC = $(WORK_HOME)/rseq_slice_flow.sdc
 
+# Tree buffers whose sinks see more slew than this at SS on the placement
+# estimate are made stronger (clock_balance.tcl). drt-10's worst clock pin
+# read 55 ps here, 77 ps at SS and 66 ps at TT in the sign-off, against 60 ps
+# at TT.
+export CLOCK_SLEW_TARGET = 45
+# Registers on port paths are brought within this much (ps, SS) of the mean
+# register arrival by taking out delay stages above the latest. drt-10's
+# latest read 42.5 ps here and 48.0 ps in the sign-off, against 45.5 ps.
+export PORT_SKEW_TARGET = 36
+
 # The SRAMs are hung on the register tree this much ahead of the flops (ps).
 export SRAM_CLOCK_LEAD = 50
 

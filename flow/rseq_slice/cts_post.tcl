@@ -9,6 +9,9 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
+# Clock-pin slew and the port registers' arrivals
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 set block [ord::get_db_block]
 set corner slow
 set lead [expr { $::env(SRAM_CLOCK_LEAD) * 1e-12 }]

@@ -17,9 +17,10 @@ SLICE_ECO_SLEW_MARGIN ?= 25
 # The nets that the router leaves in violation are ripped up and routed
 # again. Such a reroute starts with a pass over the whole slice; with the
 # room at the tag SRAM's corner the router's first pass takes about 12
-# minutes and its five passes leave one short, so three passes of the
-# reroute are allowed.
-SLICE_ECO_DRT_END_ITERATION ?= 2
+# minutes. On drt-10 three passes of the reroute of the 63 nets that the
+# slew repair had changed went from 767 to 42 to 13 violations, so five are
+# allowed; the later passes work only where violations are left.
+SLICE_ECO_DRT_END_ITERATION ?= 4
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
   ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) \

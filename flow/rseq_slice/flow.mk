@@ -73,7 +73,7 @@ $(SLICE_RESULTS)/3_place.odb: $(SLICE_PLACED_ODB) $(call stamp,slice_place)
 
 # Clock tree, SRAM clocks on the register tree, timing repair at SS and FF
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice_cts, \
-    flow/rseq_slice/cts.mk flow/rseq_slice/cts_pre.tcl flow/rseq_slice/cts_post.tcl \
+    flow/rseq_slice/cts.mk flow/rseq_slice/cts_pre.tcl flow/rseq_slice/cts_post.tcl flow/rseq_slice/clock_balance.tcl \
     flow/rseq_slice/wire_rc.tcl) $(SLICE_WORK)/rseq_slice_flow.sdc
 	$(SLICE_ORFS) do-cts
 

@@ -11,3 +11,12 @@ set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
+
+# Slew and load repair after global route works to 25% under the limits.
+# On drt-9 the extracted wires gave 17 pins up to 394 ps of slew against the
+# sign-off's 320 ps (test_mode's branches to the clock gates' SE pins and two
+# clock-gate enables), which this repair had seen under the limit; the ECO's
+# repair of them on the routed database (drt-10) changed 63 nets, and their
+# reroute left 13 violations.
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 25

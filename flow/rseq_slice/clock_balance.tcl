@@ -1,0 +1,201 @@
+# Clock-pin slew and port-register arrivals, mended on the built tree
+# Sourced by cts_post.tcl after the constraints have been read against the
+# tree, before the SRAM feeds and before timing repair.
+#
+# Clock-pin slew: on drt-9 and drt-10 a few leaves (a BUFx8 with 30 flops
+# over 52 um, one with 7 flops spread over 67 um) gave up to 66 ps at TT
+# against the sign-off's 60 ps; at SS the same pins read 77 ps. The
+# placement estimate here read those pins at 55 ps at SS, so a leaf buffer
+# whose sinks exceed CLOCK_SLEW_TARGET (ps, SS, placement estimate) is
+# given the next stronger buffer.
+#
+# Port registers: the ungated registers sit behind the delay stages that
+# the tree builder adds to balance them against the stage gates, and on
+# drt-10 they came 48 ps after the mean register arrival at SS, against the
+# sign-off's 45.5 ps; the placement estimate on that tree read 42.5 ps. While
+# the latest register on a port path is more than PORT_SKEW_TARGET (ps, SS)
+# after the mean, the delay stage nearest above it is taken out.
+
+proc clock_balance_sta_pin { iterm } {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc clock_balance_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Largest slew (ps) at the sinks of a net
+proc clock_balance_sink_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set slew [get_property [clock_balance_sta_pin $iterm] slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Step 1: leaf buffers whose sinks see too much slew
+set stronger [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
+set slew_target $::env(CLOCK_SLEW_TARGET)
+set db [ord::get_db]
+set block [ord::get_db_block]
+foreach round {1 2} {
+  set resized 0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [clock_balance_driver $net]
+    if { $driver eq "" } {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if { ![dict exists $stronger $master] } {
+      continue
+    }
+    set slew [clock_balance_sink_slew $net]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+    if { $slew > $slew_target } {
+      utl::info FLW 996 [format "%s (%s, %d pins): %.1f ps" [$net getName] $master \
+        [llength [$net getITerms]] $slew]
+      $inst swapMaster [$db findMaster [dict get $stronger $master]]
+      incr resized
+    }
+  }
+  utl::info FLW 991 [format "Clock slew round %d: worst sink %.1f ps at SS before it, %d tree buffers made stronger" \
+    $round $worst $resized]
+  estimate_parasitics -placement
+  if { $resized == 0 } {
+    break
+  }
+}
+
+# Step 2: registers on port paths against the mean register arrival
+# A register is on a port path when a timed path starts at an input port
+# and ends at it, or starts at it and ends at an output port.
+proc clock_balance_port_registers { } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [get_full_name $port] ni $clock_ports } {
+      lappend inputs $port
+    }
+  }
+  set registers {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set pin [get_property $path endpoint]
+    if { ![catch { get_cells -of_objects $pin } cell] && $cell ne "" } {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
+      -endpoint_path_count 1000] {
+    set pin [get_property $path startpoint]
+    if { ![catch { get_cells -of_objects $pin } cell] && $cell ne "" } {
+      dict set registers [get_full_name $cell] 1
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_balance_port_arrivals { names } {
+  lassign [::clock_arrival::measure core_clk] clock_name pins means
+  set mean [dict get $means slow]
+  set arrivals {}
+  dict for {pin corners} $pins {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if { $name in $names } {
+      lappend arrivals [list [dict get $corners slow] [get_full_name $pin]]
+    }
+  }
+  return [list $mean [lsort -real -index 0 $arrivals]]
+}
+
+# The first delay stage above a pin: a buffer that the tree builder added
+# for latency, driving one net with a single load
+proc clock_balance_delay_stage { pin_name } {
+  set block [ord::get_db_block]
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  for { set depth 0 } { $depth < 20 } { incr depth } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    set driver [clock_balance_driver $net]
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    if { [string match "delaybuf_*" [$inst getName]] } {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if { $iterm eq "NULL" } {
+      set iterm [$inst findITerm CLK]
+    }
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+set port_target [expr { $::env(PORT_SKEW_TARGET) * 1e-12 }]
+set port_registers [clock_balance_port_registers]
+utl::info FLW 992 "[llength $port_registers] registers on port paths"
+for { set removed 0 } { $removed < 4 } { incr removed } {
+  lassign [clock_balance_port_arrivals $port_registers] mean arrivals
+  lassign [lindex $arrivals 0] early early_pin
+  lassign [lindex $arrivals end] late late_pin
+  utl::info FLW 993 [format "Port registers at SS: %.1f to %+.1f ps about the mean register arrival (%.1f ps), latest %s" \
+    [expr { ($early - $mean) * 1e12 }] [expr { ($late - $mean) * 1e12 }] [expr { $mean * 1e12 }] $late_pin]
+  if { $late - $mean <= $port_target } {
+    break
+  }
+  set stage [clock_balance_delay_stage $late_pin]
+  if { $stage eq "" } {
+    utl::warn FLW 994 "no delay stage above $late_pin to take out"
+    break
+  }
+  # The stage's loads move to its input net, and the stage goes.
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if { [$iterm getInst] ne $stage } {
+      lappend loads $iterm
+    }
+  }
+  set stage_name [$stage getName]
+  odb::dbInst_destroy $stage
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  utl::info FLW 995 "Delay stage $stage_name taken out above $late_pin"
+  estimate_parasitics -placement
+}
