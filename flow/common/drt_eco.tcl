@@ -64,9 +64,8 @@ if { $eco_slew || $eco_hold } {
   utl::info FLW 966 "repair on the global route's wires changed [dict size $changed] nets"
 }
 
-if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
-  # Nets named in the router's report
-  set report $::env(REPORTS_DIR)/5_route_drc_drt.rpt
+# Violations and the nets named in a router's violation report
+proc eco_report_nets { report } {
   if { ![file exists $report] } {
     utl::error FLW 960 "no violation report of the detailed route at $report"
   }
@@ -88,12 +87,15 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
     }
   }
   close $source
+  return [list $violations [dict keys $named]]
+}
 
-  # Rip-up
-  # Supply nets keep their wiring; every other net in either list loses its
-  # wires and is routed again, along new guides where the repair changed it.
+# Rip-up: supply nets keep their wiring; every other net named loses its
+# wires. Returns the number of nets ripped up.
+proc eco_rip_up { names } {
+  set block [ord::get_db_block]
   set ripped 0
-  foreach name [lsort -unique [concat [dict keys $named] [dict keys $changed]]] {
+  foreach name [lsort -unique $names] {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
       # The report drops the escapes that the database keeps on a bus
@@ -112,6 +114,14 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
       incr ripped
     }
   }
+  return $ripped
+}
+
+if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
+  # Nets named in the router's report, and those that the repair changed,
+  # are routed again, along new guides where the repair changed them.
+  lassign [eco_report_nets $::env(REPORTS_DIR)/5_route_drc_drt.rpt] violations named
+  set ripped [eco_rip_up [concat $named [dict keys $changed]]]
   utl::info FLW 964 "$violations violations in the detailed route, $ripped nets ripped up"
 
   if { $eco_slew || $eco_hold } {
@@ -129,6 +139,35 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
       -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
       -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
       -verbose 1
+  }
+
+  # Further rounds while the reroute leaves violations: the nets that it
+  # names are ripped up and routed again (ECO_REROUTE_ROUNDS, default none),
+  # with up to ECO_REROUTE_END_ITERATION passes (default as the first
+  # reroute). On drt-11 the reroute left one spacing violation between a
+  # wire and a supply via, which the same five passes left again each time;
+  # the router's later passes (stubborn tiles) work on what is left.
+  set rounds 0
+  if { [env_var_exists_and_non_empty ECO_REROUTE_ROUNDS] } {
+    set rounds $::env(ECO_REROUTE_ROUNDS)
+  }
+  set round_end $::env(ECO_DRT_END_ITERATION)
+  if { [env_var_exists_and_non_empty ECO_REROUTE_END_ITERATION] } {
+    set round_end $::env(ECO_REROUTE_END_ITERATION)
+  }
+  for { set round 1 } { $round <= $rounds && $ripped > 0 } { incr round } {
+    lassign [eco_report_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations named
+    if { $violations == 0 } {
+      break
+    }
+    set ripped [eco_rip_up $named]
+    utl::info FLW 968 "reroute round $round: $violations violations left, $ripped nets ripped up"
+    if { $ripped > 0 } {
+      detailed_route \
+        -droute_end_iter $round_end \
+        -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+        -verbose 1
+    }
   }
 } elseif { [dict size $changed] > 0 } {
   utl::error FLW 967 "repair changed [dict size $changed] nets, but no reroute is set"

@@ -21,8 +21,17 @@ SLICE_ECO_SLEW_MARGIN ?= 25
 # slew repair had changed went from 767 to 42 to 13 violations, so five are
 # allowed; the later passes work only where violations are left.
 SLICE_ECO_DRT_END_ITERATION ?= 4
+# While the reroute leaves violations, the nets that it names are ripped up
+# and routed again, up to this many more times, with up to nine passes each.
+# drt-11's reroute left one spacing violation between a wire and a supply
+# via on M4, which two more rounds of the same five passes left again; on a
+# copy of that database, a reroute of that net allowed more passes cleared
+# it in its fifth (a stubborn-tiles pass, on 3 threads).
+SLICE_ECO_REROUTE_ROUNDS ?= 2
+SLICE_ECO_REROUTE_END_ITERATION ?= 8
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
-  ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) \
+  ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) ECO_REROUTE_ROUNDS=$(SLICE_ECO_REROUTE_ROUNDS) \
+  ECO_REROUTE_END_ITERATION=$(SLICE_ECO_REROUTE_END_ITERATION) \
   ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
   ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl
