@@ -53,18 +53,8 @@ while { [llength $pending] } {
   }
 }
 
-proc sta_pin { iterm } {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
+# clock_balance.tcl gives the helpers clock_balance_sta_pin (the timer's
+# pin of a database pin) and clock_balance_driver (a net's driver).
 
 proc distance_to { driver x y } {
   set box [$driver getBBox]
@@ -122,11 +112,11 @@ foreach entry $::sram_clock_pins {
 proc choose_feed { buffer x y target candidates corner } {
   set best ""
   foreach net $candidates {
-    set driver [driver_of $net]
+    set driver [clock_balance_driver $net]
     if { $driver eq "" || [$driver getInst] eq $buffer } {
       continue
     }
-    set driver_arrival [arrival_at [sta_pin $driver] $corner]
+    set driver_arrival [arrival_at [clock_balance_sta_pin $driver] $corner]
     if { $driver_arrival eq "" } {
       continue
     }
@@ -153,7 +143,7 @@ foreach pass {1 2} {
   estimate_parasitics -placement
   foreach feed $feeds {
     lassign $feed buffer x y iterm correction
-    set pin [sta_pin $iterm]
+    set pin [clock_balance_sta_pin $iterm]
     set arrival [arrival_at $pin $corner]
     set correction [expr { $correction + $arrival - $target }]
     lappend updated [list $buffer $x $y $iterm $correction]
