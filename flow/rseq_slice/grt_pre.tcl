@@ -20,12 +20,3 @@ set_global_routing_layer_adjustment M6 0.10
 # reroute left 13 violations.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
-
-# Clock nets on M4 to M6. The tree is built and timed against M5 wires
-# (wire_rc.tcl), but with no clock range set the router ran 53% of the clock
-# wire on M2 and M3 (drt-11): there the placement estimate put the ungated
-# registers 35 ps after the mean arrival and the leaves under 54 ps of slew
-# at SS, and the extracted wires gave 66 ps and 69 ps at TT, against the
-# sign-off's 45.5 ps and 60 ps.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
