@@ -40,10 +40,12 @@ export REGFILE_FEED_GAP = 2.5
 # A flop farther than this (um) from its leaf buffer is moved to a nearer one
 export LEAF_REACH = 50
 
-# Setup is repaired here only once the RTL meets timing at placement. At
-# the 500 ps that placement still misses by, repair adds cells to the spine
-# without closing a path.
-export CTS_REPAIR_SETUP ?= 0
+# Setup is repaired here only once placement comes near the target. At the
+# 500 ps that placement missed by before, repair added cells to the spine
+# without closing a path; from place-27 (-67.4 ps) it took the tree's
+# worst path from -285.5 to -110.8 ps and TNS from -41.9 to -12.5 ns in 41
+# minutes (cts-6).
+export CTS_REPAIR_SETUP ?= 1
 
 # Repair margins (ps)
 # The slice views are those of the block alone, and flat timing reads hold
