@@ -50,6 +50,9 @@ top drt-4       detailed route, 1   n/a      n/a         n/a      30          87
 top place-25    placement, repair   -187.9   -3.1e3      -55.0    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional)
 top place-26    placement, repair   -151.6   -2.14e4     -54.4    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional, RTL not kept)
 top place-27    placement, repair   -67.4    -5.5e3      -55.3    n/a         n/a     75.0%        rseq_top/place_repair.rst (functional)
+top cts-6       clock tree, repair  -110.6   -1.21e4     +10.0    n/a         n/a     n/a          rseq_top/route_current_outline.rst
+top grt-8       global route, 5     -202.3   -2.61e5     -41.9    40          n/a     n/a          rseq_top/route_current_outline.rst (congestion allowed)
+top drt-5       final, 1 pass       -356.3   -6.68e5     -82.1    40          75,546  76%          rseq_top/route_current_outline.rst
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-27 the WNS column

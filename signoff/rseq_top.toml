@@ -86,6 +86,21 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the placed database, so the RTL ties scan_out low"
 
+# Address bits that the unit never varies: contexts are 16-byte words in
+# host memory, so the AXI addresses' four low bits are 0
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "contexts are 16-byte aligned in host memory, so the four low address bits of every AXI read and write are 0"
+
+# Inputs that carry nothing the unit needs: the AXI responses' low bit
+# (an error is any response with its high bit set, SLVERR or DECERR), and
+# the register address's two low bits (registers are 32-bit words)
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]", "csr_addr[0]", "csr_addr[1]"]
+reason = "an AXI error is a response with bit 1 set, so bit 0 is not needed; registers are 32-bit words, so the register address's two low bits are not decoded"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
@@ -97,3 +112,20 @@ reason = "each core chain passes a lockup latch where it leaves a slice for anot
 scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
 reason = "resets are asynchronous at the ports and pass two-flop synchronizers"
+
+# Register port handshake (csr_bridge): the request level crosses into the
+# core domain and the acknowledge level back, each through a two-flop
+# synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr_bridge.ack_level", "u_csr_bridge.request_level"]
+reason = "the four-phase handshake's request and acknowledge levels, each through a two-flop synchronizer into the other domain"
+
+# The access (address, write flag, write data) and the read data are held
+# stable from before the level that announces them changes until the other
+# side's answer has come back, and are taken only once the synchronized level
+# has changed
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr_bridge.access_addr", "u_csr_bridge.access_wdata", "u_csr_bridge.access_write", "u_csr_regs.access_rdata"]
+reason = "held data of the four-phase handshake, taken only after the synchronized request or acknowledge level has changed"

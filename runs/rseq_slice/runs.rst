@@ -39,6 +39,11 @@ drt-9    final, 5 passes, ECO     +5.3   0      +3.0   0          0           56
 cts-9    clock tree               +5.1   0      +0.5   n/a        n/a         n/a          drt_corner_room.rst
 grt-7    global route             +5.5   0      +6.0   0          n/a         n/a          drt_corner_room.rst
 drt-10   final, 5 passes, ECO     +5.3   0      +3.0   0          13          56%          drt_corner_room.rst
+cts-10   clock tree               +4.9   0      -2.1   n/a        n/a         n/a          clock_balance.rst
+grt-8    global route             +5.2   0      +6.0   0          n/a         n/a          clock_balance.rst
+drt-11   final, 5 passes, ECO     +5.0   0      +3.3   0          1           n/a          clock_balance.rst
+grt-9    global route             +5.2   0      +6.0   0          n/a         n/a          clock_balance.rst
+drt-12   final, 5 passes, ECO     +5.0   0      +3.3   0          1           56.13%       clock_balance.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed

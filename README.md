@@ -12,23 +12,30 @@ level (`rseq_top`), on ASAP7 with 29 SRAMs.
 
 ![Routed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_route.png)
 
-The picture is the routed slice's final database (run drt-9, drawn by
+The picture is the routed slice's final database (run drt-12, drawn by
 `flow/rseq_slice/layout_image.py`): the five SRAMs in blue, flops in green,
 other cells and fill in grey, the M7 supply straps in orange and the port
 pins along the south edge. The white box below the tag SRAM's south-west
 corner is the placement blockage that keeps the router room there.
 
-**The design is not signed off.** The slice has a routed database with no
-routing violation (drt-9), its GDS and views, and a whole sign-off run that
-passed 21 checks, IR (0.539%), DRC, LVS and timing among them, and failed on
-clock-pin slew at TT (69.3 ps against 60 ps) and signal slew at 17 pins. The
-flow at this commit adds smaller leaf clusters and a slew repair in the ECO;
-its run (drt-10) passed 23 checks, electrical among them, but its reroute
-left 13 routing violations and 4 shorts, and the clock-pin slew (66.1 ps) and
-the port registers' clock skew stay open. The top has been placed again on
-the slice's new outline, with a setup repair after placement (functional WNS
--67.4 ps against the -45 ps target); it has no route on this outline and no
-sign-off run. Every miss stands in `signoff/pending`.
+![Routed top: four slices in a row over the spine](runs/rseq_top_route.png)
+
+The second picture is the top's final database after one detailed-route
+pass (drt-5 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
+slices in dark red along the top, and the spine below them as a density map
+of its cells, with its register files as the upright boxes.
+
+**The design is not signed off.** The slice's run at this commit's flow
+(drt-12) has its routed database, GDS and views, and a whole sign-off run in
+which every check but one passed: routing, DRC, LVS, electrical, timing and
+IR among them. Open is the clock check: the port registers' clock arrivals
+(66.3 ps after the mean at SS against 45.5 ps) and clock-pin slew (69.5 ps at
+TT against 60 ps); the tree is built against M5 wires while its leaves are
+routed mostly on M2 and M3. The top has a routed database on the current
+outline, dirty (setup -356 ps in the flow's final report, 75,546 violations
+after one detailed-route pass), its GDS and a whole sign-off run (see the
+table). Its placement stays at -67.4 ps against the -45 ps target. Every miss
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -39,31 +46,31 @@ parasitics or on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +6.9 ps, hold +6.0 ps; global route: +5.1 ps, hold +6.0 ps; routed and extracted, after the ECO: setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0, after 314 threshold swaps; the sign-off's own extraction agrees (+5.3 ps, +3.0 ps) | place-9, cts-8, grt-6, drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -67.4 ps, TNS -5.5 ns over the worst 2,346 endpoints, 21 endpoints worse than the -45 ps target (place-27, open); -187.9 ps before the slices' reset flops moved to their pins (place-25); place-24 on the previous outline: -316.8 ps before any repair, its tree and global route hold +9.9 ps and -13.5 ps after repair | place-25 to place-27 ([record](runs/rseq_top/place_repair.rst)); place-24, cts-5, grt-7 ([record](runs/rseq_top/first_route.rst)) |
-| Slice detailed route | no violations | drt-9: five passes, 16,444, 2,744, 2,091, 52 and 1, in 39 minutes on 8 threads, and none after the ECO's reroute of that net; drt-10 (this commit's flow): 3 after five passes and 13 after the reroute of the nets that the slew repair changed (open) | drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
-| Slice, routed | timing met at SS and FF | setup +5.3 ps at SS, hold +3.0 ps at FF, TNS 0 (flow and sign-off extraction); the router left setup at -35.7 ps, which 298 threshold swaps took back | drt-9 ([record](runs/rseq_slice/drt_corner_room.rst)) |
-| Top clock tree | balanced to the slices' views | on the previous outline: 595.5 ps mean insertion, 202.7 ps skew at SS; each slice's clock pin within 5.9 ps of the 574.7 ps that drt-7's view gives | cts-5 ([record](runs/rseq_top/first_route.rst)) |
-| Top global route | no overflow | on the previous outline: 30 overflows left after five rounds, which the router is left to resolve (open); no global route on the current one | grt-7 of the top ([record](runs/rseq_top/first_route.rst)) |
-| Top detailed route | no violations | on the previous outline: 87,543 violations after its one pass on 8 threads (2 h 36 min; the first attempt was killed for lack of memory) (open) | drt-4 of the top ([record](runs/rseq_top/first_route.rst)) |
+| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; global route: +5.2 ps, hold +6.0 ps; routed and extracted, after the ECO's 219 threshold swaps: the sign-off's setup slack +5.0 ps at SS and hold slack +3.3 ps at FF | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); cts-10, grt-8, drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -67.4 ps, TNS -5.5 ns over the worst 2,346 endpoints, 21 endpoints worse than the -45 ps target (place-27, open); after the tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Slice detailed route | no violations | drt-12: five passes, 11,392, 2,260, 1,781, 36 and 6; the ECO's reroute and two more rounds left one M4 spacing violation in the router's own report, which the sign-off's routing and LVS checks do not find (both pass); drt-9 and drt-10 before | drt-11, drt-12 ([record](runs/rseq_slice/clock_balance.rst)), drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Slice, routed | timing met at SS and FF | drt-12: setup and hold met in the sign-off's own extraction (slack check passed; drt-11's identical tree and route: setup +5.0 ps, hold +3.3 ps), after 219 threshold swaps | drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
+| Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top global route | no overflow | 40 overflows left after five rounds, left to the detailed router (open); hold -41.9 ps after its repair | grt-8 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 56.07% routed (54.87% placed, before the tree and repairs) | drt-9, `scripts/check_floorplan.py` |
-| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-9, `scripts/check_floorplan.py` |
-| Channels between slices | at most 10 um | 8 um | `make top-floorplan` |
-| SLVT cells per level | at most 28% | slice 9.26% on the routed slice after the ECO's swaps, top 0% placed | drt-9, place-7 of the top, `scripts/vt_share.py` |
-| Flops behind clock gates | at least 90% | slice 100%, top 91.95% (place-21) | `scripts/gated_flops.py` on synthesized netlists |
+| Slice utilization | 56% | 56.13% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-12, `make check-outline` |
+| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-12, `make check-outline` |
+| Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-5 of the top, `make check-outline` |
+| SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
+| Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
 | One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | estimate with ideal clocks and no wires: func setup -37 ps at SS, hold -14 ps at FF, shift hold -1 ps at FF (open) | `scripts/flat_timing.py` on place-7 of the top with grt-4 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | slice 0.539% (3.77 mV) at sign-off; top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | drt-9 sign-off; `make top-ir` on place-11, an estimate |
+| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | drt-12 sign-off; `make top-ir` on place-11, an estimate |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-9, and on place-15 of the top with grt-4 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-9: 21 passed, routing, drc, lvs and ir clean, open on clocks (clock-pin slew 69.3 ps at TT against 60 ps) and electrical (17 pins over 320 ps); on drt-10 (this commit's flow): 23 passed, electrical clean, open on routing (13), lvs (4 shorts) and clocks (66.1 ps; port-register skew 48.0 ps against 45.5 ps); the top has had no run (open) | drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top: the whole run on drt-5 had not ended when this was written (open); a run limited to structure and crossings passes both | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -85,14 +92,15 @@ generated cases, the two Murphi models of the replay protocol, the RTL of
 every unit, the self-checking testbench (twelve runs, all passing, with
 coverage and mutants at both levels), constraints by mode for both levels,
 the slice flow to a routed database, GDS and views, the routed-database ECO
-by threshold swaps, the top flow through global route, and the project's own
+by threshold swaps and reroute rounds, the top flow to a routed database and GDS, and the project's own
 checks with their make targets (each shown failing on a bad input).
 
-Open: the slice's clock-pin slew and port-register skew at sign-off, and a
-clean reroute after the ECO's slew repair; the top's timing
-at placement; the top's route on the current outline, its GDS and its whole
-sign-off run; the power ratio at one header per four cycles, IR and flat
-timing on routed netlists; the full-load rate over seeds.
+Open: the slice's clock check at sign-off (port-register arrivals and
+clock-pin slew); the top's timing at placement, after the tree and on its
+routed database; the top's global-route overflow and detailed-route
+violations (one pass only); the top's sign-off checks that fail; the power
+ratio at one header per four cycles and IR on routed netlists; the full-load
+rate over seeds. The top's route, GDS and whole sign-off run exist, dirty.
 
 ## Tools
 
@@ -119,8 +127,8 @@ models need rumur (Debian package `rumur`), outside CI.
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the last is the whole run on drt-10) and never edited
-by hand.
+`signoff run --record` (the last are the whole runs on the slice's drt-12
+and the top's drt-5) and never edited by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
