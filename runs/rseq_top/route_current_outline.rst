@@ -90,9 +90,54 @@ not the one judged. The GDS (216 MB) merges the slice's drt-12 GDS.
 Project checks on the final netlists
 ------------------------------------
 
-``make check-vt_share check-gated_flops check-outline``::
+``make check-vt_share check-gated_flops check-outline check-flat_timing check-scan_shift check-sram_accesses check-reset_xcheck``::
 
     slvt_cells_pct rseq_slice 9.30, rseq_top 0.00
     gated_flops_pct rseq_top_unit 97.74 (top 9,808 of 10,667; each slice 6,825 of 6,825)
     slice utilization 56.13% (79,093 fill and decap cells left out), aspect 1.98,
     389 signal pins on the south edge; channels 7.980, 8.028 and 7.980 um
+    flat timing (check-flat_timing), func: setup -356.3 ps at SS and -24.6 ps
+    at FF, hold -82.1 ps at SS and -99.0 ps at FF; shift: hold -34.8 ps at SS
+    and -82.1 ps at FF
+    scan shift (check-scan_shift): 9 chains, 37,967 of 37,967 scan flops,
+    each shifting as traced; SRAM accesses and reset four-state checks pass
+
+The power-ratio check (a gate-level simulation of the whole unit on three
+workloads) was not run on these netlists.
+
+Whole sign-off run on the routed top
+------------------------------------
+
+``signoff run signoff/rseq_top.toml -j 8`` was started on drt-5 at once
+after the GDS, with the sign-off configuration as it stood before the
+crossing and structure entries were added. The checks that had ended when
+this record was written::
+
+    PASS  lock, size, design, placement, bench, coverage, grid, parasitics,
+          power, corners, mutants
+    FAIL  structure    8 constant AXI address bits, 4 unread inputs not listed
+    FAIL  crossings    611 crossings of the register handshake not listed
+    FAIL  electrical   slew over 320 ps on 1,542 pins at SS, the worst 18.6 ns
+                       (_62377_/A and _79226_/SE)
+    FAIL  gatesim      the synthesized netlist's runs with flops started at
+                       ones (seed 3) stop on the miss table's assertion at
+                       miss_status.sv:359 in slice 2
+    FAIL  slack        setup -356.3 ps at SS (5,511 of 23,008 endpoints),
+                       output setup -167.2 ps (axi_araddr[8]), hold -34.8 ps
+                       at SS (4 endpoints)
+    FAIL  equiv        24 slice inputs (u_slice3/scan_in and others) differ
+                       from the synthesized netlist
+    FAIL  macros       the slice's LEF differs from the one the layout was
+                       made with (drt-10's; obstructions on the Vt layers and
+                       7 more)
+    FAIL  ir           VDD 2.38%, VSS 2.29% against the top's 1.8%, at the
+                       victim register file u_victims.g_high[0]
+    FAIL  lvs          1,507 shorts (VDD to VSS among them), from the
+                       router's unresolved violations
+
+The structure and crossings items were then mended in the configuration,
+and a run limited to those two checks on the same database passes both
+(``--only crossings,structure``). Routing, DRC, clocks and the checks after
+them had not ended; the run's verdict is therefore not part of this record.
+The 18.6 ns slews, the shorts and the gate-level assertion were not read
+further.

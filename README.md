@@ -33,8 +33,9 @@ IR among them. Open is the clock check: the port registers' clock arrivals
 TT against 60 ps); the tree is built against M5 wires while its leaves are
 routed mostly on M2 and M3. The top has a routed database on the current
 outline, dirty (setup -356 ps in the flow's final report, 75,546 violations
-after one detailed-route pass), its GDS and a whole sign-off run (see the
-table). Its placement stays at -67.4 ps against the -45 ps target. Every miss
+after one detailed-route pass) and its GDS; its whole sign-off run had not
+ended at this commit, and of the checks that had, slack, electrical, IR,
+LVS and four others fail. Its placement stays at -67.4 ps against the -45 ps target. Every miss
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -65,12 +66,12 @@ parasitics or on the SRAMs' typical-only views.
 | Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
 | One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
-| Flat timing of the unit | no negative slack in either mode at SS and FF | estimate with ideal clocks and no wires: func setup -37 ps at SS, hold -14 ps at FF, shift hold -1 ps at FF (open) | `scripts/flat_timing.py` on place-7 of the top with grt-4 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top estimate 3.32% VDD and 3.29% VSS at the spine cells (open) | drt-12 sign-off; `make top-ir` on place-11, an estimate |
-| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains of 847 to 854 flops shift on the final routed netlist; whole unit: 9 chains with lockup latches between slices, 37,812 flops shift | `scripts/scan_shift.py` on drt-9, and on place-15 of the top with grt-4 slices |
+| Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
+| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.83% and 2.85% against 2.4% (open) | drt-12 sign-off, drt-5 sign-off of the top |
+| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top: the whole run on drt-5 had not ended when this was written (open); a run limited to structure and crossings passes both | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top, whole run on drt-5, not ended at this commit: lock, design, bench, coverage, mutants, grid, power and four more passed; slack (setup -356.3 ps), electrical (slew up to 18.6 ns), gatesim, equiv, macros, IR (2.38%) and LVS (1,507 shorts) failed; structure and crossings, failed there, pass in a limited run after the configuration's fix (open) | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
