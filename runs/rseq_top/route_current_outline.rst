@@ -134,10 +134,13 @@ this record was written::
                        victim register file u_victims.g_high[0]
     FAIL  lvs          1,507 shorts (VDD to VSS among them), from the
                        router's unresolved violations
+    FAIL  clocks       port-register arrivals 106.3 ps from the mean at SS
+                       (234 of 739), clock-pin slew 574 ps at TT on
+                       u_merge.link_valid_q[2] (193 of 10,699 pins over 60 ps)
+    PASS  exceptions, constrained, sdc
 
 The structure and crossings items were then mended in the configuration,
 and a run limited to those two checks on the same database passes both
-(``--only crossings,structure``). Routing, DRC, clocks and the checks after
-them had not ended; the run's verdict is therefore not part of this record.
+(``--only crossings,structure``). Routing and DRC had not ended; the run's verdict is therefore not part of this record.
 The 18.6 ns slews, the shorts and the gate-level assertion were not read
 further.

@@ -35,7 +35,7 @@ routed mostly on M2 and M3. The top has a routed database on the current
 outline, dirty (setup -356 ps in the flow's final report, 75,546 violations
 after one detailed-route pass) and its GDS; its whole sign-off run had not
 ended at this commit, and of the checks that had, slack, electrical, IR,
-LVS and four others fail. Its placement stays at -67.4 ps against the -45 ps target. Every miss
+LVS, clocks and four others fail. Its placement stays at -67.4 ps against the -45 ps target. Every miss
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -71,7 +71,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top, whole run on drt-5, not ended at this commit: lock, design, bench, coverage, mutants, grid, power and four more passed; slack (setup -356.3 ps), electrical (slew up to 18.6 ns), gatesim, equiv, macros, IR (2.38%) and LVS (1,507 shorts) failed; structure and crossings, failed there, pass in a limited run after the configuration's fix (open) | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top, whole run on drt-5, not ended at this commit: lock, design, bench, coverage, mutants, grid, power and four more passed; slack (setup -356.3 ps), electrical (slew up to 18.6 ns), gatesim, equiv, macros, IR (2.38%), LVS (1,507 shorts) and clocks (port skew 106.3 ps, clock-pin slew 574 ps) failed; routing and DRC had not ended; structure and crossings, failed there, pass in a limited run after the configuration's fix (open) | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
