@@ -43,3 +43,26 @@ Which enables stay on at quarter load was not traced, and the slice's RTL
 was frozen for its route, so nothing was changed. The register files and
 SRAMs are not part of the ratio. Their models draw nearly the same power in
 both windows.
+
+Routed netlists (top drt-5, slices drt-12)
+------------------------------------------
+
+``make check-power_ratios`` on the routed netlists of the top (drt-5) and
+the slice (drt-12), each with its extracted SPEF (the slice's read once per
+instance), activity from the bench's own windows simulated on those
+netlists with Verilator, TT corner. The build took 10 minutes, the six
+simulations and three power sessions about 8 more (4 threads)::
+
+    full: 4545 ns window, standard cells 49.629 mW (sequential 15.699, combinational 15.326, clock 18.625), macros 114.832 mW
+    idle: 3636 ns window, standard cells 6.033 mW (sequential 1.429, combinational 0.626, clock 3.987), macros 57.005 mW
+    quarter: 3636 ns window, standard cells 22.912 mW (sequential 7.504, combinational 4.636, clock 10.798), macros 89.410 mW
+    idle_power_pct rseq_top 12.16
+    quarter_power_pct rseq_top 46.17
+    check power_ratios: FAIL
+
+Idle power meets its 15% (12.16%); one header per four cycles does not meet
+its 40% (46.17%). The clock network alone is 10.8 of the 22.9 mW at quarter
+load, 58% of its full-load figure, against 30% for the combinational cells,
+which suggests clock gates that stay open in most cycles at a quarter of the
+header rate; how long each gate is open was not measured, and this run did
+not split the figures by unit.

@@ -46,3 +46,15 @@ Known reasons for changes after freeze
 * Power at one header per four cycles (47.30% against 40%, an estimate
   without parasitics), which sits mostly in the slices' clock tree and port
   logic.
+
+* Slice assertions enabled by the reset input alone. The top's whole
+  sign-off run on drt-5 failed all 24 of its gate-level items: from seed 3
+  and from all ones, the top's synthesized netlist around the slices' RTL
+  stopped in cycle 0 on a miss-table assertion (``miss_status.sv``, an
+  entry's fill outside its fetch state in ``u_slice2``), because the slice's
+  assertions check whenever the reset input is high, and it starts high
+  when the top's flops start at one. The top's own assertions already wait
+  for ``check_enable``. The same guard in the slice's five files was tried
+  and not kept: the slice synthesized with it came out at 36,921 cells
+  against 37,025 (the frozen RTL synthesized again gives the committed
+  netlist bit for bit), so it needs the slice built again from synthesis.
