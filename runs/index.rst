@@ -53,9 +53,11 @@ top place-27    placement, repair   -67.4    -5.5e3      -55.3    n/a         n/
 top cts-6       clock tree, repair  -110.6   -1.21e4     +10.0    n/a         n/a     n/a          rseq_top/route_current_outline.rst
 top grt-8       global route, 5     -202.3   -2.61e5     -41.9    40          n/a     n/a          rseq_top/route_current_outline.rst (congestion allowed)
 top drt-5       final, 1 pass       -356.3   -6.68e5     -82.1    40          75,546  76%          rseq_top/route_current_outline.rst
+top place-28    placement, repair   -152.0   -8.2e3      -51.1    n/a         n/a     75.0%        rseq_top/place_launch_ports.rst (functional)
+top place-29    placement, repair   -75.3    -2.4e3      -51.1    n/a         n/a     75.0%        rseq_top/place_launch_ports.rst (functional)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
-For place-15, place-21, place-22 and place-24 to place-27 the WNS column
+For place-15, place-21, place-22 and place-24 to place-29 the WNS column
 gives the worst functional path (for place-25 to place-27 with the
 functional TNS over the worst 2,346 endpoints, after the setup repair that
 placement now runs, and against the slice's views after its clock

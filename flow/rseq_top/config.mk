@@ -91,6 +91,7 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_join.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_release.tcl
 else
 export GPL_TIMING_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/launch_hold.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 endif
 

@@ -14,6 +14,18 @@ estimate_parasitics -placement
 # session; the written constraints keep them timed.
 set_false_path -from [get_ports {scan_en test_mode}]
 
+# The north-edge ports' buffers go to the foot of their crossing first
+# (launch_cells.tcl). On place-27 the last buffer of axi_awaddr[49] stood at
+# (700, 5) um, 126 um east and 154 um south of its pin, and its wire to the
+# pin took 195 ps of the path's -53.7 ps.
+# They are legalized before the repair: on place-28, where the repair ran
+# with the 414 moved buffers not yet legal, it brought the worst path to
+# -65.2 ps, and the legalization after it left axi_awaddr[55] at -152.0 ps.
+source [file join [file dirname [info script]] launch_cells.tcl]
+place_port_feet
+detailed_placement
+estimate_parasitics -placement
+
 set before_cells [llength [$block getInsts]]
 set before_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

@@ -253,7 +253,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {![llength $segment($band,$chain)]} {
       continue
     }
-    set piece [branch_order $segment($band,$chain) $x $y]
+    if {$band == 0} {
+      # The last band is ordered back from the scan_out pin, so the chain
+      # ends on the flop nearest it. On place-27 chain 1 ended on a flop
+      # 409 um east of its pin, and its scan_out path (timed in func mode
+      # too) took three wire buffers (-51.5 ps).
+      set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set piece [lreverse [branch_order $segment($band,$chain) [$pin xMin] [$pin yMin]]]
+    } else {
+      set piece [branch_order $segment($band,$chain) $x $y]
+    }
     lassign [lindex $piece end] inst x y
     set order [concat $order $piece]
   }
