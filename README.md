@@ -48,7 +48,7 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; global route: +5.2 ps, hold +6.0 ps; routed and extracted, after the ECO's 219 threshold swaps: the sign-off's setup slack +5.0 ps at SS and hold slack +3.3 ps at FF | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); cts-10, grt-8, drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -67.4 ps, TNS -5.5 ns over the worst 2,346 endpoints, 21 endpoints worse than the -45 ps target (place-27, open); after the tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -75.3 ps, TNS -2.4 ns over the worst 2,346 endpoints, 25 endpoints worse than the -45 ps target, 23 of them the merge's direct select from the outer slices (place-29, open); place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-12: five passes, 11,392, 2,260, 1,781, 36 and 6; the ECO's reroute and two more rounds left one M4 spacing violation in the router's own report, which the sign-off's routing and LVS checks do not find (both pass); drt-9 and drt-10 before | drt-11, drt-12 ([record](runs/rseq_slice/clock_balance.rst)), drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
 | Slice, routed | timing met at SS and FF | drt-12: setup and hold met in the sign-off's own extraction (slack check passed; drt-11's identical tree and route: setup +5.0 ps, hold +3.3 ps), after 219 threshold swaps | drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
 | Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
@@ -64,10 +64,10 @@ parasitics or on the SRAMs' typical-only views.
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-5 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
 | Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
-| Idle power | at most 15% of full load | 6.34%, estimate without parasitics | `scripts/power_ratios.py` on the placed top and the slice at global route |
-| One header per four cycles | at most 40% of full load | 47.30%, estimate without parasitics (open); set mostly in the slices ([record](runs/power_by_unit.rst)) | `scripts/power_ratios.py`, as above |
+| Idle power | at most 15% of full load | 12.16% on the routed netlists with their SPEF (an earlier estimate without parasitics gave 6.34%) | `make check-power_ratios` on drt-5 of the top with drt-12 slices ([record](runs/power_by_unit.rst)) |
+| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists, the clock network 10.8 of its 22.9 mW (open); the earlier estimate gave 47.30%, set mostly in the slices | as above ([record](runs/power_by_unit.rst)) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.83% and 2.85% against 2.4% (open) | drt-12 sign-off, drt-5 sign-off of the top |
+| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.842% against 2.4% (open) | drt-12 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
