@@ -16,33 +16,7 @@
 # the latest register on a port path is more than PORT_SKEW_TARGET (ps, SS)
 # after the mean, the delay stage nearest above it is taken out.
 
-proc clock_balance_sta_pin { iterm } {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc clock_balance_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Largest slew (ps) at the sinks of a net
-proc clock_balance_sink_slew { net } {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    set slew [get_property [clock_balance_sta_pin $iterm] slew_max]
-    if { $slew > $worst } {
-      set worst $slew
-    }
-  }
-  return $worst
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # Step 1: leaf buffers whose sinks see too much slew
 set stronger [dict create \
@@ -90,79 +64,6 @@ foreach round {1 2} {
 # Step 2: registers on port paths against the mean register arrival
 # A register is on a port path when a timed path starts at an input port
 # and ends at it, or starts at it and ends at an output port.
-proc clock_balance_port_registers { } {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set inputs {}
-  foreach port [all_inputs] {
-    if { [get_full_name $port] ni $clock_ports } {
-      lappend inputs $port
-    }
-  }
-  set registers {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 \
-      -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set pin [get_property $path endpoint]
-    if { ![catch { get_cells -of_objects $pin } cell] && $cell ne "" } {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 \
-      -endpoint_path_count 1000] {
-    set pin [get_property $path startpoint]
-    if { ![catch { get_cells -of_objects $pin } cell] && $cell ne "" } {
-      dict set registers [get_full_name $cell] 1
-    }
-  }
-  return [dict keys $registers]
-}
-
-proc clock_balance_port_arrivals { names } {
-  lassign [::clock_arrival::measure core_clk] clock_name pins means
-  set mean [dict get $means slow]
-  set arrivals {}
-  dict for {pin corners} $pins {
-    set name [get_full_name [get_cells -of_objects $pin]]
-    if { $name in $names } {
-      lappend arrivals [list [dict get $corners slow] [get_full_name $pin]]
-    }
-  }
-  return [list $mean [lsort -real -index 0 $arrivals]]
-}
-
-# The first delay stage above a pin: a buffer that the tree builder added
-# for latency, driving one net with a single load
-proc clock_balance_delay_stage { pin_name } {
-  set block [ord::get_db_block]
-  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
-  for { set depth 0 } { $depth < 20 } { incr depth } {
-    set net [$iterm getNet]
-    if { $net eq "NULL" } {
-      return ""
-    }
-    set driver [clock_balance_driver $net]
-    if { $driver eq "" } {
-      return ""
-    }
-    set inst [$driver getInst]
-    if { [string match "delaybuf_*" [$inst getName]] } {
-      return $inst
-    }
-    set iterm [$inst findITerm A]
-    if { $iterm eq "NULL" } {
-      set iterm [$inst findITerm CLK]
-    }
-    if { $iterm eq "NULL" } {
-      return ""
-    }
-  }
-  return ""
-}
-
 set port_target [expr { $::env(PORT_SKEW_TARGET) * 1e-12 }]
 set port_registers [clock_balance_port_registers]
 utl::info FLW 992 "[llength $port_registers] registers on port paths"
@@ -180,22 +81,7 @@ for { set removed 0 } { $removed < 4 } { incr removed } {
     utl::warn FLW 994 "no delay stage above $late_pin to take out"
     break
   }
-  # The stage's loads move to its input net, and the stage goes.
-  set input [[$stage findITerm A] getNet]
-  set output [[$stage findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if { [$iterm getInst] ne $stage } {
-      lappend loads $iterm
-    }
-  }
-  set stage_name [$stage getName]
-  odb::dbInst_destroy $stage
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
+  set stage_name [clock_balance_remove_stage $stage]
   utl::info FLW 995 "Delay stage $stage_name taken out above $late_pin"
   estimate_parasitics -placement
 }

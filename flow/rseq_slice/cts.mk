@@ -43,3 +43,10 @@ export HOLD_SLACK_MARGIN = 6
 # gate_en selects the clock ahead of its reference pin, and report_checks
 # -from on such a port never ends.
 export SKIP_REPORT_METRICS = 1
+
+# Clock targets on the trial global route's wires (clock_route.tcl), at SS.
+# On grt-9, the global route under drt-12, the worst clock pin read 88.9 ps
+# there and 69.5 ps at TT in the sign-off (limit 60 ps), and fill_beat read
+# +73.5 ps there and +66.3 ps in the sign-off (limit 45.5 ps about the mean).
+export CLOCK_ROUTE_SLEW_TARGET = 70
+export PORT_ROUTE_SKEW_TARGET = 40

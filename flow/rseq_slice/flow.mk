@@ -71,11 +71,14 @@ $(SLICE_WORK)/rseq_slice_place.png: $(SLICE_PLACED_ODB) \
 $(SLICE_RESULTS)/3_place.odb: $(SLICE_PLACED_ODB) $(call stamp,slice_place)
 	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-# Clock tree, SRAM clocks on the register tree, timing repair at SS and FF
+# Clock tree, SRAM clocks on the register tree, timing repair at SS and FF,
+# then the tree mended on a trial global route (clock_route.tcl)
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice_cts, \
     flow/rseq_slice/cts.mk flow/rseq_slice/cts_pre.tcl flow/rseq_slice/cts_post.tcl flow/rseq_slice/clock_balance.tcl \
+    flow/rseq_slice/clock_procs.tcl flow/rseq_slice/clock_route.tcl flow/rseq_slice/grt_pre.tcl \
     flow/rseq_slice/wire_rc.tcl) $(SLICE_WORK)/rseq_slice_flow.sdc
 	$(SLICE_ORFS) do-cts
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_slice/clock_route.tcl RUN_LOG_NAME_STEM=4_3_clock_route
 
 # Global route with its repairs, then detailed route and fill cells
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice_grt, \

@@ -44,6 +44,11 @@ grt-8    global route             +5.2   0      +6.0   0          n/a         n/
 drt-11   final, 5 passes, ECO     +5.0   0      +3.3   0          1           n/a          clock_balance.rst
 grt-9    global route             +5.2   0      +6.0   0          n/a         n/a          clock_balance.rst
 drt-12   final, 5 passes, ECO     +5.0   0      +3.3   0          1           56.13%       clock_balance.rst
+cts-11   clock tree, mended       n/a    n/a    n/a    n/a        n/a         n/a          clock_route.rst
+grt-10   global route             +5.1   0      +6.1   0          n/a         n/a          clock_route.rst
+drt-13   final, 5 passes, ECO     -28.3  -54.8  +4.7   0          0           56.19%       clock_route.rst
+grt-11   global route             +15.0  0      +14.0  0          n/a         n/a          clock_route.rst
+drt-14   ECO, stopped             n/a    n/a    n/a    0          8           n/a          clock_route.rst
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed

@@ -60,7 +60,8 @@ record       ``runs/signoff.csv`` has no row for the top; a run with
 
 The project's own IR sum (``make check-ir_drop``) on this run and the
 slice's drt-12 run: VDD 0.445% + 2.384% = 2.829%, VSS 0.556% + 2.286% =
-2.842%, against the unit's 2.4%: FAIL.
+2.842%, against the unit's 2.4%: FAIL. With the slice's drt-13 run in place
+of drt-12's: 2.829% and 2.841%.
 
 Most of these follow from a top that has had one detailed-route pass on a
 placement 67 ps short of its target: the routing, DRC, LVS, electrical,

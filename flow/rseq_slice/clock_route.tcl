@@ -1,0 +1,217 @@
+# The built tree, mended against the global route's wires
+# A step of its own after the tree (flow.mk), which rewrites 4_cts.odb and
+# 4_cts.sdc, so that global route starts a session of its own on the result.
+# Run inside global route's pre-route hook, the same edits left the
+# parasitics estimator holding nets invalid, and the stage's repair stopped
+# (EST-0104).
+#
+# The tree is built and balanced on estimated wires (wire_rc.tcl), but its
+# leaves are routed mostly on M2 and M3. On grt-9, timed with the global
+# route's wires (estimate_parasitics -global_routing), the registers on port
+# paths fell into two groups about the mean register arrival at SS: those
+# behind the stage gates at -50 to -15 ps, and those on the ungated tree
+# (clk_regs, behind six delay stages) at +40 to +75 ps, with fill_beat the
+# latest at +73.5 ps. drt-12's sign-off read +66.3 ps for fill_beat against
+# 45.5 ps. The worst clock pin, u_contexts.u_buffer.entry_set[61], read
+# 88.9 ps at SS there (69.5 ps at TT in the sign-off, against 60 ps), at
+# the end of a leaf whose buffer stands 49 um from it. The placement's
+# estimate had both well inside.
+#
+# So a trial global route is made first, with the stage's own settings
+# (grt_pre.tcl), and on its wires:
+# 1. each buffer whose register clock pins see more than
+#    CLOCK_ROUTE_SLEW_TARGET (ps, SS) is split in two, each half of its
+#    sinks (cut across the longer side of their box) getting a buffer of the
+#    same size at its centre;
+# 2. while the latest port register lies more than PORT_ROUTE_SKEW_TARGET
+#    (ps, SS) after the mean, and further from it than the earliest lies
+#    before it, the delay stage nearest above the latest is taken out.
+# Global route then routes the mended tree and repairs timing on it.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+source [file join [file dirname [info script]] grt_pre.tcl]
+source [file join [file dirname [info script]] clock_procs.tcl]
+
+# Register clock pins on a net (flops, latches and clock gates)
+proc clock_route_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    if { [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      continue
+    }
+    lappend sinks $iterm
+  }
+  return $sinks
+}
+
+proc clock_route_worst_slew { } {
+  set block [ord::get_db_block]
+  set worst 0.0
+  set worst_pin ""
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [clock_route_sinks $net] {
+      set slew [get_property [clock_balance_sta_pin $iterm] slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+        set worst_pin [get_full_name [clock_balance_sta_pin $iterm]]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+proc clock_route_centre { iterms } {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr { $x + $pin_x }]
+    set y [expr { $y + $pin_y }]
+  }
+  set count [llength $iterms]
+  return [list [expr { int($x / $count) }] [expr { int($y / $count) }]]
+}
+
+# Splits a leaf: the sinks beyond the median across the longer side of
+# their box go to a new buffer of the driver's size
+proc clock_route_split { net } {
+  set block [ord::get_db_block]
+  set driver [clock_balance_driver $net]
+  set inst [$driver getInst]
+  set sinks [clock_route_sinks $net]
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $iterm $x $y]
+  }
+  set xs [lsort -integer [lmap point $points { lindex $point 1 }]]
+  set ys [lsort -integer [lmap point $points { lindex $point 2 }]]
+  set axis [expr { [lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2 }]
+  set points [lsort -integer -index $axis $points]
+  set half [expr { [llength $points] / 2 }]
+  set first [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 0 }]
+  set second [lmap point [lrange $points $half end] { lindex $point 0 }]
+
+  set name [$inst getName]_split
+  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  set output [odb::dbNet_create $block [$net getName]_split]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [clock_route_centre $second] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lassign [clock_route_centre $first] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $name
+}
+
+# Constraints against the tree, as after the tree build (cts_post.tcl).
+# They are read at the top level of the script: inside a procedure, the
+# timer's exception commands fail to read their caller's frame.
+set ::clock_tree_built 1
+source $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports {scan_en test_mode}]
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+set block [ord::get_db_block]
+
+# Step 1: leaves whose clock pins see too much slew
+set slew_target $::env(CLOCK_ROUTE_SLEW_TARGET)
+foreach round {1 2} {
+  set over {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [clock_balance_driver $net]
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set sinks [clock_route_sinks $net]
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+      set slew [get_property [clock_balance_sta_pin $iterm] slew_max]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+    }
+    if { $worst > $slew_target } {
+      lappend over [list $net $worst [llength $sinks]]
+    }
+  }
+  lassign [clock_route_worst_slew] worst worst_pin
+  utl::info FLW 981 [format "Clock slew on the global route, round %d: worst clock pin %.1f ps at SS (%s), %d leaves over %.0f ps" \
+    $round $worst $worst_pin [llength $over] $slew_target]
+  if { ![llength $over] } {
+    break
+  }
+  global_route -start_incremental
+  foreach entry $over {
+    lassign $entry net worst count
+    set net_name [$net getName]
+    set name [clock_route_split $net]
+    utl::info FLW 982 [format "%s (%d clock pins, %.1f ps): split, new buffer %s" $net_name $count $worst $name]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+lassign [clock_route_worst_slew] worst worst_pin
+utl::info FLW 983 [format "Clock slew on the global route after the splits: worst clock pin %.1f ps at SS (%s)" \
+  $worst $worst_pin]
+
+# Step 2: port registers against the mean register arrival
+set port_target [expr { $::env(PORT_ROUTE_SKEW_TARGET) * 1e-12 }]
+set port_registers [clock_balance_port_registers]
+for { set removed 0 } { $removed < 4 } { incr removed } {
+  lassign [clock_balance_port_arrivals $port_registers] mean arrivals
+  lassign [lindex $arrivals 0] early early_pin
+  lassign [lindex $arrivals end] late late_pin
+  utl::info FLW 984 [format "Port registers on the global route at SS: %.1f to %+.1f ps about the mean register arrival (%.1f ps), latest %s" \
+    [expr { ($early - $mean) * 1e12 }] [expr { ($late - $mean) * 1e12 }] [expr { $mean * 1e12 }] $late_pin]
+  if { $late - $mean <= $port_target || $late - $mean <= $mean - $early } {
+    break
+  }
+  set stage [clock_balance_delay_stage $late_pin]
+  if { $stage eq "" } {
+    utl::warn FLW 985 "no delay stage above $late_pin to take out"
+    break
+  }
+  global_route -start_incremental
+  set stage_name [clock_balance_remove_stage $stage]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  utl::info FLW 986 "Delay stage $stage_name taken out above $late_pin"
+}
+
+# Port budgets follow the mended tree
+source $::env(SLICE_SDC)
+set_propagated_clock [all_clocks]
+set_false_path -from [get_ports {scan_en test_mode}]
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

@@ -12,7 +12,7 @@ level (`rseq_top`), on ASAP7 with 29 SRAMs.
 
 ![Routed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_route.png)
 
-The picture is the routed slice's final database (run drt-12, drawn by
+The picture is the routed slice's final database (run drt-13, drawn by
 `flow/rseq_slice/layout_image.py`): the five SRAMs in blue, flops in green,
 other cells and fill in grey, the M7 supply straps in orange and the port
 pins along the south edge. The white box below the tag SRAM's south-west
@@ -26,16 +26,16 @@ slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
 **The design is not signed off.** The slice's run at this commit's flow
-(drt-12) has its routed database, GDS and views, and a whole sign-off run in
-which every check but one passed: routing, DRC, LVS, electrical, timing and
-IR among them. Open is the clock check: the port registers' clock arrivals
-(66.3 ps after the mean at SS against 45.5 ps) and clock-pin slew (69.5 ps at
-TT against 60 ps); the tree is built against M5 wires while its leaves are
-routed mostly on M2 and M3. The top has a routed database on the current
-outline, dirty (setup -356 ps in the flow's final report, 75,546 violations
-after one detailed-route pass) and its GDS; its whole sign-off run had not
-ended at this commit, and of the checks that had, slack, electrical, IR,
-LVS, clocks and four others fail. Its placement stays at -67.4 ps against the -45 ps target. Every miss
+(drt-13) has its routed database, GDS and views, and a whole sign-off run in
+which 25 checks passed, routing, DRC, LVS, electrical and IR among them, and
+the port registers' clock arrivals now within their limit (31.7 ps at SS
+against 45.5 ps) after the tree was mended on a trial global route. Open are
+clock-pin slew (138.7 ps at TT against 60 ps, on five leaves) and timing on
+33 endpoints (setup -28.3 ps at SS, hold -4.2 ps at FF). The top has a routed
+database on the current outline, dirty (setup -356 ps, 75,546 violations
+after one detailed-route pass), its GDS and a whole sign-off run that ended:
+FAIL, with 17 checks passed. Its placement stays at -75.3 ps (place-29;
+place-27, which was routed, -67.4 ps) against the -45 ps target. Every miss
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -47,10 +47,10 @@ parasitics or on the SRAMs' typical-only views.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; global route: +5.2 ps, hold +6.0 ps; routed and extracted, after the ECO's 219 threshold swaps: the sign-off's setup slack +5.0 ps at SS and hold slack +3.3 ps at FF | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); cts-10, grt-8, drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
+| Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
 | Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -75.3 ps, TNS -2.4 ns over the worst 2,346 endpoints, 25 endpoints worse than the -45 ps target, 23 of them the merge's direct select from the outer slices (place-29, open); place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Slice detailed route | no violations | drt-12: five passes, 11,392, 2,260, 1,781, 36 and 6; the ECO's reroute and two more rounds left one M4 spacing violation in the router's own report, which the sign-off's routing and LVS checks do not find (both pass); drt-9 and drt-10 before | drt-11, drt-12 ([record](runs/rseq_slice/clock_balance.rst)), drt-9, drt-10 ([record](runs/rseq_slice/drt_corner_room.rst)) |
-| Slice, routed | timing met at SS and FF | drt-12: setup and hold met in the sign-off's own extraction (slack check passed; drt-11's identical tree and route: setup +5.0 ps, hold +3.3 ps), after 219 threshold swaps | drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
+| Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
+| Slice, routed | timing met at SS and FF | drt-13: setup -28.3 ps at SS (4 endpoints), hold -4.2 ps at FF (29 endpoints) in the sign-off's extraction (open); drt-12 met both | drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
 | Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top global route | no overflow | 40 overflows left after five rounds, left to the detailed router (open); hold -41.9 ps after its repair | grt-8 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
@@ -59,19 +59,19 @@ parasitics or on the SRAMs' typical-only views.
 | Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 56.13% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-12, `make check-outline` |
-| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-12, `make check-outline` |
+| Slice utilization | 56% | 56.19% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-13, `make check-outline` |
+| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-13, `make check-outline` |
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-5 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
 | Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 12.16% on the routed netlists with their SPEF (an earlier estimate without parasitics gave 6.34%) | `make check-power_ratios` on drt-5 of the top with drt-12 slices ([record](runs/power_by_unit.rst)) |
 | One header per four cycles | at most 40% of full load | 46.17% on the routed netlists, the clock network 10.8 of its 22.9 mW (open); the earlier estimate gave 47.30%, set mostly in the slices | as above ([record](runs/power_by_unit.rst)) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.556% (3.89 mV), VDD 0.445% at sign-off (drt-12); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.842% against 2.4% (open) | drt-12 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
+| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.555% (3.89 mV), VDD 0.445% at sign-off (drt-13; drt-12 the same to 0.001%); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.841% against 2.4% (open) | drt-13 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-12: 24 passed, DRC, LVS, routing, electrical, timing and IR (VSS 0.556%) clean, open on clocks (port-register arrivals 66.3 ps after the mean at SS against 45.5 ps; clock-pin slew 69.5 ps at TT against 60 ps); routing and LVS were marked failed only for two stale pending rows, since removed; top, whole run on drt-5, not ended at this commit: lock, design, bench, coverage, mutants, grid, power and four more passed; slack (setup -356.3 ps), electrical (slew up to 18.6 ns), gatesim, equiv, macros, IR (2.38%), LVS (1,507 shorts) and clocks (port skew 106.3 ps, clock-pin slew 574 ps) failed; routing and DRC had not ended; structure and crossings, failed there, pass in a limited run after the configuration's fix (open) | drt-12 ([record](runs/rseq_slice/clock_balance.rst)); drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-13: 25 passed, routing, LVS, DRC, electrical and IR (VDD 0.445%, VSS 0.555%) clean, port-register arrivals inside their limit (31.7 ps at SS against 45.5 ps); failed slack (setup -28.3 ps, hold -4.2 ps) and open clocks (clock-pin slew 138.7 ps at TT against 60 ps on 36 pins), both now pending, and a run limited to them reports both open; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -92,16 +92,22 @@ Closed: the specification and its review table, the reference model and its
 generated cases, the two Murphi models of the replay protocol, the RTL of
 every unit, the self-checking testbench (twelve runs, all passing, with
 coverage and mutants at both levels), constraints by mode for both levels,
-the slice flow to a routed database, GDS and views, the routed-database ECO
-by threshold swaps and reroute rounds, the top flow to a routed database and GDS, and the project's own
-checks with their make targets (each shown failing on a bad input).
+the slice flow to a routed database, GDS and views, with its clock tree
+mended on a trial global route (port-register arrivals now pass), the
+routed-database ECO by threshold swaps and reroute rounds, the top flow to a
+routed database and GDS, whole sign-off runs of both levels that ended, and
+the project's own checks with their make targets (each shown failing on a
+bad input), every one of which now has figures on routed netlists.
 
-Open: the slice's clock check at sign-off (port-register arrivals and
-clock-pin slew); the top's timing at placement, after the tree and on its
-routed database; the top's global-route overflow and detailed-route
-violations (one pass only); the top's sign-off checks that fail; the power
-ratio at one header per four cycles and IR on routed netlists; the full-load
-rate over seeds. The top's route, GDS and whole sign-off run exist, dirty.
+Open: at the slice, clock-pin slew on five leaves and setup and hold on 33
+endpoints (drt-13); the top's timing at placement (the merge's direct
+select from the outer slices needs fewer logic levels, an RTL change), after
+the tree and on its routed database; the top's global-route overflow and
+detailed-route violations (one pass only); the top's sign-off checks that
+fail; the power ratio at one header per four cycles (46.17%) and the IR sum
+(2.84%); the full-load rate over seeds; the slices' assertions that stop the
+top's gate-level runs from all-ones starts (a guard that changes the
+slice's synthesized netlist, so it waits for a slice rebuild).
 
 ## Tools
 
@@ -128,8 +134,9 @@ models need rumur (Debian package `rumur`), outside CI.
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the last are the whole runs on the slice's drt-12
-and the top's drt-5) and never edited by hand.
+`signoff run --record` (the last is the whole run on the slice's drt-13) and
+never edited by hand. The top has no row yet: its whole run on drt-5 was
+made without `--record`.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
