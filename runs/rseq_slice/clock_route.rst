@@ -155,8 +155,10 @@ Detailed route went 16,599, 2,892, 2,318, 52 and 8 violations. The ECO then
 stopped twice in its reroute of the two nets named, on
 ``[ERROR DRT-1231] Pin u_misses.entry_tag[1053]$_DFFE_PP_/SE does not have
 access point``: once after its slew repair (2 cells resized, 1 buffer, 13
-nets changed), and once with that repair left out. The cause was not read;
-the new hold buffers, which crowd the flops' rows, are a candidate. drt-14
+nets changed), and once with that repair left out. The cause was not found:
+the flop stands at (95.5, 25.4) um with free sites on its left and a flop
+0.1 um to its right, and no buffer of the hold repair within 2 um, so
+crowding by the new buffers is not it there. drt-14
 was left there, and its changes were taken out of the flow again, so the
 committed flow is drt-13's. The leaf move and the wider margins stay
 candidates for the next slice run, with the pin access read first.
