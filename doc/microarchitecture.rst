@@ -223,12 +223,17 @@ there by whether its header was replayed, which the in-flight table already
 knows by id. From these flags the merge picks the result that goes straight
 out (the lowest slice's answer to a new header, else the replayed one) without
 going through its lanes, and reads its handle from the table for the
-``res_out`` register. The two header lanes, the direct result with its
-one-hot table select and the eviction beat are all chosen from the answers
-on their way into the cycle-9 register, and the result-order FIFO keeps its
-head and the head's one-hot select in registers. So the table read for
-``res_out``, the lane writes into the table and the park queue, and the
-victim buffer's write data all start from flops. A second register sits
+``res_out`` register. The two header lanes, the direct result and the
+eviction beat are all chosen from the answers on their way into the cycle-9
+register, and each slice's id is decoded there into a one-hot table select
+of its own. The direct result's table select is then one AND-OR of those
+selects by the registered choice; it is not chosen and decoded on the way
+in, because the outer slices' ids come from about 280 um away and left no
+time for the replayed-flag lookup, the choice and the decode together. The
+result-order FIFO keeps its head and the head's one-hot select in registers.
+So the table read for ``res_out`` starts one AND-OR after flops, and the lane
+writes into the table and the park queue and the victim buffer's write data
+start from flops. A second register sits
 behind ``res_out``. It takes the result of a cycle in which ``res_out_ready``
 was low, and the merge only looks at whether that register is empty, so
 ``res_out_ready`` reaches no further than the two registers.

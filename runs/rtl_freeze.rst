@@ -58,3 +58,19 @@ Known reasons for changes after freeze
   and not kept: the slice synthesized with it came out at 36,921 cells
   against 37,025 (the frozen RTL synthesized again gives the committed
   netlist bit for bit), so it needs the slice built again from synthesis.
+
+Changes after freeze
+--------------------
+
+* ``result_merge``: the direct result's one-hot table select. Reason: the
+  top's placement record (place-29, functional setup -75.3 ps at SS against
+  the -45 ps placement target), whose 23 worst endpoints were the registered
+  select ``direct_select``, formed from slice 0's and slice 3's ``resp_id``
+  after about 280 ps of wire by the replayed-flag lookup, the choice between
+  the slices and the decode. Each slice's id is now decoded into a one-hot
+  register of its own on the way in (96 flops, loaded with the id), and the
+  select is one AND-OR of those registers by the registered choice, in front
+  of the table read, whose path from the old select register had 78.9 ps of
+  slack on place-29. Which result goes out, and when, is unchanged: the
+  top's bench gives the same figures as before the change (hit latency 10
+  cycles, full-load rate 97.74%, seed 1).

@@ -127,6 +127,7 @@ module result_merge
   logic [SLICES-1:0][SLOT_W-1:0]   slot_q;
   logic [SLICES-1:0]               link_valid_q;
   logic [SLICES-1:0][SLOT_W-1:0]   link_q;
+  logic [SLICES-1:0][INFLIGHT-1:0] id_select_q;
   logic [SLICES-1:0]               replay_valid_q;
   logic [SLICES-1:0]               miss_valid_q;
   logic [SLICES-1:0]               resp_result;
@@ -188,6 +189,9 @@ module result_merge
         slot_q[s] <= resp_slot[s];
         link_valid_q[s] <= resp_link_valid[s];
         link_q[s] <= resp_link[s];
+        for (int e = 0; e < INFLIGHT; e++) begin
+          id_select_q[s][e] <= (resp_id[s] == ID_W'(e));
+        end
       end
       if (replay_valid[s]) begin
         replay_request_head[s] <= replay_head[s];
@@ -230,12 +234,15 @@ module result_merge
   // Two header lanes, the lowest and the highest slice with an answer. The
   // lanes and the direct result below are chosen from the answers on their
   // way into the response registers, so that their selects leave from flops.
+  // Each slice's id is decoded into a one-hot table select on its way in as
+  // well, and the direct result's select is formed from those registers: the
+  // outer slices' resp_id comes from about 280 um away, which left no time
+  // for the replayed-flag lookup, the choice and the decode together.
   logic [SLICES-1:0]       new_next;
   logic [SLICES-1:0]       header_next;
   logic [SLICES-1:0]       lane_a_next;
   logic [SLICES-1:0]       lane_b_next;
   logic [SLICES-1:0]       direct_next;
-  logic [INFLIGHT-1:0]     direct_select_next;
   logic                    higher_seen;
   logic [1:0][SLICES-1:0]  lane_select;
   logic [SLICES-1:0]       direct;
@@ -256,12 +263,6 @@ module result_merge
       higher_seen = higher_seen || header_next[s];
     end
     direct_next = (new_next == '0) ? (resp_result & ~new_next) : (new_next & ~(new_next - 1'b1));
-    direct_select_next = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int e = 0; e < INFLIGHT; e++) begin
-        direct_select_next[e] = direct_select_next[e] || (direct_next[s] && resp_id[s] == ID_W'(e));
-      end
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -274,9 +275,10 @@ module result_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (direct_next != '0) begin
-      direct_select <= direct_select_next;
+  always_comb begin
+    direct_select = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      direct_select = direct_select | ({INFLIGHT{direct[s]}} & id_select_q[s]);
     end
   end
 
