@@ -18,16 +18,16 @@ rseq_slice,bench_quarter_start_ns,6221.7
 rseq_slice,bench_quarter_writebacks,107
 rseq_slice,bench_replay_recovered_rate_pct,100
 rseq_slice,bench_victim_writes_peak,32
-rseq_slice,cell_area_um2,5890.8
+rseq_slice,cell_area_um2,5944.16
 rseq_slice,core_area_um2,23165
 rseq_slice,die_area_um2,23866.8
 rseq_slice,excepted_endpoints,2
 rseq_slice,exceptions,6
-rseq_slice,hold_slack_ns,-0.004217
+rseq_slice,hold_slack_ns,0.005694
 rseq_slice,multicycles,3
 rseq_slice,period_ns,0.909
-rseq_slice,power_mw,42.6761
-rseq_slice,setup_slack_ns,-0.028264
+rseq_slice,power_mw,42.6847
+rseq_slice,setup_slack_ns,-0.001593
 rseq_slice,synth_cells,37025
 rseq_slice,timed_endpoints,29490
-rseq_slice,wire_length_um,413710
+rseq_slice,wire_length_um,413719

@@ -117,11 +117,81 @@ proc eco_rip_up { names } {
   return $ripped
 }
 
+# Detailed route of the ripped-up nets. A reroute on a routed database can
+# stop with DRT-1231, a pin without an access point, on a net that it was
+# not given: drt-14's stopped twice so on the scan-enable pin of one
+# miss-table flop, with no new cell beside it. The nets of such pins are
+# added to ECO_ACCESS_NETS, a file of net names, and the run stops with
+# FLW-0976; the flow then runs the ECO again from the router's database,
+# and that run rips those nets up with the others. (A second route in the
+# same session, after the first had stopped, carried the stopped route's
+# state: drt-15's first ECO ended on 67 violations that five passes and
+# two reroutes left as they were.) Any other error stops the run as it is.
+proc eco_detailed_route { end_iteration } {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -droute_end_iter $end_iteration \
+      -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if { !$failed } {
+    return
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if { ![string match "*DRT-1231*" $message] || [llength $pins] == 0
+       || ![env_var_exists_and_non_empty ECO_ACCESS_NETS] } {
+    error $message
+  }
+  set nets {}
+  foreach {match pin} $pins {
+    set slash [string last "/" $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set term_name [string range $pin [expr {$slash + 1}] end]
+    set inst [$block findInst $inst_name]
+    if { $inst eq "NULL" } {
+      # The message keeps the escapes on a bus bit's brackets
+      set inst [$block findInst [string map {\\[ [ \\] ]} $inst_name]]
+    }
+    if { $inst eq "NULL" } {
+      utl::error FLW 974 "instance of pin $pin (DRT-1231) is not in the database"
+    }
+    set iterm [$inst findITerm $term_name]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      utl::error FLW 975 "pin $pin (DRT-1231) has no net"
+    }
+    lappend nets [[$iterm getNet] getName]
+  }
+  set file [open $::env(ECO_ACCESS_NETS) a]
+  foreach net [lsort -unique $nets] {
+    puts $file $net
+  }
+  close $file
+  utl::error FLW 976 "route stopped on [expr {[llength $pins] / 2}] pins without an access point;\
+    nets [join [lsort -unique $nets] {, }] added to $::env(ECO_ACCESS_NETS) for the next run"
+}
+
+# Nets of pins that an earlier run found without an access point
+proc eco_access_nets {} {
+  if { ![env_var_exists_and_non_empty ECO_ACCESS_NETS] || ![file exists $::env(ECO_ACCESS_NETS)] } {
+    return {}
+  }
+  set file [open $::env(ECO_ACCESS_NETS)]
+  set nets [split [string trim [read $file]] "\n"]
+  close $file
+  if { [llength $nets] } {
+    utl::info FLW 969 "[llength $nets] nets of pins that an earlier run found without an access point: [join $nets {, }]"
+  }
+  return $nets
+}
+
 if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
   # Nets named in the router's report, and those that the repair changed,
   # are routed again, along new guides where the repair changed them.
   lassign [eco_report_nets $::env(REPORTS_DIR)/5_route_drc_drt.rpt] violations named
-  set ripped [eco_rip_up [concat $named [dict keys $changed]]]
+  set ripped [eco_rip_up [concat $named [dict keys $changed] [eco_access_nets]]]
   utl::info FLW 964 "$violations violations in the detailed route, $ripped nets ripped up"
 
   if { $eco_slew || $eco_hold } {
@@ -135,10 +205,7 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
   }
   set_routing_layers {*}$layers
   if { $ripped > 0 } {
-    detailed_route \
-      -droute_end_iter $::env(ECO_DRT_END_ITERATION) \
-      -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -verbose 1
+    eco_detailed_route $::env(ECO_DRT_END_ITERATION)
   }
 
   # Further rounds while the reroute leaves violations: the nets that it
@@ -163,10 +230,7 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
     set ripped [eco_rip_up $named]
     utl::info FLW 968 "reroute round $round: $violations violations left, $ripped nets ripped up"
     if { $ripped > 0 } {
-      detailed_route \
-        -droute_end_iter $round_end \
-        -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-        -verbose 1
+      eco_detailed_route $round_end
     }
   }
 } elseif { [dict size $changed] > 0 } {

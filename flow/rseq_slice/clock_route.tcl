@@ -18,7 +18,8 @@
 # estimate had both well inside.
 #
 # So a trial global route is made first, with the stage's own settings
-# (grt_pre.tcl), and on its wires:
+# (grt_pre.tcl); leaf buffers that stand far from their sinks move to them,
+# and on the route's wires:
 # 1. each buffer whose register clock pins see more than
 #    CLOCK_ROUTE_SLEW_TARGET (ps, SS) is split in two, each half of its
 #    sinks (cut across the longer side of their box) getting a buffer of the
@@ -49,6 +50,27 @@ proc clock_route_sinks { net } {
     lappend sinks $iterm
   }
   return $sinks
+}
+
+# Leaves of the tree: clock nets driven by a buffer with two or more
+# register clock pins, as {net driver sinks} triples
+proc clock_route_leaves { } {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set driver [clock_balance_driver $net]
+    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      continue
+    }
+    set sinks [clock_route_sinks $net]
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    lappend leaves [list $net $driver $sinks]
+  }
+  return $leaves
 }
 
 proc clock_route_worst_slew { } {
@@ -136,22 +158,50 @@ set_placement_padding -global \
 
 set block [ord::get_db_block]
 
+# Step 0: leaf buffers far from their sinks
+# On drt-13 one leaf, clkbuf_2_3__f__34591_, stood at (99, 41) um with its
+# eight flops at x = 125 to 132 um, y = 49 to 50 um; detailed routing gave
+# the net 20.3 fF of wire, and the flops 138.7 ps of clock slew at TT in the
+# sign-off (limit 60 ps) though the trial route had read it well inside. A
+# leaf buffer further than CLOCK_ROUTE_LEAF_REACH (um) from the centre of
+# its sinks moves to that centre; its input net, which has few loads, takes
+# the longer wire.
+set reach [ord::microns_to_dbu $::env(CLOCK_ROUTE_LEAF_REACH)]
+set moves {}
+foreach leaf [clock_route_leaves] {
+  lassign $leaf net driver sinks
+  if { [llength $sinks] != [llength [$net getITerms]] - 1 } {
+    continue
+  }
+  lassign [clock_route_centre $sinks] x y
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+    lappend moves [list [$driver getInst] $x $y [$net getName]]
+  }
+}
+if { [llength $moves] } {
+  global_route -start_incremental
+  foreach move $moves {
+    lassign $move inst x y net_name
+    lassign [$inst getLocation] old_x old_y
+    utl::info FLW 987 [format "%s: leaf buffer %s moved from (%.1f, %.1f) to (%.1f, %.1f) um" $net_name \
+      [$inst getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+utl::info FLW 988 "[llength $moves] leaf buffers moved to the centre of their sinks"
+
 # Step 1: leaves whose clock pins see too much slew
 set slew_target $::env(CLOCK_ROUTE_SLEW_TARGET)
 foreach round {1 2} {
   set over {}
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [clock_balance_driver $net]
-    if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
-      continue
-    }
-    set sinks [clock_route_sinks $net]
-    if { [llength $sinks] < 2 } {
-      continue
-    }
+  foreach leaf [clock_route_leaves] {
+    lassign $leaf net driver sinks
     set worst 0.0
     foreach iterm $sinks {
       set slew [get_property [clock_balance_sta_pin $iterm] slew_max]

@@ -50,3 +50,6 @@ export SKIP_REPORT_METRICS = 1
 # +73.5 ps there and +66.3 ps in the sign-off (limit 45.5 ps about the mean).
 export CLOCK_ROUTE_SLEW_TARGET = 70
 export PORT_ROUTE_SKEW_TARGET = 40
+# Leaf buffers further than this (um) from the centre of their sinks move
+# to it before the trial route's checks (clock_route.tcl)
+export CLOCK_ROUTE_LEAF_REACH = 15

@@ -85,7 +85,11 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice_grt,
     flow/rseq_slice/route.mk flow/rseq_slice/grt_pre.tcl)
 	$(SLICE_ORFS) do-5_1_grt
 
-# The router's own result and report are kept beside the reroute's
+# The router's own result and report are kept beside the reroute's. A
+# reroute that stops on pins without an access point names their nets in
+# SLICE_ECO_ACCESS_NETS and runs again (flow/common/drt_eco.tcl), at most
+# three times more.
+SLICE_ECO_ACCESS_NETS = $(SLICE_RESULTS)/5_2_route_access_nets.txt
 include flow/rseq_slice/drt.mk flow/rseq_slice/eco.mk
 $(SLICE_RESULTS)/5_2_route_drt.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,slice_drt,flow/rseq_slice/drt.mk)
 	$(SLICE_ORFS) $(SLICE_DRT_ARGS) do-5_2_route
@@ -95,8 +99,13 @@ $(SLICE_RESULTS)/5_2_route_drt.odb: $(SLICE_RESULTS)/5_1_grt.odb $(call stamp,sl
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_drt.odb $(call stamp,slice_eco, \
     flow/rseq_slice/eco.mk flow/common/drt_eco.tcl flow/common/eco_vt.tcl)
-	$(SLICE_ORFS) $(SLICE_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco
+	rm -f $(SLICE_ECO_ACCESS_NETS)
+	for attempt in 1 2 3 4; do \
+	  $(SLICE_ORFS) $(SLICE_ECO_ARGS) ECO_ACCESS_NETS=$(SLICE_ECO_ACCESS_NETS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && break; \
+	  grep -q "FLW-0976" $(SLICE_LOGS)/5_2_route_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	  mv $(SLICE_LOGS)/5_2_route_eco.log $(SLICE_LOGS)/5_2_route_eco_stop$$attempt.log; \
+	done
 	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, SPEF and GDS

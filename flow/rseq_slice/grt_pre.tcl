@@ -20,3 +20,11 @@ set_global_routing_layer_adjustment M6 0.10
 # reroute left 13 violations.
 set ::env(SLEW_MARGIN) 25
 set ::env(CAP_MARGIN) 25
+
+# Timing repair after global route works to wider margins than the tree's
+# (cts.mk: 5 ps setup, 6 ps hold). On drt-13 the sign-off's extraction read
+# 33 ps less setup slack than global route's wires on one clock-gate enable
+# path (op5[0] to _64792_/ENA, -28.3 ps), and hold at FF on 29 input-port
+# paths 9 ps worse than the flow's own extraction (-4.2 ps).
+set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 14

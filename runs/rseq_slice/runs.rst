@@ -49,6 +49,7 @@ grt-10   global route             +5.1   0      +6.1   0          n/a         n/
 drt-13   final, 5 passes, ECO     -28.3  -54.8  +4.7   0          0           56.19%       clock_route.rst
 grt-11   global route             +15.0  0      +14.0  0          n/a         n/a          clock_route.rst
 drt-14   ECO, stopped             n/a    n/a    n/a    0          8           n/a          clock_route.rst
+drt-16   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/a          runs.rst (below)
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed
@@ -57,3 +58,14 @@ database with fill cells left out. The WNS of place and place-6 is the worst pat
 worst functional path, because its worst path of all (-57.4 ps) runs from
 ``scan_en``, which is held in every sign-off mode and is not buffered before
 repair. place-8 had no place report.
+
+drt-16 is the whole flow from synthesis on a new machine, with the tree's
+leaf buffers moved to their sinks (``CLOCK_ROUTE_LEAF_REACH`` 15 um), global
+route's repair margins at 15 ps setup and 14 ps hold, and the ECO's reroute
+run again with the nets of pins that had no access point ripped up (one
+stop, on ``u_misses.entry_tag[1053]``'s scan enable). The router's report
+keeps 2 M3 spacing violations to VSS; its figures are the whole sign-off
+run's (``signoff run --record``): 25 checks passed, routing, DRC, LVS,
+clocks and IR among them, setup -1.6 ps at SS on 2 of 14,540 endpoints
+(``core_rst_n`` to ``u_misses.replay_pick[29]``), hold +5.7 ps at FF. The
+flow took 63 minutes on 8 threads, synthesis 14 of them.
