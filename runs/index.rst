@@ -55,6 +55,8 @@ top grt-8       global route, 5     -202.3   -2.61e5     -41.9    40          n/
 top drt-5       final, 1 pass       -356.3   -6.68e5     -82.1    40          75,546  76%          rseq_top/route_current_outline.rst
 top place-28    placement, repair   -152.0   -8.2e3      -51.1    n/a         n/a     75.0%        rseq_top/place_launch_ports.rst (functional)
 top place-29    placement, repair   -75.3    -2.4e3      -51.1    n/a         n/a     75.0%        rseq_top/place_launch_ports.rst (functional)
+top place-33a   placement, repair   -63.6    -1.27e4     -10.1    n/a         n/a     n/a          rseq_top/place-33.rst (functional, placed slice views)
+top place-33    placement, repair   -77.5    -1.30e4     -10.9    n/a         n/a     n/a          rseq_top/place-33.rst (functional, slice drt-16 views)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -21,10 +21,28 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # They are legalized before the repair: on place-28, where the repair ran
 # with the 414 moved buffers not yet legal, it brought the worst path to
 # -65.2 ps, and the legalization after it left axi_awaddr[55] at -152.0 ps.
+# Before them, gate_en's reset term moves beside its flop and the
+# north-edge outputs' launch flops under their pins (launch_cells.tcl).
 source [file join [file dirname [info script]] launch_cells.tcl]
+foreach slice [$block getInsts] {
+  if {[[$slice getMaster] getName] eq "rseq_slice"} {
+    split_reset_term $slice $::env(GATE_EN_OR_CELL) $::env(GATE_EN_TIE_LO) $::env(GATE_EN_TIE_HI)
+  }
+}
+place_output_launch
 place_port_feet
 detailed_placement
 estimate_parasitics -placement
+
+# Long wires get repeaters before the setup repair (PLACE_MAX_WIRE_LENGTH):
+# the repair sized and rebuffered only the worst paths, and left single
+# buffers driving 300 um of spine on place-30.
+set before_cells [llength [$block getInsts]]
+repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) -verbose
+detailed_placement
+estimate_parasitics -placement
+utl::info FLW 944 "[expr {[llength [$block getInsts]] - $before_cells}] cells added for wires over\
+  $::env(PLACE_MAX_WIRE_LENGTH) um"
 
 set before_cells [llength [$block getInsts]]
 set before_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]

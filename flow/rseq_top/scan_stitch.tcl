@@ -140,10 +140,26 @@ proc branch_order {flops x y} {
 # Each band is listed branch by branch, east to west by the branches' mean
 # x, and cut into one segment a chain of equal count. A cut splits at most
 # one branch.
+#
+# Each chain's last flop is taken out of band 0 first: the one nearest its
+# scan_out pin, chain by chain. On place-29 chain 2's segment of band 0
+# held no flop near the west edge, so its last flop stood at x = 505 um and
+# its scan_out path (timed in func mode too) missed by 57.6 ps.
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set terminal($chain) {}
+}
 for {set band 0} {$band < $band_count} {incr band} {
   set flops {}
   foreach branch [lsort -real -decreasing -index {0 1} $band_branches($band)] {
     set flops [concat $flops [lsort -integer -decreasing -index 1 [lindex $branch 1]]]
+  }
+  if {$band == 0} {
+    for {set chain 0} {$chain < $chain_count && [llength $flops] > $chain_count} {incr chain} {
+      set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      set index [nearest $flops [$pin xMin] [$pin yMin]]
+      set terminal($chain) [list [lindex $flops $index]]
+      set flops [lreplace $flops $index $index]
+    }
   }
   set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -250,7 +266,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lassign $location x y
   set order {}
   for {set band [expr {$band_count - 1}]} {$band >= 0} {incr band -1} {
-    if {![llength $segment($band,$chain)]} {
+    if {![llength $segment($band,$chain)] && ($band > 0 || ![llength $terminal($chain)])} {
       continue
     }
     if {$band == 0} {
@@ -260,6 +276,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       # too) took three wire buffers (-51.5 ps).
       set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
       set piece [lreverse [branch_order $segment($band,$chain) [$pin xMin] [$pin yMin]]]
+      set piece [concat $piece $terminal($chain)]
     } else {
       set piece [branch_order $segment($band,$chain) $x $y]
     }

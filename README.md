@@ -26,16 +26,14 @@ slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
 **The design is not signed off.** The slice's run at this commit's flow
-(drt-13) has its routed database, GDS and views, and a whole sign-off run in
-which 25 checks passed, routing, DRC, LVS, electrical and IR among them, and
-the port registers' clock arrivals now within their limit (31.7 ps at SS
-against 45.5 ps) after the tree was mended on a trial global route. Open are
-clock-pin slew (138.7 ps at TT against 60 ps, on five leaves) and timing on
-33 endpoints (setup -28.3 ps at SS, hold -4.2 ps at FF). The top has a routed
+(drt-16, the whole flow from synthesis) has its routed database, GDS and
+views, and a whole sign-off run in which 25 checks passed, routing, DRC, LVS,
+electrical, IR and clocks among them (clocks failed only on its pending row,
+now removed). Open is setup on 2 endpoints (-1.6 ps at SS); hold is met. The top has a routed
 database on the current outline, dirty (setup -356 ps, 75,546 violations
 after one detailed-route pass), its GDS and a whole sign-off run that ended:
-FAIL, with 17 checks passed. Its placement stays at -75.3 ps (place-29;
-place-27, which was routed, -67.4 ps) against the -45 ps target. Every miss
+FAIL, with 17 checks passed. Its placement is at -77.5 ps (place-33, against the slice's drt-16
+views; place-27, which was routed, -67.4 ps) against the -45 ps target. Every miss
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -48,9 +46,9 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -75.3 ps, TNS -2.4 ns over the worst 2,346 endpoints, 25 endpoints worse than the -45 ps target, 23 of them the merge's direct select from the outer slices (place-29, open); place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -77.5 ps, TNS -13.0 ns over the worst 2,346 endpoints (place-33 on the slice's drt-16 views, open; -63.6 ps on the placed slice's views, place-33a); place-29 -75.3 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
-| Slice, routed | timing met at SS and FF | drt-13: setup -28.3 ps at SS (4 endpoints), hold -4.2 ps at FF (29 endpoints) in the sign-off's extraction (open); drt-12 met both | drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
+| Slice, routed | timing met at SS and FF | drt-16: setup -1.6 ps at SS (2 endpoints, open), hold +5.7 ps at FF in the sign-off's extraction; drt-13 -28.3 ps and -4.2 ps | drt-16 ([record](runs/rseq_slice/runs.rst)) |
 | Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top global route | no overflow | 40 overflows left after five rounds, left to the detailed router (open); hold -41.9 ps after its repair | grt-8 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
