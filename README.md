@@ -69,7 +69,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-13: 25 passed, routing, LVS, DRC, electrical and IR (VDD 0.445%, VSS 0.555%) clean, port-register arrivals inside their limit (31.7 ps at SS against 45.5 ps); failed slack (setup -28.3 ps, hold -4.2 ps) and open clocks (clock-pin slew 138.7 ps at TT against 60 ps on 36 pins), both now pending, and a run limited to them reports both open; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-16: 25 passed, routing, LVS, DRC, electrical, clocks and IR clean; FAIL only on the clocks item's stale pending row (since removed) and open slack (setup -1.6 ps on 2 endpoints); drt-13 before it: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
