@@ -65,6 +65,13 @@ set_output_delay {*}$reg_outside -min 0 [get_ports {csr_ack csr_rdata*}]
 # carry no clock, so each is bounded by one core period and has no hold check.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n reg_rst_n}]
+# core_rst_n also gates the AXI valids at the port, without a synchronizer,
+# so that they fall as soon as the reset arrives. The interconnect is reset
+# by the same core_rst_n, so no clocked receiver samples that fall. When the
+# reset rises, the registers behind the valids are still held clear by the
+# synchronized reset for two to three more cycles, so the rise changes no
+# valid. Neither edge has a path that a clock samples.
+set_false_path -from [get_ports core_rst_n] -to [get_ports {axi_arvalid axi_awvalid axi_wvalid}]
 
 # Register bridge crossings
 # The request and acknowledge levels cross in two-flop synchronizers, and the

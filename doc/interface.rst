@@ -66,7 +66,10 @@ While the logic behind a port is in reset, the port accepts nothing:
 ``hdr_in_ready``, ``res_out_valid``, ``axi_awvalid``, ``axi_wvalid``,
 ``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low in the first cycle
 of the synchronized core reset, and ``csr_ack`` is low in the first cycle of
-the synchronized register reset.
+the synchronized register reset. ``axi_awvalid``, ``axi_wvalid`` and
+``axi_arvalid`` fall earlier, as soon as ``core_rst_n`` is low at the port,
+as the AXI interface asks of a master while ARESETn is asserted; they stay
+low until the synchronized reset has ended.
 
 Header in
 ---------

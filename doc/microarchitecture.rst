@@ -448,9 +448,18 @@ The AXI pins are on the north edge, so every AXI input ends in a flop before
 it reaches any other logic. An AR handshake is counted from a flop one cycle
 later. An R beat is taken into a register and written to the fill buffer in
 the next cycle, and ``axi_rready`` is high only while a fill entry is free
-besides the one that the registered beat will take. A B response is taken
+besides the one that the registered beat will take. That condition is
+registered: its flop is loaded from the fill states of the next cycle and
+the beat that the pins hand over in this one, so that ``axi_rready`` leaves
+from a flop; an assertion checks in every bench run that it equals the
+condition formed from the current fill states. The AXI valids are gated by
+``core_rst_n`` at the port rather than by the synchronized reset, so that no
+path runs from the reset synchronizer to the AXI pins (see the interface's
+reset section). A B response is taken
 into a register and frees its victim entry in the next cycle, so a read that
-waits for that write-back is issued one cycle later than it could be.
+waits for that write-back is issued one cycle later than it could be. Its ID
+and error bits are loaded with every valid beat, without the ready term, and
+only the registered handshake uses them.
 
 Additions and the inverse hash get cycles of their own. The fetch recovers a
 miss's key in the cycle after it picks the miss and adds the base in the
@@ -463,7 +472,11 @@ spine. They load from the lookup stage in every cycle in which it holds a
 miss and no read is offered, rather than only in the cycle in which the read
 leaves, so their enable does not wait for the victim-buffer match.
 A write-back reads its entry, registers the read data and then adds the base,
-so AW and W are offered three cycles after the read instead of two. Fetches
+so AW and W are offered three cycles after the read instead of two. As in the
+fetch, the key is added to the low 40 bits of the base only, and the carry
+picks the upper 20 bits or their increment, which is formed from the base in
+the cycle of the register-file read, so that no 60-bit carry chain ends at
+the AW address register under its pin. Fetches
 and write-backs take hundreds of cycles, so neither change shows in the
 throughput.
 
@@ -490,8 +503,12 @@ Clock gating
 ------------
 
 The dispatch raises ``gate_en`` in every cycle in which it drives anything
-into the slice and in the cycle after. The flop that launches it sits at the
-slice's clock pin, so its input is formed from flops alone. A fill or flush
+into the slice and in the cycle after. It is the OR of two flops that sit at
+the slice's clock pin, so their inputs are formed from flops alone. One takes
+the slice's port registers (what is being driven now) and the slice's reset
+flop, which stand beside the slice; the other takes the dispatch's own state
+(what may be driven next cycle), whose logic stands in the middle of the
+spine, so that neither OR tree runs between the two. A fill or flush
 operation that is due, a fill waiting in the fetch or its second beat, a
 replayed, resent or new header for the slice, a slice pool that is short of
 slots or a miss waiting in the fetch queue raises it, whether or not the

@@ -374,8 +374,8 @@ the root gate's clock pin. The sign-off takes no clock gate as a register
 clocked apart for pin timing, so the sign-off constraints of both modes count
 the 250 ps from the registers' mean arrival, like every other port. Both edges
 then come later than in the flow, which leaves the root gate less setup time.
-The top launches ``gate_en`` from a flop within 30 um of the slice's clock
-pin, and flat timing checks the whole path.
+The top launches ``gate_en`` from two flops within 30 um of the slice's clock
+pin through one OR gate, and flat timing checks the whole path.
 
 The only clock-domain crossings are in ``csr_bridge`` and the reset
 synchronizers. The bridge passes a four-phase handshake through two-flop

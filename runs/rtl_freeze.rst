@@ -74,3 +74,86 @@ Changes after freeze
   slack on place-29. Which result goes out, and when, is unchanged: the
   top's bench gives the same figures as before the change (hit latency 10
   cycles, full-load rate 97.74%, seed 1).
+
+The following changes all answer the top's placement runs place-33 to
+place-36a (recorded in ``rseq_top/place-37.rst``), each against the -45 ps
+placement target. The top's bench passes after each of them.
+
+* ``victim_buffer``: the AW address. Reason: place-33's worst endpoint
+  (``axi_awaddr[62]``, -77.5 ps), a 60-bit sum of the base and the key into
+  the address register under its north-edge pin. The key is now added to
+  the low 40 base bits only, and the carry picks the upper 20 bits or their
+  increment, which is formed from the base in the cycle of the register-file
+  read (as the fetch's read address already was). With the sum still in
+  front of the address register, the 40-bit carry and its wire left
+  ``axi_awaddr[56]`` at -56.2 ps (place-34b) and -75.1 ps (place-34), so the
+  sum is now registered beside the adder and the address register takes
+  only the carry's choice. AW and W are offered four cycles after the
+  register-file read instead of three, and the next write-back's read waits
+  one cycle longer: the bench's full-load rate went from 97.74% to 97.42%
+  and its miss interval at full load from 38.1 to 40.4 cycles (seed 1); the
+  other figures are unchanged.
+* ``victim_buffer``: the B ID and error bits load with every valid B beat,
+  without the ready term, which removes the reset from the B pins' paths;
+  only the registered handshake reads them. Bench figures unchanged.
+* ``slice_dispatch``: ``gate_en`` is the OR of two flops at the slice's
+  clock pin, one for the port registers and the slice's reset flop, one for
+  the dispatch's own terms. Reason: ``gate_en[0]`` at -73.6 ps on place-33
+  and -156.7 ps on place-34a, whose one OR tree ran from the port registers
+  at slice 0 to the middle of the spine and back (about 750 um). The
+  function is unchanged (same next value, both flops set in reset); the
+  bench's figures are unchanged, and its assertion that ``gate_en`` is high
+  in every cycle of a slice reset and the one after holds. The placement
+  flow's reset-term split of the single flop's input (place-33) is removed
+  with it.
+* ``context_fetch``: ``axi_rready``'s room condition is registered, loaded
+  from the fill states of the next cycle and the beat that the pins hand
+  over. Reason: ``axi_rready`` at -61.4 ps on place-34 (fill-state decode,
+  count and compare ahead of the output's 379 ps). An assertion checks in
+  every bench run that the register equals the condition formed from the
+  current fill states; with the register fed the current beat flag instead
+  of the next one, the bench stopped on it in every run (seen once, not
+  kept). Bench figures unchanged.
+* ``context_fetch``, ``victim_buffer``: ``axi_arvalid``, ``axi_awvalid`` and
+  ``axi_wvalid`` are gated by ``core_rst_n`` at the port instead of by the
+  synchronized reset. Reason: the synchronizer's output to those pins was
+  -67.8 ps (``axi_arvalid``) and -51.9 ps (``axi_wvalid``) on place-34c,
+  since the synchronizer also drives the whole reset tree. The registers
+  behind the valids are cleared from the second cycle of the synchronized
+  reset, and the port reset lasts at least 16 cycles, so the valids are low
+  in every cycle of the synchronized reset as before, and now also from the
+  moment the reset reaches the port, as the AXI interface asks of a master.
+  ``axi_bready`` and ``axi_rready`` keep the synchronized reset, since the
+  logic behind them is in reset until it ends. Bench figures unchanged.
+* ``context_fetch``, ``slice_dispatch``: the low beat of a fill is chosen
+  for each slice from the fill states alone (the slice's lowest ready
+  entry), and the offer only enables the slice's port register. Reason:
+  ``fill_data`` at -62.1 ps (place-34) and -57.6 ps (place-35), from
+  ``victim_reserved`` through the dispatch's ``fill_open``, the fetch's
+  offer and the 4-to-1 data choice, then about 500 um to slice 0's port
+  register. The offered entry is always the lowest ready entry of its slice,
+  since all of one slice's ready entries are eligible or none is; an
+  assertion in the dispatch checks in every bench run that the per-slice
+  choice equals the offered data and error flag, and stopped the bench when
+  the choice was made from the highest entry instead (seen once, not kept).
+  Bench figures unchanged.
+* ``csr_regs``, ``context_fetch``, ``victim_buffer``: the upper 20 base bits
+  plus one are a register of the register block, written together with the
+  base, and the fetch and the victim buffer copy it where they copy the
+  base, instead of each adding one to their copy. Reason: the fetch's
+  increment ``lookup_base`` to ``lookup_high_next`` at -242.3 ps (place-36)
+  and -102.1 ps (place-36a), its OR tree placed at the south edge about
+  350 um from both its flops; on place-36a every other endpoint was at
+  -16.3 ps or better. An assertion checks in every bench run that the
+  register equals the base's upper bits plus one, and stopped the bench
+  when it was written as plus two (seen once, not kept). Bench figures
+  unchanged.
+
+The same records moved one constraint: ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid``, once gated by ``core_rst_n`` at the port, were timed from
+that pin under its 909 ps maximum delay less the AXI output budget, and
+missed by up to 51.6 ps (place-35) on the wire from the south edge to the
+north edge. The functional constraints now hold that path false, with the
+reason in the constraints file: the interconnect is reset by the same pin,
+and the rise of the reset reaches no valid, whose registers are still held
+clear by the synchronized reset.

@@ -2,8 +2,11 @@
 # The last misses after routing show only on extracted wires (drt-7: setup
 # -8.8 ps at three SRAM write-data pins, hold -2.6 ps at one), so they are
 # mended by threshold swaps on extracted parasitics, which need no new
-# routing. Margins in ps.
-SLICE_ECO_VT_SETUP_MARGIN ?= 5
+# routing. Margins in ps. On drt-16 and drt-17 (the same flow run twice)
+# the swaps' extraction gave +5.2 ps where the sign-off's gave -1.6 ps
+# (core_rst_n to u_misses.replay_pick[29]), 6.8 ps apart, so setup is
+# swapped to 12 ps.
+SLICE_ECO_VT_SETUP_MARGIN ?= 12
 SLICE_ECO_VT_HOLD_MARGIN ?= 3
 # Hold repair on the global route's wires finds nothing of those, so it is
 # not run.

@@ -105,13 +105,6 @@ export PLACE_REPAIR_TNS_PERCENT ?= 20
 # wires along the spine were most of axi_araddr[8] (-110.9 ps) and of
 # gate_en[0] (-74.7 ps). In 100 um pieces the same 300 um take about 150 ps.
 export PLACE_MAX_WIRE_LENGTH ?= 100
-# The OR that takes gate_en's reset term beside its flop (launch_cells.tcl)
-# and the ties of its old pins (the platform's tie settings are not in the
-# placement steps' environment)
-export GATE_EN_OR_CELL ?= OR2x2_ASAP7_75t_L
-export GATE_EN_TIE_LO ?= TIELOx1_ASAP7_75t_L L
-export GATE_EN_TIE_HI ?= TIEHIx1_ASAP7_75t_L H
-
 # Stages after placement
 include $(TOP_FLOW_DIR)/cts.mk
 include $(TOP_FLOW_DIR)/route.mk

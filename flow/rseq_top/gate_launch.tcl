@@ -1,7 +1,7 @@
 # Launch flops under each slice's gate_en and core_rst_n pins
-# gate_en goes straight to the slice's root clock gates, so the flop that
-# launches it, and any inverter or buffer after it, stand in the top row
-# right under the slice's clock pin, beside which gate_en enters. The
+# gate_en goes straight to the slice's root clock gates, so the two flops
+# that launch it, the OR after them and any inverter or buffer, stand in the
+# top row right under the slice's clock pin, beside which gate_en enters. The
 # slice's reset flop (slice_rst_n in the dispatch) feeds the slice's reset
 # tree, whose setup time at the pin leaves the top about 290 ps at SS, and
 # global placement left it up to 500 um away from the pin (place-25:

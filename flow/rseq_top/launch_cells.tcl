@@ -15,15 +15,45 @@ proc top_row_under { x } {
   return $row_y
 }
 
-# The cell that drives a slice pin and the buffers and inverters behind it,
-# moved to the top row under x with the given placement status
-proc move_launch { slice pin x status } {
-  set cell [[[[$slice findITerm $pin] getNet] getFirstOutput] getInst]
-  set moved [list $cell]
-  while {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
-    set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
-    lappend moved $cell
+# The cells that launch a slice pin: the cell that drives it, the buffers and
+# inverters behind it and, where that cell is a gate (gate_en is the OR of two
+# flops), the flops that drive the gate's inputs with their buffers and
+# inverters. The cells are returned from the pin back.
+proc launch_cone { slice pin } {
+  set cone {}
+  set queue [list [[[[$slice findITerm $pin] getNet] getFirstOutput] getInst]]
+  set gates 0
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend cone $cell
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $master]} {
+      continue
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      incr gates
+      if {$gates > 1} {
+        utl::error FLW 938 "[$slice getName] $pin: more than one gate before its launch flops"
+      }
+    }
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+          utl::error FLW 939 "[$slice getName] $pin: an input of [$cell getName] has no driver"
+        }
+        lappend queue [$driver getInst]
+      }
+    }
   }
+  return $cone
+}
+
+# The launch cells of a slice pin moved to the top row under x with the given
+# placement status
+proc move_launch { slice pin x status } {
+  set moved [launch_cone $slice $pin]
   set row_y [top_row_under $x]
   foreach cell $moved {
     $cell setLocation $x $row_y
@@ -186,163 +216,4 @@ proc place_output_launch {} {
     incr moved
   }
   utl::info FLW 934 "North-edge outputs: $moved launch flops moved under their pins"
-}
-
-# The reset term of gate_en taken out of the enable's logic
-# gate_en is high in every cycle in which the slice's reset flop is low
-# (slice_dispatch: gate_en <= drive_next | drive_now | ~slice_rst_n), so the
-# flop's input is the OR of the reset flop's QN and of its logic with that
-# QN set to 0. Synthesis put the QN into the first level of the OR tree,
-# which stands among the dispatch's logic in the middle of the spine, so on
-# place-30 and place-31 the path went from the reset flop under the slice's
-# reset pin to the middle and back (-74.7 and -113.9 ps for slice 0). Here
-# the QN's pins in the flop's input logic are tied to the value that the QN
-# takes out of reset, and an OR2 beside the flop takes the QN itself. Only
-# logic that serves the gate_en flop alone is changed; otherwise nothing is
-# done and the slice is reported.
-proc launch_flop { slice pin } {
-  set cell [[[[$slice findITerm $pin] getNet] getFirstOutput] getInst]
-  while {[regexp {^(BUF|HB|INV)} [[$cell getMaster] getName]]} {
-    set cell [[[[$cell findITerm A] getNet] getFirstOutput] getInst]
-  }
-  return $cell
-}
-
-# Whether every net from the cell's output to the flop has that path as its
-# only load
-proc serves_alone { cell flop } {
-  while {$cell ne $flop} {
-    set out NULL
-    foreach iterm [$cell getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set out [$iterm getNet]
-      }
-    }
-    if {$out eq "NULL" || [llength [$out getBTerms]] != 0 || [llength [$out getITerms]] != 2} {
-      return 0
-    }
-    foreach iterm [$out getITerms] {
-      if {[$iterm isInputSignal]} {
-        set cell [$iterm getInst]
-      }
-    }
-  }
-  return 1
-}
-
-proc split_reset_term { slice or_master tie_lo tie_hi } {
-  set block [ord::get_db_block]
-  set enable_flop [launch_flop $slice gate_en]
-  set reset_flop [launch_flop $slice core_rst_n]
-  set reset_net [[$reset_flop findITerm QN] getNet]
-  set name [$slice getName]
-
-  # Nets that carry the QN (polarity 0) or its inverse (1), through buffers
-  # and inverters
-  set carriers [dict create [$reset_net getName] 0]
-  set queue [list $reset_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set polarity [dict get $carriers [$net getName]]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[regexp {^(BUF|HB|INV)} $master]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        if {$out ne "NULL" && ![dict exists $carriers [$out getName]]} {
-          dict set carriers [$out getName] [expr {[string match INV* $master] ? !$polarity : $polarity}]
-          lappend queue $out
-        }
-      }
-    }
-  }
-
-  # The flop's input logic, back to flops and ports, and the pins in it that
-  # a carrier reaches. A pin is tied only where every cell from it to the
-  # flop serves the flop alone. Tying only some of them is still exact: with
-  # the QN at 1 the flop's input is 1 either way, and with it at 0 a tie
-  # changes nothing.
-  set d_net [[$enable_flop findITerm D] getNet]
-  set hits {}
-  set queue [list $d_net]
-  set seen [dict create]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set cell [$driver getInst]
-    set master [$cell getMaster]
-    if {[regexp {^(SDF|DFF|ICG)} [$master getName]] || [$master isBlock]} {
-      continue
-    }
-    foreach iterm [$cell getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      set in_net [$iterm getNet]
-      if {[dict exists $carriers [$in_net getName]]} {
-        if {[serves_alone $cell $enable_flop]} {
-          lappend hits [list $iterm [dict get $carriers [$in_net getName]]]
-        }
-      } else {
-        lappend queue $in_net
-      }
-    }
-  }
-  if {![llength $hits]} {
-    utl::warn FLW 937 "$name: no pin of the reset flop's QN serves the gate_en flop alone; nothing changed"
-    return 0
-  }
-
-  # Tie the QN's pins to its value out of reset (QN low), then OR the QN in
-  # beside the flop
-  lassign [$enable_flop getLocation] x y
-  foreach hit $hits {
-    lassign $hit iterm polarity
-    set tie_master [expr {$polarity ? $tie_hi : $tie_lo}]
-    set tie [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $tie_master 0]] \
-      "${name}_gate_en_tie_[llength [$block getInsts]]"]
-    set tie_net [odb::dbNet_create $block "[$tie getName]_net"]
-    [$tie findITerm [lindex $tie_master 1]] connect $tie_net
-    lassign [[$iterm getInst] getLocation] tie_x tie_y
-    $tie setLocation $tie_x $tie_y
-    $tie setPlacementStatus PLACED
-    set old_net [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $tie_net
-    # Buffers and inverters left without a load go
-    while {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set driver [$old_net getFirstOutput]
-      if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set cell [$driver getInst]
-      set next_net [[$cell findITerm A] getNet]
-      odb::dbInst_destroy $cell
-      odb::dbNet_destroy $old_net
-      set old_net $next_net
-    }
-  }
-  set or_cell [odb::dbInst_create $block [[ord::get_db] findMaster $or_master] "${name}_gate_en_reset_or"]
-  set d_iterm [$enable_flop findITerm D]
-  $d_iterm disconnect
-  [$or_cell findITerm A] connect $d_net
-  [$or_cell findITerm B] connect $reset_net
-  set or_net [odb::dbNet_create $block "${name}_gate_en_d"]
-  [$or_cell findITerm Y] connect $or_net
-  $d_iterm connect $or_net
-  $or_cell setLocation $x $y
-  $or_cell setPlacementStatus PLACED
-  utl::info FLW 935 "$name: reset term of gate_en moved beside its flop ([llength $hits] pins tied)"
-  return 1
 }

@@ -21,14 +21,9 @@ set_false_path -from [get_ports {scan_en test_mode}]
 # They are legalized before the repair: on place-28, where the repair ran
 # with the 414 moved buffers not yet legal, it brought the worst path to
 # -65.2 ps, and the legalization after it left axi_awaddr[55] at -152.0 ps.
-# Before them, gate_en's reset term moves beside its flop and the
-# north-edge outputs' launch flops under their pins (launch_cells.tcl).
+# Before them, the north-edge outputs' launch flops move under their pins
+# (launch_cells.tcl).
 source [file join [file dirname [info script]] launch_cells.tcl]
-foreach slice [$block getInsts] {
-  if {[[$slice getMaster] getName] eq "rseq_slice"} {
-    split_reset_term $slice $::env(GATE_EN_OR_CELL) $::env(GATE_EN_TIE_LO) $::env(GATE_EN_TIE_HI)
-  }
-}
 place_output_launch
 place_port_feet
 detailed_placement
@@ -49,7 +44,11 @@ set before_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set before_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 utl::info FLW 941 [format "Before placement repair: setup WNS %.1f ps, TNS %.1f ps" $before_wns $before_tns]
 
-repair_timing_helper -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT)
+# Buffer removal stays off: on place-35 the repair took 190 buffers out,
+# among them the repeaters that repair_design had put on long spine wires,
+# and left u_early_headers.list_tail[5]'s input on one BUFx12 driving 300 um
+# (51.6 fF, 281 ps into an AO21), the worst path at -223.3 ps.
+repair_timing_helper -setup -repair_tns $::env(PLACE_REPAIR_TNS_PERCENT) -skip_buffer_removal
 
 detailed_placement
 check_placement -verbose

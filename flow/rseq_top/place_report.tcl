@@ -147,19 +147,19 @@ foreach layer {M2 M4 M6} {
     $demand($layer) $tracks [expr {100.0 * $demand($layer) / $tracks}]]
 }
 
-# Distance from each slice's clock pin to the flop that drives its gate_en
+# Distance from each slice's clock pin to the flops that launch its gate_en
+source [file join [file dirname [info script]] launch_cells.tcl]
 foreach slice [lsort [get_cells -filter "ref_name == rseq_slice" *]] {
   set inst [$block findInst [get_full_name $slice]]
-  set clock_pin [$inst findITerm core_clk]
-  set enable_pin [$inst findITerm gate_en]
-  lassign [$clock_pin getAvgXY] found clock_x clock_y
-  set source [[[$enable_pin getNet] getFirstOutput] getInst]
-  while {[regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
-    set source [[[[$source findITerm A] getNet] getFirstOutput] getInst]
+  lassign [[$inst findITerm core_clk] getAvgXY] found clock_x clock_y
+  foreach source [launch_cone $inst gate_en] {
+    if {![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+      continue
+    }
+    lassign [$source getLocation] x y
+    say [format "%s gate_en from %s, %.1f um from the clock pin" [get_full_name $slice] [$source getName] \
+      [ord::dbu_to_microns [expr {abs($x - $clock_x) + abs($y - $clock_y)}]]]
   }
-  lassign [$source getLocation] x y
-  say [format "%s gate_en from %s, %.1f um from the clock pin" [get_full_name $slice] [$source getName] \
-    [ord::dbu_to_microns [expr {abs($x - $clock_x) + abs($y - $clock_y)}]]]
 }
 
 close $report

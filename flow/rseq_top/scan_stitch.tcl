@@ -141,24 +141,38 @@ proc branch_order {flops x y} {
 # x, and cut into one segment a chain of equal count. A cut splits at most
 # one branch.
 #
-# Each chain's last flop is taken out of band 0 first: the one nearest its
-# scan_out pin, chain by chain. On place-29 chain 2's segment of band 0
+# Each chain's last flop is taken first: the one nearest its scan_out pin,
+# chain by chain, out of every band. On place-29 chain 2's segment of band 0
 # held no flop near the west edge, so its last flop stood at x = 505 um and
-# its scan_out path (timed in func mode too) missed by 57.6 ps.
+# its scan_out path (timed in func mode too) missed by 57.6 ps. Taken out of
+# band 0 alone they still stood at x = 269 to 375 um on place-34 (scan_out[6]
+# -64.6 ps), since the spine west of the early-header buffer holds only the
+# slice 0 launch flops, and the buffer's flops nearest the west edge belong to
+# branches whose mean x puts them in band 1.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set terminal($chain) {}
+}
+set candidates {}
+for {set band 0} {$band < $band_count} {incr band} {
+  foreach branch $band_branches($band) {
+    set candidates [concat $candidates [lindex $branch 1]]
+  }
+}
+set taken [dict create]
+for {set chain 0} {$chain < $chain_count && [llength $candidates] > $chain_count} {incr chain} {
+  set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  set index [nearest $candidates [$pin xMin] [$pin yMin]]
+  set terminal($chain) [list [lindex $candidates $index]]
+  dict set taken [[lindex $candidates $index 0] getName] 1
+  set candidates [lreplace $candidates $index $index]
 }
 for {set band 0} {$band < $band_count} {incr band} {
   set flops {}
   foreach branch [lsort -real -decreasing -index {0 1} $band_branches($band)] {
-    set flops [concat $flops [lsort -integer -decreasing -index 1 [lindex $branch 1]]]
-  }
-  if {$band == 0} {
-    for {set chain 0} {$chain < $chain_count && [llength $flops] > $chain_count} {incr chain} {
-      set pin [[$block findBTerm "scan_out\[$chain\]"] getBBox]
-      set index [nearest $flops [$pin xMin] [$pin yMin]]
-      set terminal($chain) [list [lindex $flops $index]]
-      set flops [lreplace $flops $index $index]
+    foreach flop [lsort -integer -decreasing -index 1 [lindex $branch 1]] {
+      if {![dict exists $taken [[lindex $flop 0] getName]]} {
+        lappend flops $flop
+      }
     }
   }
   set per_chain [expr {int(ceil([llength $flops] / double($chain_count)))}]

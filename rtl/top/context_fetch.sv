@@ -9,8 +9,11 @@ module context_fetch
 (
   input  logic                             clk,
   input  logic                             rst_n,
+  // The core reset as it is at the port, which gates the AXI valid
+  input  logic                             port_rst_n,
 
   input  logic [AXI_ADDR_W-1:0]            base,
+  input  logic [AXI_ADDR_W-1:KEY_W+4]      base_upper_inc,
 
   // Miss requests from the response registers
   input  logic [SLICES-1:0]                miss_request,
@@ -42,6 +45,10 @@ module context_fetch
   output logic [SLICE_W-1:0]               fill_offer_slice,
   output logic [CTX_W-1:0]                 fill_context,
   output logic                             fill_failed,
+  // The low beat and error flag of each slice's lowest ready entry: the
+  // offered entry's, for the slice that it belongs to
+  output logic [SLICES-1:0][63:0]          fill_low_by_slice,
+  output logic [SLICES-1:0]                fill_failed_by_slice,
   output logic [ENTRY_W-1:0]               fill_entry,
   input  logic                             fill_take,
   input  logic [SLICES-1:0]                fill_done,
@@ -183,13 +190,13 @@ module context_fetch
       lookup_entry <= picked[TAG_W + SET_W +: ENTRY_W];
       lookup_hash <= {picked[TAG_W-1:0], picked[TAG_W +: SET_W], pick_slice};
       lookup_base <= base[AXI_ADDR_W-1:4];
+      lookup_high_next <= base_upper_inc;
     end
     if (key_step) begin
       lookup_key <= recovered_key;
     end
     if (address_step) begin
       {lookup_carry, lookup_low} <= {1'b0, lookup_base[KEY_W+3:4]} + {1'b0, lookup_key};
-      lookup_high_next <= lookup_base[AXI_ADDR_W-1:KEY_W+4] + 1'b1;
     end
   end
 
@@ -222,7 +229,11 @@ module context_fetch
     end
   end
 
-  assign axi_arvalid = ar_valid_q && rst_n;
+  // The valid falls with the reset at the port: the synchronized reset
+  // clears ar_valid_q two to three cycles later, and the port reset lasts at
+  // least 16 cycles, so it is low in every cycle of the synchronized reset
+  // too, and no path runs from the synchronizer's output to the AXI pin.
+  assign axi_arvalid = ar_valid_q && port_rst_n;
 
   // The AR handshake is registered before it is counted, and so is each R
   // beat (below), so that no AXI input reaches further than one flop
@@ -308,7 +319,31 @@ module context_fetch
     end
   end
 
-  assign read_room = (free_count > {2'b0, read_returned});
+  // read_room is registered, so that axi_rready leaves from a flop: it is
+  // formed from the fill states and the beat register that this cycle
+  // loads, and equals (free_count > read_returned) in every cycle, which an
+  // assertion below checks in every bench run.
+  fill_state_t        fill_state_next [FILLS];
+  logic [2:0]         free_count_next;
+  logic               returned_next;
+
+  always_comb begin
+    free_count_next = '0;
+    for (int f = 0; f < FILLS; f++) begin
+      free_count_next = free_count_next + {2'b0, fill_state_next[f] == FILL_FREE};
+    end
+  end
+
+  assign returned_next = axi_rvalid && axi_rready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_room <= 1'b1;
+    end else begin
+      read_room <= (free_count_next > {2'b0, returned_next});
+    end
+  end
+
   assign axi_rready = read_room && rst_n;
   assign fetch_failed = read_returned && read_error;
 
@@ -370,6 +405,44 @@ module context_fetch
     end
   end
 
+  // The offered entry is the lowest ready entry of its slice, since all of a
+  // slice's ready entries are eligible or none is. So the low beat for each
+  // slice's port register is chosen from the fill states and slices alone,
+  // ahead of the offer, and the offer only enables the register. The
+  // dispatch checks in every bench run that the two agree.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      fill_low_by_slice[s] = '0;
+      fill_failed_by_slice[s] = 1'b0;
+      for (int f = FILLS - 1; f >= 0; f--) begin
+        if (fill_state[f] == FILL_READY && fill_slice[f] == SLICE_W'(s)) begin
+          fill_low_by_slice[s] = fill_data_q[f][63:0];
+          fill_failed_by_slice[s] = fill_error_q[f];
+        end
+      end
+    end
+  end
+
+  // Fill states of the next cycle, also read by read_room's register
+  always_comb begin
+    for (int f = 0; f < FILLS; f++) begin
+      fill_state_next[f] = fill_state[f];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (fill_done[s]) begin
+        fill_state_next[locked_index[s]] = FILL_FREE;
+      end else if (fill_refused[s]) begin
+        fill_state_next[locked_index[s]] = FILL_READY;
+      end
+    end
+    if (fill_take) begin
+      fill_state_next[offer_index] = FILL_SENT;
+    end
+    if (read_returned) begin
+      fill_state_next[free_index] = FILL_READY;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < SLICES; s++) begin
@@ -380,23 +453,30 @@ module context_fetch
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (fill_done[s]) begin
-          fill_state[locked_index[s]] <= FILL_FREE;
-        end else if (fill_refused[s]) begin
-          fill_state[locked_index[s]] <= FILL_READY;
-        end
         if (fill_refused[s]) begin
           backoff[s] <= 4'd15;
         end else if (backoff[s] != 4'd0) begin
           backoff[s] <= backoff[s] - 1'b1;
         end
       end
-      if (fill_take) begin
-        fill_state[offer_index] <= FILL_SENT;
+      for (int f = 0; f < FILLS; f++) begin
+        fill_state[f] <= fill_state_next[f];
       end
-      if (read_returned) begin
-        fill_state[free_index] <= FILL_READY;
-      end
+    end
+  end
+
+  // Checks start once the synchronized reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (read_room == (free_count > {2'b0, read_returned}));
     end
   end
 

@@ -13,6 +13,8 @@ module csr_regs
 
   output logic [7:0]            ack_interval,
   output logic [AXI_ADDR_W-1:0] base,
+  // The base's upper 20 bits plus one, written together with them
+  output logic [AXI_ADDR_W-1:KEY_W+4] base_upper_inc,
   output logic                  flush_start,
 
   input  logic                  flush_busy,
@@ -62,10 +64,26 @@ module csr_regs
   always_ff @(posedge clk) begin
     if (!rst_n || base_hi_write) begin
       base_high <= rst_n ? access_wdata : '0;
+      base_upper_inc <= rst_n ? access_wdata[31 -: AXI_ADDR_W - KEY_W - 4] + 1'b1 : (AXI_ADDR_W - KEY_W - 4)'(1);
     end
   end
 
   assign base = {base_high, base_low, 4'b0000};
+
+  // The increment stays equal to the upper base bits plus one
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      assert (base_upper_inc == base[AXI_ADDR_W-1:KEY_W+4] + 1'b1);
+    end
+  end
 
   // The flush request leaves from a flop, because the dispatch that takes it
   // sits at the other end of the spine

@@ -96,6 +96,7 @@ module rseq_top
   logic [CSR_DATA_W-1:0] access_rdata;
   logic [7:0]            ack_interval;
   logic [AXI_ADDR_W-1:0] base;
+  logic [AXI_ADDR_W-1:KEY_W+4] base_upper_inc;
   logic                  flush_start;
   logic                  flush_busy;
   logic                  clear_busy;
@@ -137,6 +138,7 @@ module rseq_top
     .access_rdata(access_rdata),
     .ack_interval(ack_interval),
     .base(base),
+    .base_upper_inc(base_upper_inc),
     .flush_start(flush_start),
     .flush_busy(flush_busy),
     .clear_busy(clear_busy),
@@ -462,6 +464,8 @@ module rseq_top
   logic [SLICE_W-1:0] fill_offer_slice;
   logic [CTX_W-1:0]   fill_context;
   logic               fill_failed;
+  logic [SLICES-1:0][63:0] fill_low_by_slice;
+  logic [SLICES-1:0]  fill_failed_by_slice;
   logic [ENTRY_W-1:0] fill_entry;
   logic               fill_take;
   logic               fetch_idle;
@@ -472,7 +476,9 @@ module rseq_top
   context_fetch u_fetch (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_rst_n),
     .base(base),
+    .base_upper_inc(base_upper_inc),
     .miss_request(miss_request),
     .miss_request_entry(miss_request_entry),
     .miss_request_set(miss_request_set),
@@ -496,6 +502,8 @@ module rseq_top
     .fill_offer_slice(fill_offer_slice),
     .fill_context(fill_context),
     .fill_failed(fill_failed),
+    .fill_low_by_slice(fill_low_by_slice),
+    .fill_failed_by_slice(fill_failed_by_slice),
     .fill_entry(fill_entry),
     .fill_take(fill_take),
     .fill_done(fill_done),
@@ -508,7 +516,9 @@ module rseq_top
   victim_buffer u_victims (
     .clk(core_clk),
     .rst_n(core_reset_n),
+    .port_rst_n(core_rst_n),
     .base(base),
+    .base_upper_inc(base_upper_inc),
     .wanted(victim_wanted),
     .reserved_next(victim_reserved_next),
     .evict_low(evict_low),
@@ -571,6 +581,8 @@ module rseq_top
     .fill_offer_slice(fill_offer_slice),
     .fill_context(fill_context),
     .fill_failed(fill_failed),
+    .fill_low_by_slice(fill_low_by_slice),
+    .fill_failed_by_slice(fill_failed_by_slice),
     .fill_entry(fill_entry),
     .fill_take(fill_take),
     .fill_waiting(fill_waiting),

@@ -53,6 +53,8 @@ module slice_dispatch
   input  logic [SLICE_W-1:0]                 fill_offer_slice,
   input  logic [CTX_W-1:0]                   fill_context,
   input  logic                               fill_failed,
+  input  logic [SLICES-1:0][63:0]            fill_low_by_slice,
+  input  logic [SLICES-1:0]                  fill_failed_by_slice,
   input  logic [ENTRY_W-1:0]                 fill_entry,
   output logic                               fill_take,
 
@@ -685,16 +687,28 @@ module slice_dispatch
     end
   end
 
+  // gate_en is the OR of two flops that both stand at the slice's clock pin.
+  // gate_near takes the slice's port registers and its reset flop, which
+  // stand beside the slice; gate_far takes the dispatch's own terms, whose
+  // logic stands in the middle of the spine. In one flop the two kinds met
+  // in one OR tree, which ran from the middle to the slice and back.
+  logic [SLICES-1:0] gate_near;
+  logic [SLICES-1:0] gate_far;
+
+  assign gate_en = gate_near | gate_far;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gate_en <= '1;
+      gate_near <= '1;
+      gate_far <= '1;
       lookup_valid <= '0;
       fill_valid <= '0;
       slot_valid <= '0;
       replay_credit <= '0;
       miss_credit <= '0;
     end else begin
-      gate_en <= drive_next | drive_now | ~slice_rst_n;
+      gate_near <= drive_now | ~slice_rst_n;
+      gate_far <= drive_next;
       lookup_valid <= lookup_go;
       fill_valid <= beat_go;
       slot_valid <= slot_grant;
@@ -729,6 +743,14 @@ module slice_dispatch
     end
   end
 
+  // The low beat chosen per slice is the offered entry's
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on && fill_take) begin
+      assert (fill_low_by_slice[fill_offer_slice] == fill_context[63:0]);
+      assert (fill_failed_by_slice[fill_offer_slice] == fill_failed);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (lookup_go[s]) begin
@@ -744,8 +766,8 @@ module slice_dispatch
       end
       if (beat_go[s]) begin
         fill_last[s] <= high_pending;
-        fill_error[s] <= high_pending ? high_error : fill_failed;
-        fill_data[s] <= high_pending ? high_data : fill_context[63:0];
+        fill_error[s] <= high_pending ? high_error : fill_failed_by_slice[s];
+        fill_data[s] <= high_pending ? high_data : fill_low_by_slice[s];
       end
       if (slot_grant[s]) begin
         slot_id[s] <= slot_grant_id;

@@ -9,8 +9,11 @@ module victim_buffer
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  // The core reset as it is at the port, which gates the AXI valids
+  input  logic                    port_rst_n,
 
   input  logic [AXI_ADDR_W-1:0]   base,
+  input  logic [AXI_ADDR_W-1:KEY_W+4] base_upper_inc,
 
   input  logic [SLICES-1:0]       wanted,
   output logic [SLICES-1:0]       reserved_next,
@@ -193,10 +196,12 @@ module victim_buffer
   );
 
   logic                 address_pending;
+  logic                 sum_pending;
   logic [AXI_WID_W-1:0] done_id;
   logic                 done_error;
 
-  assign read_issue = send_found && !read_pending && !address_pending && !aw_valid_q && !w_valid_q;
+  assign read_issue = send_found && !read_pending && !address_pending && !sum_pending
+                      && !aw_valid_q && !w_valid_q;
 
   // B responses are always taken and are registered before they free an
   // entry, so that no AXI input reaches further than one flop
@@ -210,8 +215,11 @@ module victim_buffer
     end
   end
 
+  // The ID and error are taken with every valid B beat, whether or not the
+  // reset refuses it: write_done qualifies them, and the B pins, which stand
+  // over a slice, then reach the flops without the ready term.
   always_ff @(posedge clk) begin
-    if (axi_bvalid && axi_bready) begin
+    if (axi_bvalid) begin
       done_id <= axi_bid;
       done_error <= axi_bresp[1];
     end
@@ -317,22 +325,26 @@ module victim_buffer
 
   // AW and W from the register-file read. The read data is registered before
   // the base is added, because the register files' own delay leaves no room
-  // for the 60-bit sum.
+  // for the sum, and the sum is registered beside the adder before the AW
+  // address registers under their pins take it, because the 40-bit carry
+  // leaves no room for the wire to them.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       address_pending <= 1'b0;
+      sum_pending <= 1'b0;
       aw_valid_q <= 1'b0;
       w_valid_q <= 1'b0;
     end else begin
       read_pending <= read_issue;
       address_pending <= read_pending;
-      if (address_pending) begin
+      sum_pending <= address_pending;
+      if (sum_pending) begin
         aw_valid_q <= 1'b1;
       end else if (axi_awready) begin
         aw_valid_q <= 1'b0;
       end
-      if (address_pending) begin
+      if (sum_pending) begin
         w_valid_q <= 1'b1;
       end else if (axi_wready && !aw_valid_q) begin
         w_valid_q <= 1'b0;
@@ -343,6 +355,9 @@ module victim_buffer
   logic [KEY_W-1:0]        read_key;
   logic [KEY_W-1:0]        write_key;
   logic [AXI_ADDR_W-1:4]   write_base;
+  logic [AXI_ADDR_W-1:KEY_W+4] write_high_next;
+  logic [KEY_W-1:0]        write_low;
+  logic                    write_carry;
 
   assign read_key = {high_read[64 +: HIGH_KEY_W], low_read[64 +: LOW_KEY_W]};
 
@@ -354,15 +369,26 @@ module victim_buffer
       axi_awid <= pending_entry;
       write_key <= read_key;
       write_base <= base[AXI_ADDR_W-1:4];
+      write_high_next <= base_upper_inc;
       axi_wdata <= {high_read[63:0], low_read[63:0]};
     end
+    // The key is added to the low base bits only, and its carry picks the
+    // upper bits or their increment, which was formed from the base a cycle
+    // earlier, so that no 60-bit carry chain ends at a register
     if (address_pending) begin
-      axi_awaddr <= {write_base + {{(AXI_ADDR_W - KEY_W - 4){1'b0}}, write_key}, 4'b0000};
+      {write_carry, write_low} <= {1'b0, write_base[KEY_W+3:4]} + {1'b0, write_key};
+    end
+    if (sum_pending) begin
+      axi_awaddr <= {write_carry ? write_high_next : write_base[AXI_ADDR_W-1:KEY_W+4], write_low, 4'b0000};
     end
   end
 
-  // W is offered once its AW has been taken, never ahead of it
-  assign axi_awvalid = aw_valid_q && rst_n;
-  assign axi_wvalid = w_valid_q && !aw_valid_q && rst_n;
+  // W is offered once its AW has been taken, never ahead of it. The valids
+  // fall with the reset at the port: the synchronized reset clears their
+  // registers two to three cycles later, and the port reset lasts at least 16
+  // cycles, so they are low in every cycle of the synchronized reset too, and
+  // no path runs from the synchronizer's output to the AXI pins.
+  assign axi_awvalid = aw_valid_q && port_rst_n;
+  assign axi_wvalid = w_valid_q && !aw_valid_q && port_rst_n;
 
 endmodule
