@@ -57,6 +57,11 @@ top place-28    placement, repair   -152.0   -8.2e3      -51.1    n/a         n/
 top place-29    placement, repair   -75.3    -2.4e3      -51.1    n/a         n/a     75.0%        rseq_top/place_launch_ports.rst (functional)
 top place-33a   placement, repair   -63.6    -1.27e4     -10.1    n/a         n/a     n/a          rseq_top/place-33.rst (functional, placed slice views)
 top place-33    placement, repair   -77.5    -1.30e4     -10.9    n/a         n/a     n/a          rseq_top/place-33.rst (functional, slice drt-16 views)
+top place-34    placement, repair   -75.1    -7.8e3      -6.9     n/a         n/a     n/a          rseq_top/place-37.rst (functional, slice drt-17 views)
+top place-35    placement, repair   -223.3   -5.6e3      -5.8     n/a         n/a     n/a          rseq_top/place-37.rst (functional, slice drt-17 views)
+top place-36    placement, repair   -242.3   -6.9e3      -7.5     n/a         n/a     n/a          rseq_top/place-37.rst (functional, slice drt-18 views)
+top place-37a   placement, repair   +0.1     0           -6.6     n/a         n/a     n/a          rseq_top/place-37.rst (functional, placed slice views)
+top place-37    placement, repair   0.0      0           -8.5     n/a         n/a     75.3%        rseq_top/place-37.rst (functional, slice drt-18 views)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column
@@ -109,7 +114,7 @@ its overflow is the estimate on that database. They were timed with views
 of the slice after its tree, so their slack is not comparable with place-4
 to place-8.
 
-``rseq_top_place.png`` is place-11 as a placement-density map (``make
+``rseq_top_place.png`` is place-37 as a placement-density map (``make
 top-image``, ``flow/rseq_top/layout_image.tcl``): the four slices in a row,
 the spine below them with the early-header buffer's register files low at
 the west end of the logic and the empty band above them, and the victim

@@ -50,6 +50,8 @@ drt-13   final, 5 passes, ECO     -28.3  -54.8  +4.7   0          0           56
 grt-11   global route             +15.0  0      +14.0  0          n/a         n/a          clock_route.rst
 drt-14   ECO, stopped             n/a    n/a    n/a    0          8           n/a          clock_route.rst
 drt-16   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/a          runs.rst (below)
+drt-17   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/a          runs.rst (below)
+drt-18   ECO again, swaps to 12   +3.9   0      +5.7   0          2           n/a          runs.rst (below)
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed
@@ -69,3 +71,16 @@ run's (``signoff run --record``): 25 checks passed, routing, DRC, LVS,
 clocks and IR among them, setup -1.6 ps at SS on 2 of 14,540 endpoints
 (``core_rst_n`` to ``u_misses.replay_pick[29]``), hold +5.7 ps at FF. The
 flow took 63 minutes on 8 threads, synthesis 14 of them.
+
+drt-17 is the same flow run again from synthesis on another machine: the
+whole sign-off run gave the same setup (-1.593 ps on the same 2 endpoints)
+and hold (+5.694 ps), and the router's report the same 2 violations. The
+ECO's threshold swaps, chosen on the flow's own extraction, had left that
+path at +5.2 ps there, 6.8 ps above the sign-off's reading, so drt-18 runs
+the ECO stage again from drt-17's routed database with the swaps taken to a
+12 ps setup margin (430 swaps in six rounds against 231; the flow's worst
+setup is then +5.5 ps, at an SRAM's input, which no swap on the path moves
+further). drt-18's whole sign-off run (``signoff run --record``): setup
++3.9 ps at SS, hold +5.7 ps at FF, slack passes, and its row in
+``runs/signoff.csv``. The router's report keeps its 2 M3 spacing violations
+to VSS; the sign-off's routing and DRC checks pass.

@@ -12,7 +12,7 @@ level (`rseq_top`), on ASAP7 with 29 SRAMs.
 
 ![Routed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_route.png)
 
-The picture is the routed slice's final database (run drt-13, drawn by
+The picture is the routed slice's final database (run drt-18, drawn by
 `flow/rseq_slice/layout_image.py`): the five SRAMs in blue, flops in green,
 other cells and fill in grey, the M7 supply straps in orange and the port
 pins along the south edge. The white box below the tag SRAM's south-west
@@ -26,14 +26,16 @@ slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
 **The design is not signed off.** The slice's run at this commit's flow
-(drt-16, the whole flow from synthesis) has its routed database, GDS and
-views, and a whole sign-off run in which 25 checks passed, routing, DRC, LVS,
-electrical, IR and clocks among them (clocks failed only on its pending row,
-now removed). Open is setup on 2 endpoints (-1.6 ps at SS); hold is met. The top has a routed
-database on the current outline, dirty (setup -356 ps, 75,546 violations
-after one detailed-route pass), its GDS and a whole sign-off run that ended:
-FAIL, with 17 checks passed. Its placement is at -77.5 ps (place-33, against the slice's drt-16
-views; place-27, which was routed, -67.4 ps) against the -45 ps target. Every miss
+(drt-18: the whole flow from synthesis, drt-17, with its ECO run again at a
+12 ps setup margin for threshold swaps) has its routed database, GDS and
+views, and a whole sign-off run that ended SIGNOFF PASS: setup +3.9 ps at
+SS, hold +5.7 ps at FF. The top's placement on the drt-18 views meets the
+-45 ps placement target with no negative functional endpoint (place-37,
+0.0 ps; +0.1 ps on the placed slice's views, place-37a). The top has not
+been taken through its tree and routing since: its routed database on the
+current outline is still drt-5 of the top, from place-27, dirty (setup
+-356 ps, 75,546 violations after one detailed-route pass), with its GDS and
+a whole sign-off run that ended FAIL with 17 checks passed. Every miss
 stands in `signoff/pending`.
 
 ## Targets and results
@@ -46,15 +48,15 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement now runs: functional WNS -77.5 ps, TNS -13.0 ns over the worst 2,346 endpoints (place-33 on the slice's drt-16 views, open; -63.6 ps on the placed slice's views, place-33a); place-29 -75.3 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
-| Slice, routed | timing met at SS and FF | drt-16: setup -1.6 ps at SS (2 endpoints, open), hold +5.7 ps at FF in the sign-off's extraction; drt-13 -28.3 ps and -4.2 ps | drt-16 ([record](runs/rseq_slice/runs.rst)) |
+| Slice, routed | timing met at SS and FF | drt-18: setup +3.9 ps at SS, hold +5.7 ps at FF in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-16 and drt-17 -1.6 ps and +5.7 ps | drt-18 ([record](runs/rseq_slice/runs.rst)) |
 | Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top global route | no overflow | 40 overflows left after five rounds, left to the detailed router (open); hold -41.9 ps after its repair | grt-8 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
-| Full load, 10% misses | one header per cycle | 97.74% of offered headers on the bench's seed, 90.64% to 97.92% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
+| Full load, 10% misses | one header per cycle | 97.42% of offered headers on the bench's seed, 91.52% to 97.46% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
 | Slice utilization | 56% | 56.19% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-13, `make check-outline` |
@@ -69,7 +71,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-16: 25 passed, routing, LVS, DRC, electrical, clocks and IR clean; FAIL only on the clocks item's stale pending row (since removed) and open slack (setup -1.6 ps on 2 endpoints); drt-13 before it: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -97,10 +99,9 @@ routed database and GDS, whole sign-off runs of both levels that ended, and
 the project's own checks with their make targets (each shown failing on a
 bad input), every one of which now has figures on routed netlists.
 
-Open: at the slice, clock-pin slew on five leaves and setup and hold on 33
-endpoints (drt-13); the top's timing at placement (the merge's direct
-select from the outer slices needs fewer logic levels, an RTL change), after
-the tree and on its routed database; the top's global-route overflow and
+Open: the top's timing after the tree and on its routed database (its
+placement now meets the -45 ps target, place-37, but no tree or route has
+been built from it); the top's global-route overflow and
 detailed-route violations (one pass only); the top's sign-off checks that
 fail; the power ratio at one header per four cycles (46.17%) and the IR sum
 (2.84%); the full-load rate over seeds; the slices' assertions that stop the
@@ -132,7 +133,7 @@ models need rumur (Debian package `rumur`), outside CI.
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
 `runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the last is the whole run on the slice's drt-13) and
+`signoff run --record` (the last is the whole run on the slice's drt-18) and
 never edited by hand. The top has no row yet: its whole run on drt-5 was
 made without `--record`.
 
