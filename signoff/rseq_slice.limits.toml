@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 56% utilization of the frozen RTL's routed area
+# (core 215.03 x 107.73 um, die 217.19 x 109.89 um); it never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 23867
