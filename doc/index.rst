@@ -19,3 +19,4 @@ units.
    reference_model
    protocol_models
    verification
+   release_1_0

@@ -6,7 +6,8 @@ sequence number (PSN) against the cached receive context of its peer and
 returns one result per header to the receive DMA. Contexts live in host
 memory and are cached in four slices. This page gives everything that can be
 seen at the unit's ports and registers. Widths and codes are also in
-``rtl/common/rseq_pkg.sv``.
+``rtl/common/rseq_pkg.sv``. The input and output delays that the unit is
+closed to are in *Rosarno-SEQ integration notes*, Port budgets.
 
 Clocks and resets
 -----------------
@@ -19,8 +20,8 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - Core clock, 1.1 GHz (909 ps). Every port except ``csr_*`` is
-       synchronous to it.
+     - Core clock, 1.1 GHz (909 ps). The header, result and AXI ports and
+       scan chains 0 to 7 are synchronous to it.
    * - ``core_rst_n``
      - in
      - Core reset, active low, asynchronous at the port. Also the ARESETn of
@@ -33,23 +34,25 @@ Clocks and resets
      - Register reset, active low, asynchronous at the port.
 
 Either reset may be asserted at any time and must be held for at least 16
-cycles of its own clock. At power-up both must be asserted, and the register
-reset must have been held for 16 register-clock cycles before the core reset
-is released, because until then the register side of the bridge holds
-unknown values that the core could take for a request. Each passes a two-flop synchronizer, so it takes
-effect two to three cycles after it reaches the port and is released the same
-way.
+cycles of its own clock, with that clock running, because every flop behind
+the synchronizers is reset synchronously. At power-up both must be asserted,
+and the register reset must have been held for 16 register-clock cycles
+before the core reset is released, because until then the register side of
+the bridge holds unknown values that the core could take for a request. Each
+reset passes a two-flop synchronizer, so it takes effect two to three cycles
+after it reaches the port and is released the same way.
 
 A core reset alone empties the cache, the miss entries, the early-header
 buffer and the victim buffer without any write-back, and sets every register
 to its reset value. Contexts that were cached and not yet written back are
-lost, and host memory keeps its older copy. Headers and results in flight
-are dropped. AXI transactions that are outstanding at the reset are dropped
-too: the interconnect port that serves the unit is reset by the same
+lost, and host memory keeps its older copy. Headers and results in flight are
+dropped. AXI transactions that are outstanding at the reset are dropped too.
+The interconnect port that serves the unit is reset by the same
 ``core_rst_n``, and the unit never accepts a response that belongs to a
 request from before the reset. After the release each slice clears its tag
-array, which takes 260 cycles, and ``hdr_in_ready`` stays low until that is
-done.
+array, which takes about 260 core cycles, and ``hdr_in_ready`` stays low
+until that is done. A testbench waits for ``hdr_in_ready`` rather than count
+these cycles.
 
 During a core reset the register port completes no access. A request that
 is pending at a core reset, or arrives during one, is performed once the
@@ -59,17 +62,49 @@ reset.
 A register reset alone resets only the register side of the register
 bridge. Configuration, status and counters live in the core domain and keep
 their values. An access that is in progress when the register reset arrives
-may or may not take effect in the core. After the release the bridge accepts
-a new request once the core side has finished the previous one.
+is not acknowledged, and it may or may not have taken effect in the core. If
+``csr_req`` is still high after the release, the bridge starts the access
+again once the core side has finished the previous one.
 
-While the logic behind a port is in reset, the port accepts nothing:
-``hdr_in_ready``, ``res_out_valid``, ``axi_awvalid``, ``axi_wvalid``,
-``axi_arvalid``, ``axi_bready`` and ``axi_rready`` are low in the first cycle
-of the synchronized core reset, and ``csr_ack`` is low in the first cycle of
-the synchronized register reset. ``axi_awvalid``, ``axi_wvalid`` and
-``axi_arvalid`` fall earlier, as soon as ``core_rst_n`` is low at the port,
-as the AXI interface asks of a master while ARESETn is asserted; they stay
-low until the synchronized reset has ended.
+While the logic behind a port is in reset, the port accepts nothing. The
+outputs behave as follows, where "in reset" starts with the first cycle of
+the synchronized reset of the output's own domain.
+
+.. list-table:: Outputs in and after reset
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Output
+     - In reset
+     - After the release
+   * - ``hdr_in_ready``
+     - 0
+     - 0 until the tag clear is done
+   * - ``res_out_valid``
+     - 0
+     - 0 until the first result
+   * - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``
+     - 0, from the cycle in which ``core_rst_n`` is low at the port
+     - 0 until the first transfer
+   * - ``axi_rready``
+     - 0
+     - 1
+   * - ``axi_bready``
+     - 0
+     - 1, and it stays 1
+   * - ``csr_ack``
+     - 0
+     - 0 until the first access is done
+   * - ``csr_rdata``
+     - 0
+     - 0 until the first access is done
+   * - ``res_out_data``, ``axi_arid``, ``axi_araddr``, ``axi_awid``,
+       ``axi_awaddr``, ``axi_wdata``
+     - not reset
+     - undefined while their valid is low
+
+The AXI valids fall with ``core_rst_n`` at the port, before the synchronized
+reset, as the AXI interface asks of a master while ARESETn is asserted.
 
 Header in
 ---------
@@ -94,9 +129,14 @@ Header in
      - in
      - Header descriptor.
 
-The usual valid/ready rules apply: once ``hdr_in_valid`` is high it stays
-high with the same data until the header is taken. ``hdr_in_ready`` may
-depend on nothing but the unit's own state.
+The usual valid/ready rules apply. Once ``hdr_in_valid`` is high it stays
+high with the same data until the header is taken. ``hdr_in_ready`` is
+formed from the unit's registers alone and does not depend on
+``hdr_in_valid``. It is low during reset and the tag clear after it, from a
+``FLUSH`` write until the flush ends, and while the unit's table of headers
+in flight is full. That table holds 24 headers, four of which are kept for
+replayed headers, so at most 20 new headers can wait for their result or
+their park.
 
 .. list-table:: Header descriptor
    :header-rows: 1
@@ -106,7 +146,7 @@ depend on nothing but the unit's own state.
      - Description
    * - 39:0
      - ``key``
-     - Source key: the peer and the job on it.
+     - Source key, the peer and the job on it.
    * - 63:40
      - ``psn``
      - Packet sequence number.
@@ -136,6 +176,11 @@ Result out
      - 128
      - out
      - Result descriptor.
+
+``res_out_valid`` and ``res_out_data`` are formed from registers. Once
+``res_out_valid`` is high it stays high with the same data until the result
+is taken, except in reset. ``res_out_valid`` does not depend on
+``res_out_ready``.
 
 .. list-table:: Result descriptor
    :header-rows: 1
@@ -224,11 +269,9 @@ An in-order or in-window header is counted. For a counted header let
 c = C + 1. If c is at least ``CONTROL.ACK_INTERVAL``, ``ack`` is set, A becomes
 the new E and C becomes zero. Otherwise C becomes c. A duplicate also sets
 ``ack``, and A becomes E and C zero. An out-of-window header leaves A and C
-alone and never sets ``ack``. ``ACK_INTERVAL`` may be written at any time. A
-header taken after the write's ``csr_ack`` is checked with the new value, and
-one taken before it with either value. For example, with E = 1000, B = 0 and an interval of 16,
-PSNs 1000, 1002, 1001 give in order (E = 1001), in window (B = 1) and in order
-(E = 1003, B = 0).
+alone and never sets ``ack``. For example, with E = 1000, B = 0 and an
+interval of 16, PSNs 1000, 1002, 1001 give in order (E = 1001), in window
+(B = 1) and in order (E = 1003, B = 0).
 
 Headers of one key are checked in arrival order against the newest context,
 so two headers with the same PSN back to back give one counted result and
@@ -243,14 +286,14 @@ bits read as zero). The unit reads a context with one AXI read of one beat
 and writes it back with one AXI write of one beat.
 
 The key is hashed by a 40 x 40 upper-triangular Toeplitz matrix over GF(2)
-with a unit diagonal. With t the 40-bit row ``HASH_ROW`` = 0xB53C96E14B (bit 0 is 1), hash
-bit i is the XOR of t[j - i] AND K[j] over j from i to 39. Hash bits 1:0 pick
-the slice, bits 9:2 the set and bits 39:10 form the tag. The matrix is
-invertible, so the key is recovered from slice, set and tag and never stored
-in the cache. Every (slice, set) pair receives exactly 2^30 of the 2^40 keys.
-The hash is linear, so keys whose differences lie in the kernel of hash bits
-9:0 share a slice and set, and an even spread of a given set of keys is
-likely but not guaranteed.
+with a unit diagonal. With t the 40-bit row ``HASH_ROW`` = 0xB53C96E14B
+(bit 0 is 1), hash bit i is the XOR of t[j - i] AND K[j] over j from i to 39.
+Hash bits 1:0 pick the slice, bits 9:2 the set and bits 39:10 form the tag.
+The matrix is invertible, so the key is recovered from slice, set and tag and
+never stored in the cache. Every (slice, set) pair receives exactly 2^30 of
+the 2^40 keys. The hash is linear, so keys whose differences lie in the
+kernel of hash bits 9:0 share a slice and set, and an even spread of a given
+set of keys is likely but not guaranteed.
 
 AXI master
 ----------
@@ -260,7 +303,7 @@ transfer is a single beat of 16 bytes, aligned, with all byte lanes written.
 The integration ties the signals that the unit does not drive to those
 values: ``AxLEN`` = 0, ``AxSIZE`` = 4, ``AxBURST`` = INCR, ``WSTRB`` all ones,
 ``WLAST`` = 1, ``AxLOCK``, ``AxCACHE``, ``AxPROT`` and ``AxQOS`` as the
-host-memory cache expects for normal non-secure data.
+host-memory cache expects for normal non-secure data. ``RLAST`` is not read.
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +315,11 @@ host-memory cache expects for normal non-secure data.
    * - ``axi_arid``
      - 8
      - out
-     - {slice, miss entry}
+     - Slice in bits 7:6, miss entry (0 to 39) in bits 5:0
    * - ``axi_araddr``
      - 64
      - out
-     - Context address
+     - Context address, bits 3:0 zero
    * - ``axi_arvalid`` / ``axi_arready``
      - 1 / 1
      - out / in
@@ -284,7 +327,7 @@ host-memory cache expects for normal non-secure data.
    * - ``axi_rid``
      - 8
      - in
-     -
+     - The ``axi_arid`` of an outstanding read
    * - ``axi_rdata``
      - 128
      - in
@@ -292,19 +335,20 @@ host-memory cache expects for normal non-secure data.
    * - ``axi_rresp``
      - 2
      - in
-     - OKAY (0) or EXOKAY (1) is a success, SLVERR or DECERR an error
+     - OKAY (0) or EXOKAY (1) is a success, SLVERR or DECERR an error. Only
+       bit 1 is read.
    * - ``axi_rvalid`` / ``axi_rready``
      - 1 / 1
      - in / out
-     -
+     - ``axi_rready`` is low while the unit's four fill buffers are in use
    * - ``axi_awid``
      - 5
      - out
-     - Victim-buffer entry
+     - Victim-buffer entry (0 to 31)
    * - ``axi_awaddr``
      - 64
      - out
-     - Context address
+     - Context address, bits 3:0 zero
    * - ``axi_awvalid`` / ``axi_awready``
      - 1 / 1
      - out / in
@@ -320,7 +364,7 @@ host-memory cache expects for normal non-secure data.
    * - ``axi_bid``
      - 5
      - in
-     -
+     - The ``axi_awid`` of an outstanding write
    * - ``axi_bresp``
      - 2
      - in
@@ -328,31 +372,26 @@ host-memory cache expects for normal non-secure data.
    * - ``axi_bvalid`` / ``axi_bready``
      - 1 / 1
      - in / out
-     -
+     - ``axi_bready`` is high while the unit is out of reset
 
 Read IDs are all different among outstanding reads, and so are write IDs,
-so responses may come back in any order. The unit can have up to 160 reads
-and 32 writes outstanding. The W beat of a write is issued with or after its
-AW.
+so responses may come back in any order. A response must carry the ID of an
+outstanding transfer. The unit can have up to 160 reads and 32 writes
+outstanding. It offers at most one new read address in any four cycles.
+How reads and writes of one key are ordered is given under Requests that
+meet.
+
+The unit offers one write at a time. ``axi_awvalid`` and ``axi_wvalid``
+rise in the same cycle, each stays high until its own handshake, and the
+next write is offered only after both handshakes. A write therefore takes at
+least five cycles from one AW handshake to the next. The subordinate may
+take AW and W in either order, or wait for ``WVALID`` before it raises
+``AWREADY``.
 
 The host-memory cache must answer every write within 200 cycles of its W
 beat. The victim buffer is sized for that at full load. A slower answer does
 not break the function but slows fills. Reads may take any time. A fill takes
 about 1,000 cycles in the intended system.
-
-Requests that meet on one address:
-
-* A context is never read while a write-back of the same key is
-  outstanding. The read is issued after the B response of that write.
-* A key is read at most once at a time.
-* A key has at most one write outstanding and is never written while it is
-  being read.
-* A failed read (SLVERR or DECERR) is not retried by the unit. Every header
-  waiting for that context, and every header of that key that arrives while
-  they are answered, gets a result with ``error`` set. The next header of the
-  key after that starts a new fetch.
-* A failed write (SLVERR or DECERR) loses that context. The register
-  ``WRITE_ERRORS`` counts it. The victim entry is freed as after a success.
 
 Register port
 -------------
@@ -387,17 +426,25 @@ Register port
    * - ``csr_rdata``
      - 32
      - out
-     - Read data, valid while ``csr_ack`` is high
+     - Read data, valid while ``csr_ack`` is high. It has no meaning for a
+       write.
 
-All are synchronous to ``reg_clk``. The handshake has four phases: the
+All are synchronous to ``reg_clk``. The handshake has four phases. The
 requester raises ``csr_req`` with ``csr_write``, ``csr_addr`` and
 ``csr_wdata`` stable, the unit raises ``csr_ack`` once the access is done,
 the requester drops ``csr_req``, and the unit drops ``csr_ack``. The
 requester keeps all request inputs stable from the rise of ``csr_req`` to the
-fall of ``csr_ack``. An access takes about ten register-clock cycles.
+fall of ``csr_ack``. A request raised again right after ``csr_ack`` falls
+waits until the core side has finished the previous access. A whole access
+takes about ten register-clock cycles.
+
+The access itself takes place in one core cycle between the rise of
+``csr_req`` and the rise of ``csr_ack``. A read returns the register's value
+in that cycle, and a write takes effect at its end.
 
 .. list-table:: Registers
    :header-rows: 1
+   :widths: 10 14 8 14 54
 
    * - Address
      - Name
@@ -416,7 +463,9 @@ fall of ``csr_ack``. An access takes about ten register-clock cycles.
      - Bit 0 ``FLUSH``: writing 1 starts a flush, and the bit reads 1 until
        it is done. Writing 0 has no effect. Bits 15:8 ``ACK_INTERVAL``:
        counted headers per acknowledgement (0 and 1 both ask for every
-       one). Other bits read zero.
+       one). Every write to ``CONTROL`` sets ``ACK_INTERVAL`` from bits
+       15:8, so a write that starts a flush must carry the interval too.
+       Other bits read zero.
    * - 0x0008
      - ``BASE_LO``
      - RW
@@ -430,61 +479,64 @@ fall of ``csr_ack``. An access takes about ten register-clock cycles.
    * - 0x0010
      - ``STATUS``
      - RO
-     - 0
-     - Bit 0 flush busy, bit 1 tag clear after reset busy, bits 15:8 headers
-       in the early-header buffer (saturating at 255), bits 21:16 victim
-       entries in use (0 to 32)
+     - 0x00000002
+     - Bit 0 flush busy (as ``CONTROL.FLUSH``), bit 1 tag clear after reset
+       busy, bits 15:8 headers in the early-header buffer (saturating at
+       255), bits 21:16 victim entries that hold a context (0 to 32). Bit 1
+       falls when the tag clear is done, so the value after that is 0.
    * - 0x0020
      - ``HEADERS``
      - RO
      - 0
-     - Results returned
+     - Results taken on ``res_out``
    * - 0x0024
      - ``HITS``
      - RO
      - 0
-     - Results of headers that never parked
+     - Results taken on ``res_out`` whose header never parked
    * - 0x0028
      - ``MISSES``
      - RO
      - 0
-     - Context fetches started
+     - Context fetches started (AR handshakes)
    * - 0x002C
      - ``EVICTIONS``
      - RO
      - 0
-     - Write-backs answered, failed ones included
+     - Write-backs answered (B handshakes), failed ones included
    * - 0x0030
      - ``FETCH_ERRORS``
      - RO
      - 0
-     - Fetches that ended in an error
+     - R beats with SLVERR or DECERR
    * - 0x0034
      - ``WRITE_ERRORS``
      - RO
      - 0
-     - Write-backs that ended in an error
+     - B responses with SLVERR or DECERR
    * - 0x0038
      - ``RETRIES``
      - RO
      - 0
-     - Lookups answered with retry inside the unit
+     - Lookups answered with retry inside the unit, up to two a cycle
 
-Counters are 32 bits and wrap. A read of an unlisted address returns zero and
-a write to it, or to a read-only register, is ignored. ``BASE_LO`` and
-``BASE_HI`` must not be written while headers are in flight or a flush runs,
-because fetches and write-backs issued in between may use either value.
+Counters are 32 bits and wrap. A counter counts its event up to three core
+cycles late. A read of an unlisted address returns zero, and a write to it,
+or to a read-only register, is ignored. ``BASE_LO`` and ``BASE_HI`` must not
+be written while headers are in flight or a flush runs (see Requests that
+meet).
 
 Flush
 -----
 
 Writing 1 to ``CONTROL.FLUSH`` writes every cached context back to host memory
-and empties the cache. From the write on, ``hdr_in_ready`` stays low. Headers
-already accepted are answered first, including those waiting for a fetch.
-Then every valid line is evicted, and the flush ends when the last
-write-back has its B response. ``CONTROL.FLUSH`` then reads 0 and
-``hdr_in_ready`` rises again. A second write of 1 during a flush has no
-further effect.
+and empties the cache. ``hdr_in_ready`` falls within two core cycles of the
+write, before ``csr_ack`` rises, and stays low. Headers already accepted are
+answered first, including those waiting for a fetch. Then every valid line is
+evicted, and the flush ends when the last write-back has its B response.
+``CONTROL.FLUSH`` then reads 0 and ``hdr_in_ready`` rises again. A second
+write of 1 during a flush has no further effect. A write of 1 after
+``FLUSH`` reads 0 starts a new flush.
 
 Scan
 ----
@@ -507,11 +559,88 @@ Scan
    * - ``scan_in``
      - 9
      - in
-     - Chains 0 to 7 in the core domain, chain 8 in the register domain
+     - Chains 0 to 7 on ``core_clk``, chain 8 on ``reg_clk``
    * - ``scan_out``
      - 9
      - out
      - Chain outputs. Low in the RTL, connected when scan is inserted.
+
+The chains, their lengths and the shift rate are in *Rosarno-SEQ integration
+notes*, Scan.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one key,
+address or resource. Where it says the order is free, no result at the ports
+depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Requests
+     - Outcome
+   * - Two headers of one key, back to back or further apart
+     - Checked in acceptance order, each against the context that the one
+       before it left. Their results leave in acceptance order.
+   * - Headers of different keys, in one slice or one set
+     - Independent. Their results may leave in any order.
+   * - A header of a key whose context is being fetched
+     - It waits and is answered after the fill, in acceptance order with
+       the other waiting headers of its key.
+   * - A header of a key whose line a fill of another key evicts
+     - Headers that reach the slice before the fill are checked in the
+       cache, and their updates are in the write-back. Later ones start a
+       new fetch, which waits for the write-back. The results are those of a
+       key that stayed cached.
+   * - A header and a fill of another key in one set
+     - The order is free.
+   * - More misses in one set at once than it has ways free to replace
+     - A way whose waiting headers are still being replayed is never
+       replaced. A fill that finds no way to replace is offered again 16
+       cycles later, and other fills of the slice may go first. No header
+       is lost.
+   * - A fetch of a key whose write-back is outstanding
+     - The read is offered only after the write's B response has been
+       taken, at the earliest in the third cycle after the B handshake.
+       Fetches of other keys wait behind it.
+   * - An AXI read and write of one address
+     - Never both outstanding. A key is read at most once at a time, has at
+       most one write outstanding and is never written while it is being
+       read.
+   * - R beats of different reads, and R and B in one cycle
+     - The order is free.
+   * - A failed read (SLVERR or DECERR)
+     - Not retried. Every header waiting for that context, and every header
+       of that key that arrives while they are answered, gets a result with
+       ``error`` set. The next header of the key after that starts a new
+       fetch.
+   * - A failed write (SLVERR or DECERR)
+     - The context is lost and ``WRITE_ERRORS`` counts it. The victim entry
+       is freed as after a success. The next fetch of the key returns what
+       host memory held before.
+   * - ``ACK_INTERVAL`` written during traffic
+     - A header taken after the write's ``csr_ack`` is checked with the new
+       value, and one taken before it with either value.
+   * - ``BASE_LO`` or ``BASE_HI`` written during traffic or a flush
+     - Not allowed. Each fetch or write-back uses the value of the register
+       pair in one cycle, which between the two writes may be half old and
+       half new.
+   * - A counter or ``STATUS`` read during traffic
+     - The value in the cycle of the access.
+   * - ``FLUSH`` written during traffic
+     - As in Flush above. The contexts that the headers accepted before the
+       write leave in the cache are written back with all the others.
+   * - ``FLUSH`` written during a flush
+     - No further effect, but the write sets ``ACK_INTERVAL``.
+   * - Results held back by ``res_out_ready`` while headers arrive
+     - Headers are taken until the table of headers in flight is full, and
+       then ``hdr_in_ready`` falls. No result is lost or reordered.
+   * - A header or register access in the first cycle after a reset
+     - See Clocks and resets. A header waits for the tag clear, and a
+       register access is performed once both the core side and the
+       register side are out of reset.
 
 Performance
 -----------
@@ -521,7 +650,7 @@ headers missing, fetch latency of 1,000 cycles and write answers within 200
 cycles it sustains one header per cycle as long as the misses spread over
 the slices. Each slice holds 40 miss entries, so with a 1,000-cycle fetch a
 slice can start one new miss every 25 cycles on average, against one every 40
-cycles that full load asks of it. A header whose
-context is being fetched waits in the 256-entry early-header buffer; while
-that buffer or a slice's miss entries are full the unit takes headers more
-slowly, and never drops one.
+cycles that full load asks of it. A header whose context is being fetched
+waits in the 256-entry early-header buffer. While that buffer or a slice's
+miss entries are full the unit takes headers more slowly, and it never drops
+one.

@@ -88,11 +88,13 @@ inside the top.
    * - ``axi``
      - Ready stalls on every channel, writes answered after 1,000 cycles,
        read and write errors, a fetch of a key whose write-back is
-       outstanding.
+       outstanding. Evictions and a flush with ``AWREADY`` held until
+       ``WVALID`` is high, then until the W beat has been taken.
      - Slower fills and no lost or reordered header. Error results for the
        waiting headers of a failed read, then a new fetch.
        ``WRITE_ERRORS`` counts failed writes. The fetch waits for the B
-       response.
+       response. Every write-back completes and carries its own key's
+       context.
    * - ``flush``
      - A flush during a back-to-back stream of one peer, then a refetch and
        a retransmission. A flush with misses outstanding. A second write of

@@ -553,6 +553,10 @@ module rseq_tb;
   int write_latency = 200;
   int axi_ready_pct = 100;
 
+  // AWREADY can wait for the write's W beat, offered or already taken
+  typedef enum {AW_READY_FREE, AW_READY_WITH_W, AW_READY_AFTER_W} aw_ready_rule_t;
+  aw_ready_rule_t aw_ready_rule = AW_READY_FREE;
+
   read_t reads[$];
   read_t read_beat;
   write_address_t write_addresses[$];
@@ -737,6 +741,8 @@ module rseq_tb;
 
   always @(posedge core_clk) begin
     int pick;
+    bit aw_ready_draw;
+    bit aw_ready_allowed;
     if (core_rst_n) begin
       if (axi_wvalid) begin
         checks++;
@@ -750,7 +756,13 @@ module rseq_tb;
       if (axi_bvalid && axi_bready) memory_write_done();
 
       axi_arready <= ($urandom_range(99) < axi_ready_pct);
-      axi_awready <= ($urandom_range(99) < axi_ready_pct);
+      aw_ready_draw = $urandom_range(99) < axi_ready_pct;
+      case (aw_ready_rule)
+        AW_READY_WITH_W: aw_ready_allowed = axi_wvalid || write_data.size() != 0;
+        AW_READY_AFTER_W: aw_ready_allowed = write_data.size() != 0;
+        default: aw_ready_allowed = 1;
+      endcase
+      axi_awready <= aw_ready_draw && aw_ready_allowed;
       axi_wready <= ($urandom_range(99) < axi_ready_pct);
 
       if (!axi_rvalid || axi_rready) begin
@@ -1641,7 +1653,34 @@ module rseq_tb;
     check(write_errors_since_reset == 2, $sformatf("%0d failed write-backs, expected two", write_errors_since_reset));
 
     case_error_park();
+    case_aw_waits_for_w(AW_READY_WITH_W);
+    case_aw_waits_for_w(AW_READY_AFTER_W);
     final_check();
+  endtask
+
+  // Write-backs to a subordinate that raises AWREADY only once WVALID is high, or only once it
+  // has taken the W beat. A manager that holds WVALID back until its AW is taken hangs here.
+  task automatic case_aw_waits_for_w(aw_ready_rule_t rule);
+    int slice = rule == AW_READY_WITH_W ? 1 : 3;
+    int set = unused_set(slice);
+    logic [KEY_W-1:0] keys[$];
+
+    aw_ready_rule = rule;
+    for (int index = 0; index < 2 * WAYS; index++) keys.push_back(fresh_key(slice, set));
+    warm(keys);
+    foreach (keys[index]) send_next(keys[index]);
+    wait_drained(6000);
+
+    // the rest are written back by the flush
+    flush_and_wait();
+    wait_axi_idle(1000);
+    check(!axi_awvalid && !axi_wvalid, $sformatf("%s: write still offered after the flush (AWVALID %b, WVALID %b)", rule.name(), axi_awvalid, axi_wvalid));
+    foreach (keys[index]) begin
+      check(writes_of(keys[index]) == reads_of(keys[index]),
+            $sformatf("%s: key %h written back %0d times after %0d reads", rule.name(), keys[index], writes_of(keys[index]), reads_of(keys[index])));
+      check(host_context(keys[index]) == peers[keys[index]].state, $sformatf("%s: host memory of key %h is stale", rule.name(), keys[index]));
+    end
+    aw_ready_rule = AW_READY_FREE;
   endtask
 
   // Flush during a stream, refetch and retransmission, fills beside a busy victim

@@ -346,7 +346,7 @@ module victim_buffer
       end
       if (sum_pending) begin
         w_valid_q <= 1'b1;
-      end else if (axi_wready && !aw_valid_q) begin
+      end else if (axi_wready) begin
         w_valid_q <= 1'b0;
       end
     end
@@ -383,12 +383,13 @@ module victim_buffer
     end
   end
 
-  // W is offered once its AW has been taken, never ahead of it. The valids
+  // AW and W are offered together and each leaves on its own ready, since a
+  // subordinate may wait for WVALID before it raises AWREADY. The valids
   // fall with the reset at the port: the synchronized reset clears their
   // registers two to three cycles later, and the port reset lasts at least 16
   // cycles, so they are low in every cycle of the synchronized reset too, and
   // no path runs from the synchronizer's output to the AXI pins.
   assign axi_awvalid = aw_valid_q && port_rst_n;
-  assign axi_wvalid = w_valid_q && !aw_valid_q && port_rst_n;
+  assign axi_wvalid = w_valid_q && port_rst_n;
 
 endmodule
