@@ -81,10 +81,10 @@ to_ns = "full_load_end_ns"
 
 # Scan is stitched after placement
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the placed database, so the RTL ties scan_out low"
+reason = "scan chains are stitched in the placed database, so the RTL ties scan_out low. The stitching puts a lockup latch ahead of the scan_in pins of slices 1 to 3, which the RTL does not have. A slice's scan_in reaches only the SI pins of its scan flops, which scan_en = 0 leaves unused, so these pins are held rather than compared"
 
 # Address bits that the unit never varies: contexts are 16-byte words in
 # host memory, so the AXI addresses' four low bits are 0
