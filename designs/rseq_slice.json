@@ -2,6 +2,7 @@
   "top": "rseq_slice",
   "files": [
     "rtl/common/rseq_pkg.sv",
+    "rtl/common/check_enable.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/regfile_128x64.sv",
     "rtl/common/regfile_32x46.sv",
@@ -33,7 +34,6 @@
   "bench": {
     "top": "rseq_tb",
     "files": [
-      "rtl/top/check_enable.sv",
       "rtl/top/context_fetch.sv",
       "rtl/top/csr_bridge.sv",
       "rtl/top/csr_regs.sv",

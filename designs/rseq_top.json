@@ -2,6 +2,7 @@
   "top": "rseq_top",
   "files": [
     "rtl/common/rseq_pkg.sv",
+    "rtl/common/check_enable.sv",
     "rtl/common/clock_gate.sv",
     "rtl/common/regfile_128x64.sv",
     "rtl/common/regfile_32x46.sv",
@@ -16,7 +17,6 @@
     "rtl/slice/window_check.sv",
     "rtl/slice/window_update.sv",
     "rtl/slice/write_combine_buffer.sv",
-    "rtl/top/check_enable.sv",
     "rtl/top/context_fetch.sv",
     "rtl/top/csr_bridge.sv",
     "rtl/top/csr_regs.sv",

@@ -260,3 +260,77 @@ run (``+test=...``), model or flow step that must show the fault is gone.
        core (specification, Sizes).
      - The project's floorplan check on the routed slice (56.07% on the
        third routed slice).
+
+Closure plan
+------------
+
+The plan for closing both levels after the first full pass was reviewed in
+the same way. Its findings follow, each with the run or check that must
+show the fault gone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Power ratios share one denominator
+     - Both ratios divide by full-load power. On the routed netlists (top
+       drt-5, slices drt-12) quarter load was 22.91 of 49.63 mW (46.17%).
+       Moving a register from a broad clock window to its own stage's gate
+       saves about twice as much at full load as at quarter load, so the
+       quarter ratio barely moves, and a saving of more than 9.4 mW at full
+       load alone would push idle over its 15%. Quarter load reaches 40%
+       only when its saving, less 0.4 times the full-load saving, reaches
+       3.06 mW.
+     - high
+     - Power that runs at every load (the top's tree and its ungated flops,
+       the slices' root-clock flops) is cut first, then enables that open
+       for more than their flops need. Each change is estimated on the
+       placed netlists before it is routed.
+     - ``make check-power_ratios`` on the final routed netlists; the
+       estimates on placed netlists in the record of power by unit.
+   * - Detailed route longer than a working session
+     - drt-5's single detailed-route pass of the top took 2 h 11 min on 12
+       threads and 29.3 GB, and the router's first three iterations each
+       reroute the whole design. With the ECO that follows, the route
+       cannot end inside one working session, and an interrupted run
+       leaves no database.
+     - high
+     - The top's route runs alone on the machine at a pinned thread count,
+       its first pass is timed on the new floorplan, and the route is split
+       into stages that each save a database when it still cannot end in
+       one session.
+     - The run table's time and memory for each route stage of the top.
+   * - Merge away from the centre line
+     - ``result_merge`` takes all four slices' responses. Each micron that
+       it moves off the line between slices 1 and 2 costs the outer slices'
+       response paths about 0.8 ps. These paths failed at -75.3 ps
+       (place-29) and -110.6 ps (cts-6) with the merge east of the middle.
+     - high
+     - The floorplan script places the merge on the centre line with the
+       hash, ingress and dispatch, by a region of its own.
+     - The top's placement record (response paths of slices 0 and 3).
+   * - Spine too low for the wires across it
+     - The spine's 45 um were derived from an estimate of 1,500 usable
+       horizontal tracks. The routed top carried about 1,950 nets across
+       the cut between slices 1 and 2 (759 on M2, 725 on M4, 466 on M6),
+       and one detailed-route pass left 75,546 violations.
+     - high
+     - The spine height is derived again from the global route of a spread
+       placement at all three slice gaps, with at least 15% of the usable
+       horizontal tracks left free (specification, Floorplan, Top).
+     - The crossings per cut and layer from the top's global route.
+   * - Unit twice its required size
+     - The unit synthesizes to 194,921 cells (4 x 37,025 + 46,821) against
+       about 105,000 in the requirements, and the top to 2.75 times its
+       estimate of 17,000.
+     - medium
+     - The specification gives cells, flops and area by unit from the
+       synthesized netlists with the reason for each large item, in place of
+       the plan's estimates, and logic that serves no function is removed.
+     - The size table's generator on the synthesized netlists of both
+       levels.

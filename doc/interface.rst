@@ -603,8 +603,8 @@ depends on it.
        is lost.
    * - A fetch of a key whose write-back is outstanding
      - The read is offered only after the write's B response has been
-       taken, at the earliest in the third cycle after the B handshake.
-       Fetches of other keys wait behind it.
+       taken. Until then the fetch goes back to the end of its slice's miss
+       queue each time it comes round, and fetches of other keys pass it.
    * - An AXI read and write of one address
      - Never both outstanding. A key is read at most once at a time, has at
        most one write outstanding and is never written while it is being

@@ -82,7 +82,7 @@ pipeline never stalls.
      - One replay request has been served in full
    * - ``miss_credit``
      - 1
-     - One miss request has left the fetch queue
+     - One miss request has left for its AXI read
    * - ``gate_en``
      - 1
      - Root clock-gate enable from the dispatch
@@ -354,8 +354,11 @@ at an eviction, which arrives in the cycle that ends the slice's wait for its
 flush or fill, or when the slice stops wanting an entry, which it never does
 while the flush walks its sets. Each flush operation starts one cycle later
 than it would from the reservation itself. A miss request whose peer still has a
-write-back outstanding waits at the head of the fetch queue for its B
-response, and the requests behind it wait too.
+write-back outstanding goes back to the end of its slice's fetch queue, so
+that the requests behind it pass it, and it is looked up again when it comes
+round. A write-back can take 200 cycles, and a request that held the lookup
+stage for it stopped every slice's reads. On the workload run at seed 1 such
+requests held the stage for 28.6% of the full-load window.
 
 Early-header buffer and replay
 ------------------------------

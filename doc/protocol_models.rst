@@ -32,6 +32,12 @@ takes one operation at a time, in the order in which its pipeline would
 finish them. Slot grants, credits and memory answers are rules of their own,
 so they can fall between any two messages.
 
+Context fetch keeps the slice's miss requests in its fetch queue and takes
+one at a time from the head into its lookup stage. There the request either
+leaves as a read, which returns the slice's miss credit, or, while the
+victim buffer still holds its peer, goes back to the end of the queue. A
+request that goes round keeps its credit, so it always finds room.
+
 Every message is checked against the state of its receiver. A message that
 the state does not expect stops the run as an error, for example a fill for
 an entry that is not fetching, a replayed header without a replaying entry,
@@ -45,10 +51,10 @@ that belongs to another list.
      - Model
      - Design
    * - Peers, all in one set
-     - 2
+     - 2 or 3
      - any
    * - Headers per peer
-     - 2
+     - 2 (1 for two of three peers)
      - any
    * - Ways
      - 1
@@ -63,7 +69,7 @@ that belongs to another list.
      - 1
      - 32
    * - Miss credits, replay credits
-     - 1, 1
+     - 2, 1
      - 4, 4
    * - Lookups on their way to the slice
      - 4
@@ -72,8 +78,33 @@ that belongs to another list.
      - 3
      - about 9
    * - Failed reads, flushes per run
-     - 1, 1
+     - 1, 1 (1, 0 with three peers)
      - any
+
+.. list-table:: Runs of the message model
+   :header-rows: 1
+
+   * - Run
+     - Sizes
+     - Purpose
+   * - ``messages``
+     - 2 peers of 2 headers, 2 miss credits
+     - Every exchange, a failed read, a flush, evictions and write-backs,
+       two misses in the fetch queue at once, and a miss that goes round
+       while its own write-back is outstanding
+   * - ``messages-requeue``
+     - 3 peers (2, 1 and 1 headers), 2 miss credits, no flush
+     - A miss that goes round is passed by the miss of another peer
+
+Two peers are not enough to see a miss passed. With one way, a peer whose
+write-back is outstanding was evicted by the other peer's fill, so the other
+peer is cached and has no miss to queue. With three peers of two headers the
+run had explored more than 30 million states when it hit the five-minute
+limit, so two of the three peers send one header, and the flush is left
+out. That run still checks every exchange except the flush, and a flush can
+never overlap a requeue, because it is sent only when every miss entry is
+free and ends only when every write-back has its B response. With the flush
+kept in, the run took 281 s, too close to the limit.
 
 .. list-table:: Properties
    :header-rows: 1
@@ -94,20 +125,30 @@ that belongs to another list.
    * - Completeness
      - From every reachable state, a state in which every header is answered
        and every miss entry is free can be reached (a liveness property), so
-       no header is lost or held forever.
+       no header is lost or held forever. A requeue is always enabled while
+       a write-back is outstanding, so only this property, not the deadlock
+       check, would see a miss that goes round forever.
    * - Deadlock
      - No reachable state except the finished one is without an enabled rule.
    * - AXI rules of *Rosarno-SEQ interface*, "AXI master"
      - A peer is read at most once at a time and never while its write-back
        is outstanding, and it has at most one write outstanding, never
        during a read.
+   * - Credits
+     - Every request that enters the fetch queue, from the slice or from a
+       requeue, finds room in it.
 
 The model leaves out the other slices, because slices never share a peer
 and share only the free slots and victim entries, which it sees as granted
 or free. It also leaves out failed writes (the context is lost by
 definition), both resets, the register port, the PSN check itself, the
 in-flight table and the time limits on AXI answers. The dispatch sees
-``resp_hold`` at once.
+``resp_hold`` at once. On the fetch side it leaves out the other slices'
+requests, which share the lookup stage and are picked round-robin, and the
+one-cycle delay of the returned credit, because a credit on its way looks
+to the slice like one that it has not spent yet. In the RTL a new miss
+request wins the queue's write port over a requeue in the same cycle, and
+the model lets either go first.
 
 Pipeline model
 --------------
@@ -288,6 +329,15 @@ the run.
      - The continuation of *Rosarno-SEQ microarchitecture*, "Miss entries",
        as specified.
      - ``messages-no-replay-continuation``, ``pipeline-no-replay-continuation``
+   * - Miss credit returned at the pick
+     - One miss credit. Q's fill evicts P, whose write-back is still
+       outstanding when P's next header misses. P's request is taken into
+       the lookup stage and its credit returned, as it was when credits
+       came back at the queue's output. The slice spends the credit on R's
+       miss, which fills the queue, and P then has no room to go back.
+     - The credit returns only when the request leaves for its read, so a
+       request in the lookup stage still has its place in the queue.
+     - ``messages-credit-at-pick``
 
 A flush sent while a header was still on its way to the slice found a miss
 entry in use, because ``miss_idle`` is seen late. The models send a flush
@@ -302,9 +352,10 @@ RTL must take the same or show its own in a model run:
 
 * A fill is sent only when a victim entry is free, and reserves it. A fill
   done without an eviction, or a refused fill, gives the entry back.
-* A miss request at the head of the fetch queue whose peer still has a
-  write-back outstanding waits for its B response, and the requests behind
-  it wait too.
+* A miss request in the fetch lookup stage whose peer still has a
+  write-back outstanding goes back to the end of its slice's fetch queue,
+  and the requests behind it are read first. It is looked up again when it
+  comes round, and its miss credit returns only when it leaves as a read.
 * A new header that matches an entry in request state parks and extends the
   tail. The later request covers it, so no newer slot is recorded until the
   request is sent.
@@ -368,6 +419,13 @@ and Q are in order and in window unless stated.
      - P0 misses, and P sends a header in every cycle for 20 cycles from
        the read answer on.
      - All of P's results in order and P's entry freed.
+   * - ``requeue_pass``
+     - Cached peer P of slice 0 is evicted by a fill, and the memory holds
+       the B response of its write-back for 200 cycles. P then sends a
+       header, and four new peers of slice 0 send one header each in consecutive
+       cycles.
+     - The four new peers are read while P waits. P is read once, after its
+       B response, and every header is answered once and in order.
 
 Runs
 ----
@@ -382,29 +440,37 @@ The last ``make model`` gave these figures on two threads.
      - Time
      - Outcome
    * - ``messages``
-     - 2,624,640
-     - 82 s
-     - no error, every cover reached, liveness proved
+     - 2,831,200
+     - 92 s
+     - no error, every cover in reach reached, liveness proved
+   * - ``messages-requeue``
+     - 2,509,049
+     - 58 s
+     - no error, every cover in reach reached, liveness proved
    * - ``pipeline``
      - 1,836,103
-     - 44 s
+     - 30 s
      - no error, every cover in reach reached
    * - ``pipeline-two-ways``
      - 453,114
-     - 12 s
+     - 9 s
      - no error, every cover in reach reached
    * - ``pipeline-buffer-bounds``
      - 1,962,089
-     - 45 s
+     - 35 s
      - no error, every cover in reach reached
-   * - the nine fault runs
-     - up to 1.3 million
-     - up to 33 s
+   * - the eleven fault runs
+     - up to 0.8 million
+     - up to 11 s
      - each finds its own error
 
-A fault run stops at its first error, and its state count changes from run
-to run because the two threads race to it. Each verifier takes about
-fifteen seconds to build, and the whole script takes about seven and a half
-minutes. With three headers per peer the message
-model ran past five minutes, and so did the pipeline model with two ways
-and three peers of two headers each, so both were cut to the sizes above.
+In ``messages-requeue`` the cover of a requeued miss that goes behind
+another peer's miss was reached 96 times, and in ``messages`` the cover of a
+miss that goes round behind its own write-back 17,868 times. A fault run
+stops at its first error, and its state count changes from run to run
+because the two threads race to it (the run before gave up to 1.5 million
+states). Each verifier takes about ten seconds to build, and the whole
+script takes six and a half minutes. An earlier version of the message model
+with three headers per peer ran past five minutes, and so did the pipeline
+model with two ways and three peers of two headers each, so both were cut to
+the sizes above.

@@ -89,12 +89,16 @@ inside the top.
      - Ready stalls on every channel, writes answered after 1,000 cycles,
        read and write errors, a fetch of a key whose write-back is
        outstanding. Evictions and a flush with ``AWREADY`` held until
-       ``WVALID`` is high, then until the W beat has been taken.
+       ``WVALID`` is high, then until the W beat has been taken. In
+       ``requeue_pass`` a peer misses while the B response of its
+       write-back is held for 200 cycles, and four new peers of its slice
+       miss in the four cycles behind it.
      - Slower fills and no lost or reordered header. Error results for the
        waiting headers of a failed read, then a new fetch.
        ``WRITE_ERRORS`` counts failed writes. The fetch waits for the B
        response. Every write-back completes and carries its own key's
-       context.
+       context. In ``requeue_pass`` the four new peers are read before the
+       waiting peer, which is read once, after its B response.
    * - ``flush``
      - A flush during a back-to-back stream of one peer, then a refetch and
        a retransmission. A flush with misses outstanding. A second write of
@@ -251,7 +255,7 @@ output which the top ignores counts as hidden here.
      - Bit 2 of a fetch queue's count stuck at zero when the count falls
        (``context_fetch``).
      - A slice holds four miss credits and gets one back only when its
-       request leaves the queue, so the count never exceeds four. A count
+       request leaves for its AXI read, so the count never exceeds four. A count
        that falls goes from 1 to 4 down to 0 to 3, whose bit 2 is zero.
    * - top
      - The root clock gate of ``u_slice0`` held open through its test

@@ -157,3 +157,78 @@ north edge. The functional constraints now hold that path false, with the
 reason in the constraints file: the interconnect is reset by the same pin,
 and the rise of the reset reaches no valid, whose registers are still held
 clear by the synchronized reset.
+
+Closure round: slice power, full-load rate, AXI write order
+-----------------------------------------------------------
+
+These changes were made together before the slice was built again from
+synthesis (drt-19). Each passes the top's bench (``signoff run
+signoff/rseq_top.toml --only lock,design,bench``); the figures quoted are of
+its workload run at seed 1.
+
+* Slice assertions: every assertion of the slice checks only once
+  ``check_enable`` has seen the reset, as the top's do (the reason is the
+  gate-level failure in the entry above). ``check_enable`` moved to
+  ``rtl/common`` so that both levels read it.
+* ``victim_buffer``: ``axi_awvalid`` and ``axi_wvalid`` rise together and
+  each falls on its own handshake. Reason: the interface's write-order rule.
+  The W beat was offered only after the AW handshake, and an AXI manager
+  must not wait for AWREADY before it raises WVALID, so a subordinate that
+  waits for WVALID before AWREADY (which AXI allows) would hang the port.
+  The bench's ``axi`` run now has subordinates that raise AWREADY only with
+  or after the W beat. On the old RTL it hangs there (the flush never ends,
+  the watchdog fires after 100,000 cycles). Full-load rate 97.42% to 97.74%.
+* ``context_fetch``: a miss whose key still has a write-back outstanding
+  goes back to the end of its slice's fetch queue instead of holding the
+  lookup stage, and a slice's miss credit comes back when its miss leaves
+  for AR. Reason: the bench's 95% full-load check failed on seeds 3, 6, 9
+  and 10. A bench-side probe (not committed) attributed every refused
+  cycle of the full-load window: all came from the in-flight table running
+  out of entries while one or two slices had all 40 miss entries in use, and
+  behind that the fetch's lookup stage was held by re-fetches of recently
+  evicted peers for 28.6% of the window at seed 1 (about 18 waits of 90
+  cycles), which stopped every slice's reads. An assertion checks that no
+  fetch queue overflows; with the credit returned the old way it fired on
+  seeds 4 and 5 (seen once, not kept). The protocol model takes the same
+  decision (*Rosarno-SEQ protocol models*, Decisions), and the ``axi`` run
+  has the directed case ``requeue_pass``, which fails on the old RTL. The
+  full-load rate at seed 1 is 98.34%. Over seeds 1 to 10 it is 94.20% to
+  98.54% (2 of 10 below 95%, against 4 before). Over 100 seeds the probe
+  counted 49 below 95% before and 15 with the change, and the remaining
+  misses are again almost all time with a slice's 40 entries in use, so the
+  row stays pending (``runs/miss_entries.rst``).
+* ``context_store``: the 768 pseudo-LRU bits have a clock gate of their own,
+  opened by a touch or the tag clear. ``miss_status``: the entries' own
+  flops (state, flags, way, head, tail) are behind one gate opened by any
+  operation at cycle 5, an issue or the reset, each taken from a flop; the
+  entry and replay picks load only while an entry waits or a pick is held,
+  and the bypass registers only for a header at cycle 5 and the cycle after.
+  Reason: the power ratio at one header per four cycles (46.17% against 40%
+  on the routed netlists). 1,445 of the slice's 6,825 flops ran on the root
+  clock alone, and the root gate was open in 98% of full-load cycles and 52%
+  to 56% of quarter-load cycles (the estimate below), so they drew clock
+  power in every such cycle. A gate for each of the 40 entries was tried
+  first and not kept: its enable took the late match, and after the clock
+  tree's repair it missed setup by 88.9 ps. With the reset port in the one
+  gate's enable it missed by 69.4 ps, since the port's budget counts from the
+  registers' clock and the gate's own edge comes about 300 ps earlier.
+
+Estimate of the slice change, on the top's placed netlist (place-37) with
+the slice after its clock tree, without parasitics, TT
+(``scripts/power_ratios.py --no-parasitics``):
+
+=====================  ==============  ==============
+standard cells (mW)    frozen RTL      this round
+=====================  ==============  ==============
+full load              29.988          22.759
+idle                   1.984           1.999
+quarter load           13.430          8.363
+idle / full            6.62%           8.78%
+quarter / full         44.78%          36.75%
+=====================  ==============  ==============
+
+The estimate has neither the top's clock tree nor any wire, so its ratios
+are not the routed ones. Taken off the routed netlists' figures (full load
+49.63, quarter load 22.91 and idle 6.03 mW, top drt-5 with slices drt-12),
+the same savings would give about 42% at quarter load and 14% idle, so the
+slice change alone does not meet the 40%.

@@ -570,6 +570,9 @@ module rseq_tb;
   logic [1:0] read_error_once[logic [KEY_W-1:0]];
   logic [1:0] write_error_once[logic [KEY_W-1:0]];
   bit read_hold[logic [KEY_W-1:0]];
+  int write_hold[logic [KEY_W-1:0]];
+  longint unsigned last_read_request[logic [KEY_W-1:0]];
+  longint unsigned last_write_answer[logic [KEY_W-1:0]];
   longint unsigned read_order = 0;
   longint unsigned reads_out_of_order = 0;
   logic [KEY_W-1:0] written_keys[$];
@@ -614,6 +617,7 @@ module rseq_tb;
     reads_since_reset++;
     read_times[slice_of(key)].push_back(cycle);
     key_reads[key] = key_reads.exists(key) ? key_reads[key] + 1 : 1;
+    last_read_request[key] = cycle;
     if (window_on) window_reads[slice_of(key)]++;
   endfunction
 
@@ -649,6 +653,10 @@ module rseq_tb;
     write.key = address.key;
     write.data = data;
     write.due = cycle + write_latency - $urandom_range(write_latency / 4);
+    if (write_hold.exists(address.key)) begin
+      write.due = cycle + write_hold[address.key];
+      write_hold.delete(address.key);
+    end
     write.resp = RESP_OKAY;
     write.prefix = 0;
     if (peers.exists(address.key)) begin
@@ -693,6 +701,7 @@ module rseq_tb;
   function automatic void memory_write_done();
     int busy = write_key_busy[write_beat.key];
     write_id_busy[write_beat.id] = 0;
+    last_write_answer[write_beat.key] = cycle;
     if (busy <= 1) write_key_busy.delete(write_beat.key);
     else write_key_busy[write_beat.key] = busy - 1;
     if (write_beat.resp[1]) begin
@@ -1655,6 +1664,7 @@ module rseq_tb;
     case_error_park();
     case_aw_waits_for_w(AW_READY_WITH_W);
     case_aw_waits_for_w(AW_READY_AFTER_W);
+    case_requeue_pass();
     final_check();
   endtask
 
@@ -2578,6 +2588,85 @@ module rseq_tb;
     $display("INFO bound_retry: %0.2f headers per 100 cycles with every hit in one context SRAM, %0d retries",
              rate, retries_after - retries_before);
     check(rate < 90.0, $sformatf("bound_retry: %0.2f headers per 100 cycles, so the stream never reached the buffer bound", rate));
+  endtask
+
+  // A cached peer P of slice 0 is evicted and the B response of its write-back is held for
+  // 200 cycles. P misses in that time, and four new peers of slice 0 miss in the four cycles
+  // behind it. Their reads must pass P's, which may go out only after its B response.
+  task automatic case_requeue_pass();
+    int set = unused_set(0);
+    logic [KEY_W-1:0] residents[$];
+    logic [KEY_W-1:0] newcomers[$];
+    logic [KEY_W-1:0] watched[$];
+    logic [KEY_W-1:0] evicted;
+    logic [HANDLE_W-1:0] first;
+    logic [HANDLE_W-1:0] last;
+    bit found = 0;
+    int waited = 0;
+    int reads_before;
+    longint unsigned start;
+    longint unsigned newcomer_reads[$];
+
+    // four residents, one fill at a time
+    for (int way = 0; way < WAYS; way++) begin
+      residents.push_back(fresh_key(0, set));
+      send_next(residents[way]);
+      wait_drained(3000);
+    end
+
+    // a fifth peer's fill evicts one of them
+    foreach (residents[index]) write_hold[residents[index]] = 200;
+    watched.push_back(fresh_key(0, set));
+    send_next(watched[0]);
+    while (!found && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+      foreach (residents[index]) begin
+        if (write_key_busy.exists(residents[index])) begin
+          evicted = residents[index];
+          found = 1;
+        end
+      end
+    end
+    write_hold.delete();
+    if (!found) begin
+      fail($sformatf("requeue_pass: no resident of slice 0 set %0d written back after %0d cycles", set, waited));
+      return;
+    end
+
+    // P first, then the new peers in the cycles right behind it
+    reads_before = reads_of(evicted);
+    start = cycle + 2;
+    first = send_tracked(evicted, start);
+    watched.push_back(evicted);
+    for (int index = 0; index < 4; index++) begin
+      int other_set;
+      do begin
+        other_set = $urandom_range(SETS_LAST);
+      end while (other_set == set);
+      newcomers.push_back(fresh_key(0, other_set));
+      last = send_tracked(newcomers[index], start + 1 + index);
+      watched.push_back(newcomers[index]);
+    end
+    wait_answered(watched, 4000, "requeue_pass");
+
+    check(accepted_at.exists(first) && accepted_at.exists(last) && accepted_at[last] - accepted_at[first] == 4,
+          "requeue_pass: the five headers were not taken in consecutive cycles");
+    check(last_write_answer.exists(evicted) && accepted_at.exists(first) && accepted_at[first] < last_write_answer[evicted],
+          $sformatf("requeue_pass: P (%h) sent its header after its B response, so it never met its write-back", evicted));
+    check(reads_of(evicted) == reads_before + 1,
+          $sformatf("requeue_pass: P (%h) read %0d times after its eviction, expected once", evicted, reads_of(evicted) - reads_before));
+    check(last_write_answer.exists(evicted) && last_read_request[evicted] > last_write_answer[evicted],
+          $sformatf("requeue_pass: P (%h) read at cycle %0d, not after its B response at cycle %0d",
+                    evicted, last_read_request[evicted], last_write_answer[evicted]));
+    foreach (newcomers[index]) begin
+      newcomer_reads.push_back(last_read_request[newcomers[index]]);
+      check(reads_of(newcomers[index]) == 1 && last_read_request[newcomers[index]] < last_read_request[evicted],
+            $sformatf("requeue_pass: new peer %0d (%h) read at cycle %0d, not before P at cycle %0d",
+                      index, newcomers[index], last_read_request[newcomers[index]], last_read_request[evicted]));
+    end
+    $display("INFO requeue_pass: P's header at cycle %0d, new peers read at cycles %0d to %0d, P's B response at cycle %0d, P read at cycle %0d",
+             accepted_at[first], newcomer_reads.min()[0], newcomer_reads.max()[0], last_write_answer[evicted], last_read_request[evicted]);
   endtask
 
   // ------------------------------------------------------------------

@@ -9,6 +9,9 @@ export SLICE_ASPECT = 2.0
 # first routed slice (drt-7) from about 5,650 to 5,935 um2, and its
 # utilization from 56.0% to 57.2%.
 export SLICE_CELL_GROWTH = 1.05
+# The outline fixed at RTL freeze: core 215.028 x 107.730 um, die 217.188 x
+# 109.890 um (23,867 um2), which the specification's limits hold as a ceiling
+export SLICE_CORE_SIZE = 215.028 107.730
 -include $(FLOORPLAN_DIR)/outline.mk
 
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl

@@ -205,6 +205,9 @@ def tap_count(core_width, core_height, places):
 # routed slice fill the specification's utilization, with the outline about
 # twice as wide as tall. The standard cells grow by the clock tree, hold
 # buffers and repair after this estimate (SLICE_CELL_GROWTH).
+# Since RTL freeze the outline is fixed (SLICE_CORE_SIZE, the frozen core),
+# and the same estimate gives the utilization that the netlist reaches in it.
+frozen_core = os.environ.get("SLICE_CORE_SIZE", "").split()
 taps = 0
 for _ in range(4):
     total = cell_area + scan_area + buffer_area + taps * area(tap_master) + macro_area
@@ -212,6 +215,8 @@ for _ in range(4):
     core_area = routed / utilization
     core_height = max(snap(math.sqrt(core_area / aspect), ROW), snap(ram_height + MIN_STRIP, ROW))
     core_width = snap(core_area / core_height, SITE)
+    if frozen_core:
+        core_width, core_height = (float(value) for value in frozen_core)
     places, column, middle = layout(core_width, core_height)
     taps = tap_count(core_width, core_height, places)
 

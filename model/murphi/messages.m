@@ -3,12 +3,13 @@
 const
   KEYS: 2;
   HEADERS: 2;
+  ONE_HEADER_KEYS: 0;
   WAYS: 1;
   ENTRIES: 2;
   SLOTS: 3;
   SLOT_POOL: 2;
   VICTIMS: 1;
-  MISS_CREDITS: 1;
+  MISS_CREDITS: 2;
   REPLAY_CREDITS: 1;
   LOOKUP_DEPTH: 4;
   STREAM_DEPTH: 3;
@@ -21,6 +22,7 @@ const
   FAULT_SLOT_FREED_AT_READ: false;
   FAULT_ERROR_ANSWERED_AT_ONCE: false;
   FAULT_NO_REPLAY_CONTINUATION: false;
+  FAULT_CREDIT_AT_PICK: false;
 
 type
   Key: 0..KEYS-1;
@@ -105,12 +107,14 @@ type
     seq: Seq;
   end;
 
-  FetchState: enum { F_IDLE, F_QUEUED, F_READING, F_DATA, F_FILLING };
+  FetchState: enum { F_IDLE, F_QUEUED, F_LOOKUP, F_READING, F_DATA, F_FILLING };
   Fetch: record
     state: FetchState;
     key: Key;
     version: Count;
     failed: boolean;
+    -- Set only under FAULT_CREDIT_AT_PICK
+    credited: boolean;
   end;
 
   VictimState: enum { V_FREE, V_RESERVED, V_HELD, V_WRITING };
@@ -242,6 +246,14 @@ begin
   undefine replay_queue[replay_count];
   replay_started := false;
   undefine replay_next;
+end;
+
+procedure push_fetch(e: Entry);
+begin
+  assert fetch_count < MISS_CREDITS "fetch queue overflow";
+  fetch_queue[fetch_count] := e;
+  fetch_count := fetch_count + 1;
+  fetches[e].state := F_QUEUED;
 end;
 
 procedure pop_fetch();
@@ -527,6 +539,16 @@ end;
 
 -- Top helpers
 
+-- The highest ONE_HEADER_KEYS peers send one header each, which keeps runs
+-- with three peers small.
+function headers_of(k: Key): Count;
+begin
+  if k >= KEYS - ONE_HEADER_KEYS then
+    return 1;
+  end;
+  return HEADERS;
+end;
+
 function victim_holds(k: Key): boolean;
 begin
   return exists v: Victim do
@@ -578,7 +600,7 @@ end;
 
 function done(): boolean;
 begin
-  return forall k: Key do answered[k] = HEADERS end
+  return forall k: Key do answered[k] = headers_of(k) end
     & miss_idle() & flush = FL_IDLE & lookup_count = 0 & stream_count = 0;
 end;
 
@@ -700,7 +722,7 @@ end;
 
 ruleset k: Key do
   rule "accept a header"
-    accepted[k] < HEADERS & flush = FL_IDLE
+    accepted[k] < headers_of(k) & flush = FL_IDLE
     & (FAULT_RETRY_QUEUE_FIFO -> retry_count = 0)
     & (!FAULT_RETRY_QUEUE_FIFO -> retry_sent = retry_count & !need_resume)
     & lookup_count < LOOKUP_DEPTH & !slice_hold()
@@ -953,32 +975,58 @@ begin
 
   case R_MISS:
     assert fetches[r.entry].state = F_IDLE "miss request for an entry that is fetching";
-    assert fetch_count < MISS_CREDITS "miss request without a credit";
-    fetches[r.entry].state := F_QUEUED;
     fetches[r.entry].key := r.key;
-    fetch_queue[fetch_count] := r.entry;
-    fetch_count := fetch_count + 1;
+    if FAULT_CREDIT_AT_PICK then
+      fetches[r.entry].credited := false;
+    end;
+    push_fetch(r.entry);
   end;
 end;
 
 -- Context fetch
 
-rule "issue a read"
-  fetch_count > 0 & !victim_holds(fetches[fetch_queue[0]].key)
+-- One miss at a time goes from the head of the queue to the lookup stage,
+-- where it either leaves for AR or goes back to the end of the queue.
+rule "pick a miss"
+  fetch_count > 0 & !exists i: Entry do fetches[i].state = F_LOOKUP end
 ==>
 var e: Entry;
 begin
   e := fetch_queue[0];
-  assert forall i: Entry do
-    i != e & fetches[i].state != F_IDLE & fetches[i].state != F_QUEUED
-    -> fetches[i].key != fetches[e].key
-  end "two reads of one key";
   pop_fetch();
-  fetches[e].state := F_READING;
-  miss_credits := miss_credits + 1;
+  fetches[e].state := F_LOOKUP;
+  if FAULT_CREDIT_AT_PICK & !fetches[e].credited then
+    fetches[e].credited := true;
+    miss_credits := miss_credits + 1;
+  end;
 end;
 
 ruleset e: Entry do
+  rule "issue a read"
+    fetches[e].state = F_LOOKUP & !victim_holds(fetches[e].key)
+  ==>
+  begin
+    assert forall i: Entry do
+      i != e & fetches[i].state != F_IDLE & fetches[i].state != F_QUEUED
+      -> fetches[i].key != fetches[e].key
+    end "two reads of one key";
+    fetches[e].state := F_READING;
+    if !FAULT_CREDIT_AT_PICK then
+      miss_credits := miss_credits + 1;
+    end;
+  end;
+
+  -- The miss keeps its credit while it goes round, so the queue has room
+  -- for it even when the slice sent a new miss in the meantime.
+  rule "requeue a miss"
+    fetches[e].state = F_LOOKUP & victim_holds(fetches[e].key)
+  ==>
+  begin
+    cover "miss requeued behind a write-back of its key" true;
+    cover "requeued miss goes behind another" fetch_count > 0;
+    push_fetch(e);
+  end;
+
   rule "memory answers a read"
     fetches[e].state = F_READING
   ==>
@@ -1082,9 +1130,6 @@ begin
 end;
 
 -- Properties
-
-cover "read waits for a write-back of its key"
-  fetch_count > 0 & victim_holds(fetches[fetch_queue[0]].key);
 
 invariant "one writable copy per key"
   forall k: Key do

@@ -86,8 +86,13 @@ size() {
   echo "s/^  $1: $2;/  $1: $3;/"
 }
 
-# Message model
-check messages messages stuck "" "" ""
+# Message model: two peers, and three peers so that a requeued miss can be
+# passed by another
+check messages messages stuck "" "" "requeued miss goes behind another"
+peers="$(size KEYS 2 3; size ONE_HEADER_KEYS 0 2; size FLUSHES 1 0)"
+check messages-requeue messages stuck "" "$peers" "flush evicts a context"
+check messages-credit-at-pick messages stuck \
+  "fetch queue overflow" "$peers"$'\n'"$(size MISS_CREDITS 2 1; fault FAULT_CREDIT_AT_PICK)" ""
 check messages-retry-queue-fifo messages stuck \
   "header checked out of arrival order" "$(fault FAULT_RETRY_QUEUE_FIFO)" ""
 check messages-slot-freed-at-read messages stuck \

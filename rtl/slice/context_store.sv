@@ -9,6 +9,7 @@ module context_store
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   // Cycle 4: replacement read for a fill
   input  logic                fill4,
@@ -63,8 +64,20 @@ module context_store
   assign lru_write_set = clear_busy ? clear_set : set6;
   assign lru_write = clear_busy || touch6;
 
+  // The 768 replacement bits change only with a touch or the clear, so they
+  // get a gate of their own. Synthesis infers gates only for eight or more
+  // flops on one enable, and per set these bits would run on the root clock.
+  logic lru_clk;
+
+  clock_gate u_lru_gate (
+    .clk(clk),
+    .enable(lru_write),
+    .test_enable(test_mode),
+    .gated_clk(lru_clk)
+  );
+
   // Point every bit away from the way just used. The clear sets all to zero.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge lru_clk) begin
     for (int s = 0; s < 256; s++) begin
       if (lru_write && lru_write_set == SET_W'(s)) begin
         lru_pair[s] <= !clear_busy && !way6[1];

@@ -10,6 +10,7 @@ module miss_status
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
 
   // Cycles 3 and 4: a fill reads its entry's set, then its tag
   input  logic                fill_read3,
@@ -133,18 +134,25 @@ module miss_status
   end
 
   // The issue condition comes from small registers of its own, because the
-  // entries' enables hang off it.
+  // entries' enables hang off it. The pick loads only while an entry waits or
+  // a pick is held, and reset joins its enable so that its gate is open then.
+  logic send_active;
+
+  assign send_active = |waiting_send || pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || send_active) begin
+      miss_pick <= {ENTRIES{rst_n}} & next_pick;
+      miss_index <= {ENTRY_W{rst_n}} & next_index;
+      pick_valid <= rst_n && |next_pick;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      miss_pick <= '0;
-      miss_index <= '0;
-      pick_valid <= 1'b0;
       fill_read4 <= 1'b0;
       credit_left <= 1'b1;
     end else begin
-      miss_pick <= next_pick;
-      miss_index <= next_index;
-      pick_valid <= |next_pick;
       fill_read4 <= fill_read3;
       credit_left <= miss_credits + 3'(miss_credit) - 3'(miss_issue) != '0;
     end
@@ -168,14 +176,21 @@ module miss_status
   assign still_requesting = waiting_request & ~({ENTRIES{replay_issue}} & replay_pick);
   assign next_replay_pick = still_requesting & ~(still_requesting - 1'b1);
 
+  logic request_active;
+
+  assign request_active = |waiting_request || replay_pick_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || request_active) begin
+      replay_pick <= {ENTRIES{rst_n}} & next_replay_pick;
+      replay_pick_valid <= rst_n && |next_replay_pick;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_pick <= '0;
-      replay_pick_valid <= 1'b0;
       replay_credit_left <= 1'b1;
     end else begin
-      replay_pick <= next_replay_pick;
-      replay_pick_valid <= |next_replay_pick;
       replay_credit_left <= replay_credits + 3'(replay_credit) - 3'(replay_issue) != '0;
     end
   end
@@ -257,15 +272,62 @@ module miss_status
   assign first_free = free & ~(free - 1'b1);
   assign entry_free5 = |free;
 
+  // The bypass registers load only for a header at cycle 5 and in the cycle
+  // after, when they clear again.
+  logic ahead_load;
+  logic ahead_loaded;
+
+  assign ahead_load = park_ready5 || replay5;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahead_allocated <= '0;
-      ahead_freed <= '0;
+      ahead_loaded <= 1'b0;
     end else begin
-      ahead_allocated <= {ENTRIES{allocate5}} & first_free;
-      ahead_freed <= tail_passed & ~pending;
+      ahead_loaded <= ahead_load;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || ahead_load || ahead_loaded) begin
+      ahead_allocated <= {ENTRIES{rst_n && allocate5}} & first_free;
+      ahead_freed <= {ENTRIES{rst_n}} & tail_passed & ~pending;
+    end
+  end
+
+  // Assertions start once the reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
+  // The entries' own flops are clocked only in cycles with an operation at
+  // cycle 5, an issue, or reset. Their enables are too narrow for the gates
+  // that synthesis infers, and a gate for each entry would take the late
+  // match into its enable. The gate stands high in the tree, so its enable
+  // comes from flops alone: the reset port's budget counts from the
+  // registers' clock and would leave the gate's earlier edge no time. A reset
+  // lasts at least 16 cycles, so the entries still see 15 edges in it.
+  logic table_clk;
+  logic table_event;
+  logic operation5;
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    operation5 <= rst_n && lookup_valid4;
+    in_reset <= !rst_n;
+  end
+
+  assign table_event = in_reset || operation5 || miss_issue || replay_issue;
+
+  clock_gate u_table_gate (
+    .clk(clk),
+    .enable(table_event),
+    .test_enable(test_mode),
+    .gated_clk(table_clk)
+  );
 
   // Entry updates
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
@@ -311,13 +373,13 @@ module miss_status
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_clk) begin
       state[k] <= next_state;
       holding[k] <= rst_n && !allocate && !(pass && !pending[k]) && (holding[k] || (request && requested[k]));
     end
 
     // Line and list
-    always_ff @(posedge clk) begin
+    always_ff @(posedge table_clk) begin
       if (claim) begin
         entry_set[k] <= set5;
         entry_tag[k] <= tag5;
@@ -354,7 +416,7 @@ module miss_status
 
     // Entry events only in their states
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checks_on) begin
         assert (!(allocate && !free[k]));
         assert (!(fill && state[k] != FETCH));
         assert (!(park && free[k]));
@@ -454,7 +516,7 @@ module miss_status
 
   // A line has at most one entry, and a replayed header always has one.
   always_ff @(posedge clk) begin
-    if (rst_n && (replay5 || park_ready5)) begin
+    if (rst_n && checks_on && (replay5 || park_ready5)) begin
       assert (matched5 || !replay5);
       assert ((matched & (matched - 1'b1)) == '0);
     end

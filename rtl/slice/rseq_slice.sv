@@ -697,6 +697,7 @@ module rseq_slice
   miss_status u_misses (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .fill_read3(fill_read3),
     .fill_entry3(entry3),
     .fill_set3(fill_set3),
@@ -738,6 +739,7 @@ module rseq_slice
   context_store u_contexts (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_mode(test_mode),
     .fill4(valid4 && op4 == OP_FILL),
     .fill_set4(fill_set4),
     .lru_way5(lru_way5),
@@ -773,9 +775,18 @@ module rseq_slice
     .head(pool_head)
   );
 
+  // Assertions start once the reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .enabled(checks_on)
+  );
+
   // Pipeline rules
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (!(valid4 && (op4 == OP_FILL || op4 == OP_FLUSH) && valid3));
       assert (!(valid5 && (op5 == OP_FILL || op5 == OP_FLUSH) && valid3));
       assert (!(high_pending && valid7));

@@ -37,9 +37,18 @@ module slot_pool
   assign empty = count == '0;
   assign head = slots[read_pointer];
 
+  // Assertions start once the reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   // The top grants at most SLOT_POOL slots ahead, and a park needs a slot.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(grant && !take && count == 4'(SLOT_POOL)));
       assert (!(take && empty));
     end

@@ -131,8 +131,17 @@ module tag_lookup
     .read_data(read_word)
   );
 
+  // Assertions start once the reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(read3 && (write5 || clear_busy)));
     end
   end

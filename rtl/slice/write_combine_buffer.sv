@@ -182,9 +182,18 @@ module write_combine_buffer
     end
   end
 
+  // Assertions start once the reset has been seen
+  logic checks_on;
+
+  check_enable u_checks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .enabled(checks_on)
+  );
+
   // An insert always finds its line or a free entry
   always_ff @(posedge clk) begin
-    if (rst_n && insert) begin
+    if (rst_n && checks_on && insert) begin
       assert (|same_line || |first_free);
     end
   end

@@ -1,9 +1,9 @@
 // Context fetch: miss requests of the four slices are queued per slice, their
 // key is recovered by the inverse hash, and each is read from host memory
 // with one AXI read unless the victim buffer still holds that context, in
-// which case the read waits for the write-back's B response. Read data lands
-// in a small fill buffer, from which one fill at a time is offered to the
-// dispatch for a slice that can take it.
+// which case the miss goes back to its queue until the write-back's B
+// response. Read data lands in a small fill buffer, from which one fill at a
+// time is offered to the dispatch for a slice that can take it.
 module context_fetch
   import rseq_pkg::*;
 (
@@ -63,18 +63,32 @@ module context_fetch
   localparam int MISS_W = ENTRY_W + SET_W + TAG_W;
   localparam int FILLS = 4;
 
-  // Miss queues, one per slice, sized by the slice's miss credits
+  // Miss queues, one per slice, sized by the slice's miss credits. A credit
+  // comes back only when its miss leaves for AR, so a miss that meets its own
+  // write-back always finds room to go back to the end of its queue.
   logic [MISS_W-1:0] queue [SLICES][QUEUE];
   logic [1:0]        queue_first [SLICES];
   logic [1:0]        queue_last [SLICES];
   logic [2:0]        queue_count [SLICES];
   logic [SLICES-1:0] queue_nonempty;
   logic [SLICES-1:0] queue_pop;
+  logic [SLICES-1:0] queue_push;
+  logic [SLICES-1:0] requeue;
+  logic [SLICES-1:0] credit_q;
+  logic [MISS_W-1:0] requeue_miss;
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      queue_push[s] = miss_request[s] || requeue[s];
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (miss_request[s]) begin
         queue[s][queue_last[s]] <= {miss_request_entry[s], miss_request_set[s], miss_request_tag[s]};
+      end else if (requeue[s]) begin
+        queue[s][queue_last[s]] <= requeue_miss;
       end
     end
   end
@@ -88,14 +102,14 @@ module context_fetch
       end
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        if (miss_request[s]) begin
+        if (queue_push[s]) begin
           queue_last[s] <= queue_last[s] + 1'b1;
         end
         if (queue_pop[s]) begin
           queue_first[s] <= queue_first[s] + 1'b1;
         end
-        if (miss_request[s] != queue_pop[s]) begin
-          queue_count[s] <= miss_request[s] ? queue_count[s] + 1'b1 : queue_count[s] - 1'b1;
+        if (queue_push[s] != queue_pop[s]) begin
+          queue_count[s] <= queue_push[s] ? queue_count[s] + 1'b1 : queue_count[s] - 1'b1;
         end
       end
     end
@@ -107,8 +121,18 @@ module context_fetch
     end
   end
 
-  assign miss_credit = queue_pop;
-  assign miss_waiting = queue_nonempty;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        credit_q[s] <= lookup_leave && (lookup_slice == SLICE_W'(s));
+      end
+    end
+  end
+
+  assign miss_credit = credit_q;
+  assign miss_waiting = queue_nonempty | credit_q;
 
   // Pick a slice, then recover the key and add the base, one cycle each,
   // before the lookup stage counts as valid
@@ -177,7 +201,7 @@ module context_fetch
       lookup_valid <= 1'b0;
     end else if (address_step) begin
       lookup_valid <= 1'b1;
-    end else if (lookup_leave) begin
+    end else if (lookup_leave || requeue != '0) begin
       lookup_valid <= 1'b0;
     end
   end
@@ -200,12 +224,22 @@ module context_fetch
     end
   end
 
-  // Address and victim check; a read of a key that is being written back
-  // waits here for the write's B response
+  // Address and victim check. A miss whose key is still being written back
+  // goes back to the end of its slice's queue instead of holding this stage,
+  // because the write can take 200 cycles and every other slice's reads
+  // would wait behind it. It gives way to a new request of its slice, which
+  // has the queue's write port in that cycle.
   logic ar_valid_q;
 
   assign victim_match_hash = lookup_hash;
   assign lookup_leave = lookup_valid && !victim_match && !ar_valid_q;
+  assign requeue_miss = {lookup_entry, lookup_hash[SLICE_W +: SET_W], lookup_hash[SLICE_W + SET_W +: TAG_W]};
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      requeue[s] = lookup_valid && victim_match && (lookup_slice == SLICE_W'(s)) && !miss_request[s];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -477,6 +511,16 @@ module context_fetch
   always_ff @(posedge clk) begin
     if (rst_n && checks_on) begin
       assert (read_room == (free_count > {2'b0, read_returned}));
+    end
+  end
+
+  // A slice's misses in its queue and in the lookup stage never exceed its
+  // credits, so a push always finds room
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
+      for (int s = 0; s < SLICES; s++) begin
+        assert (!(queue_push[s] && !queue_pop[s] && queue_count[s] == 3'(QUEUE)));
+      end
     end
   end
 
