@@ -66,6 +66,25 @@ early-top:
 check-floorplan: slice-place
 	$(PYTHON) scripts/check_floorplan.py
 
+# Cells, flops and area by unit (specification, Sizes), from a second
+# synthesis of each level that keeps every module
+SIZE_DIR = $(CURDIR)/build/size
+SIZE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*) \
+  $(foreach name,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46, \
+    $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
+# The slice's own area comes from any of its timing views
+SIZE_SLICE_LIB = $(firstword $(wildcard $(SLICE_RESULTS)/rseq_slice_slow.lib $(SLICE_WORK)/place_views/rseq_slice_slow.lib))
+
+.PHONY: size-table
+size-table: $(SLICE_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.odb
+	mkdir -p $(SIZE_DIR)
+	$(SLICE_ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/common/unit_netlist.tcl" > $(SIZE_DIR)/rseq_slice.log
+	$(TOP_ORFS) run-yosys RUN_YOSYS_ARGS="-c $(CURDIR)/flow/common/unit_netlist.tcl" > $(SIZE_DIR)/rseq_top.log
+	$(PYTHON) scripts/unit_size.py $(SLICE_RESULTS)/1_2_yosys_units.v --top rseq_slice --liberty $(SIZE_LIBS) \
+	  --stat $(SLICE_REPORTS)/synth_module_cells.txt > $(SIZE_DIR)/rseq_slice.rst
+	$(PYTHON) scripts/unit_size.py $(TOP_RESULTS)/1_2_yosys_units.v --top rseq_top --liberty $(SIZE_LIBS) $(SIZE_SLICE_LIB) \
+	  --stat $(TOP_REPORTS)/synth_module_cells.txt --group 'u_slice?=u_slice0 to u_slice3' > $(SIZE_DIR)/rseq_top.rst
+
 # Continuous integration
 ci:
 	bash scripts/ci.sh

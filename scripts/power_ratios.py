@@ -344,6 +344,35 @@ def power(name, saif, args, netlists, config, parasitics, work):
     return cells, groups, annotated, log, problems
 
 
+def block_pairs(entries):
+    """MODULE=SPEF arguments as (module, source) pairs."""
+    pairs = []
+    for entry in entries:
+        module, separator, source = entry.partition("=")
+        if not separator:
+            raise CheckError(f"--block-parasitics {entry}: expected MODULE=SPEF")
+        pairs.append((module, source))
+    return pairs
+
+
+def load_netlists(args, work):
+    """The top's and the blocks' netlists as Verilog, with the sign-off configuration read against them."""
+    netlists = (verilog(args.netlist, work), [verilog(path, work) for path in args.block])
+    if not netlists[1]:
+        raise CheckError("give --block with each hardened block's netlist")
+    return netlists, read_config(args.config, netlists[0], netlists[1])
+
+
+def run_windows(binary, modules, work, args, session, netlists, config, extra):
+    """Each run simulated with its window's activity, then one session per window."""
+    with ThreadPoolExecutor(max_workers=args.threads) as pool:
+        simulations = {name: pool.submit(simulate, name, binary, modules, work, args.seed) for name in RUNS}
+        windows = {name: future.result() for name, future in simulations.items()}
+        sessions = {name: pool.submit(session, name, windows[name][0], args, netlists, config, extra, work)
+                    for name in RUNS}
+        return windows, {name: future.result() for name, future in sessions.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="top level's final netlist (.v or .odb)")
@@ -370,28 +399,15 @@ def main():
     try:
         if not args.parasitics and not args.no_parasitics:
             raise CheckError("give --parasitics and --block-parasitics, or --no-parasitics for an estimate")
-        pairs = []
-        for entry in args.block_parasitics:
-            module, separator, source = entry.partition("=")
-            if not separator:
-                raise CheckError(f"--block-parasitics {entry}: expected MODULE=SPEF")
-            pairs.append((module, source))
+        pairs = block_pairs(args.block_parasitics)
         args.block_parasitics = pairs
-        netlists = (verilog(args.netlist, work), [verilog(path, work) for path in args.block])
-        if not netlists[1]:
-            raise CheckError("give --block with each hardened block's netlist")
-        config = read_config(args.config, netlists[0], netlists[1])
+        netlists, config = load_netlists(args, work)
         if args.parasitics and sorted(config["instances"]) != sorted(module for module, _ in pairs):
             raise CheckError(f"give --block-parasitics for each of {sorted(config['instances'])}")
         parasitics = spef_commands(args, config)
 
         binary, modules = build(netlists, work, args.threads)
-        with ThreadPoolExecutor(max_workers=args.threads) as pool:
-            simulations = {name: pool.submit(simulate, name, binary, modules, work, args.seed) for name in RUNS}
-            windows = {name: future.result() for name, future in simulations.items()}
-            sessions = {name: pool.submit(power, name, windows[name][0], args, netlists, config, parasitics, work)
-                        for name in RUNS}
-            results = {name: future.result() for name, future in sessions.items()}
+        windows, results = run_windows(binary, modules, work, args, power, netlists, config, parasitics)
     except (CheckError, NetlistError, OSError, KeyError, AttributeError) as error:
         print(f"power_ratios: FAIL: {error}")
         return 2

@@ -93,33 +93,95 @@ check-scan_shift:
 	@$(call check_verdict,scan_shift)
 
 # Hand-off views
-HANDOFF_DIR = $(CURDIR)/build/handoff
-SLICE_VIEW_FILES = $(SLICE_RESULTS)/rseq_slice.lef \
-  $(foreach corner,slow typical fast,$(SLICE_RESULTS)/rseq_slice_$(corner).lib)
-HANDOFF_FILES = $(SLICE_VIEW_FILES) \
-  $(foreach level,$(SLICE_FINAL) $(TOP_FINAL),$(foreach kind,gds v spef sdc,$(level).$(kind)))
+# Both levels go from their final databases as they stand. The flow's own
+# files are taken as they are, so a missing one, or one older than its
+# database, stops the hand-off before anything is written. The top's abstract
+# and timing views and both levels' constraints by mode are written here,
+# staged, read back, and only then put in place of the last hand-off.
+HANDOFF_DIR ?= $(CURDIR)/build/handoff
+HANDOFF_STAGE = $(HANDOFF_DIR).new
+HANDOFF_THREADS ?= 4
+HANDOFF_VIEWS = $(CURDIR)/flow/common/handoff_views.tcl
+SLICE_HANDOFF_FILES = $(addprefix $(SLICE_FINAL).,gds v spef) $(SLICE_VIEWS)
+TOP_HANDOFF_FILES = $(addprefix $(TOP_FINAL).,gds v spef)
 
-.PHONY: handoff
+# Each file given second exists and is newer than the database given first
+handoff_fresh = if [ ! -s $(1) ]; then echo "handoff: $(1) is missing"; missing=1; fi; \
+  for file in $(2); do \
+    if [ ! -s $$file ]; then echo "handoff: $$file is missing"; missing=1; \
+    elif [ ! $$file -nt $(1) ]; then echo "handoff: $$file is older than $(1)"; missing=1; fi; \
+  done
+
+# Each mode and its constraint files, as the sign-off configuration lists them
+signoff_modes = $(PYTHON) -c 'import os, sys, tomllib; [print(mode["name"], *map(os.path.abspath, mode["sdc"])) \
+  for mode in tomllib.load(open(sys.argv[1], "rb"))["mode"]]' $(1)
+
+# The top's views are timed against the slice's views that go with it. The
+# top's configuration has no typical corner, so it is given here.
+TOP_HANDOFF_ORFS = $(TOP_ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_STAGE)/logs/rseq_top \
+  SLICE_VIEW_DIR=$(HANDOFF_STAGE)/rseq_slice RUN_SCRIPT=$(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF_STAGE)/rseq_top \
+  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(REGFILE_LIBS) $$(SLICE_VIEW_DIR)/rseq_slice_typical.lib' \
+  TIMING_SDC='$(addprefix $(CURDIR)/,$(TOP_SDC_PARTS))'
+SLICE_HANDOFF_ORFS = $(SLICE_ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_STAGE)/logs/rseq_slice \
+  RUN_SCRIPT=$(HANDOFF_VIEWS) VIEW_DIR=$(HANDOFF_STAGE)/rseq_slice
+
+.PHONY: handoff handoff-power handoff-ir
 handoff:
 	@missing=0; \
-	for file in $(HANDOFF_FILES); do \
-	  [ -s $$file ] || { echo "handoff: $$file is missing"; missing=1; }; \
-	done; \
-	for file in $(SLICE_VIEW_FILES); do \
-	  [ ! -e $$file ] || [ $$file -nt $(SLICE_FINAL).odb ] || { echo "handoff: $$file is older than the slice's final database"; missing=1; }; \
-	done; \
+	$(call handoff_fresh,$(SLICE_FINAL).odb,$(SLICE_HANDOFF_FILES)); \
+	$(call handoff_fresh,$(TOP_FINAL).odb,$(TOP_HANDOFF_FILES)); \
+	if [ -e $(TOP_FINAL).odb ] && [ $(SLICE_RESULTS)/rseq_slice.lef -nt $(TOP_FINAL).odb ]; then \
+	  echo "handoff: $(SLICE_RESULTS)/rseq_slice.lef is newer than $(TOP_FINAL).odb, so the top was built on other views"; \
+	  missing=1; \
+	fi; \
 	exit $$missing
-	rm -rf $(HANDOFF_DIR)/rseq_slice $(HANDOFF_DIR)/rseq_top
-	mkdir -p $(HANDOFF_DIR)/rseq_slice $(HANDOFF_DIR)/rseq_top
-	cp $(SLICE_FINAL).gds $(HANDOFF_DIR)/rseq_slice/rseq_slice.gds
-	cp $(SLICE_VIEW_FILES) $(HANDOFF_DIR)/rseq_slice/
-	cp $(SLICE_FINAL).v $(HANDOFF_DIR)/rseq_slice/rseq_slice.v
-	cp $(SLICE_FINAL).spef $(HANDOFF_DIR)/rseq_slice/rseq_slice.spef
-	cp $(SLICE_FINAL).sdc $(HANDOFF_DIR)/rseq_slice/rseq_slice.sdc
-	cp $(TOP_FINAL).gds $(HANDOFF_DIR)/rseq_top/rseq_top.gds
-	cp $(TOP_FINAL).v $(HANDOFF_DIR)/rseq_top/rseq_top.v
-	cp $(TOP_FINAL).spef $(HANDOFF_DIR)/rseq_top/rseq_top.spef
-	cp $(TOP_FINAL).sdc $(HANDOFF_DIR)/rseq_top/rseq_top.sdc
+	rm -rf $(HANDOFF_STAGE)
+	mkdir -p $(HANDOFF_STAGE)/rseq_slice $(HANDOFF_STAGE)/rseq_top $(HANDOFF_STAGE)/logs
+
+# Files of the flow, with their times kept
+	for kind in odb gds v spef; do \
+	  cp -p $(SLICE_FINAL).$$kind $(HANDOFF_STAGE)/rseq_slice/rseq_slice.$$kind || exit 1; \
+	  cp -p $(TOP_FINAL).$$kind $(HANDOFF_STAGE)/rseq_top/rseq_top.$$kind || exit 1; \
+	done
+	cp -p $(SLICE_VIEWS) $(HANDOFF_STAGE)/rseq_slice/
+
+# Abstract and timing views of the top, one session each
+	for view in abstract slow typical fast; do \
+	  $(TOP_HANDOFF_ORFS) run RUN_LOG_NAME_STEM=$$view VIEW=$$view < /dev/null || exit 1; \
+	done
+
+# Constraints by mode
+	$(call signoff_modes,signoff/rseq_slice.toml) > $(HANDOFF_STAGE)/logs/rseq_slice_modes.txt
+	while read mode files; do \
+	  $(SLICE_HANDOFF_ORFS) run RUN_LOG_NAME_STEM=$$mode VIEW=$$mode MODE_SDC="$$files" < /dev/null || exit 1; \
+	done < $(HANDOFF_STAGE)/logs/rseq_slice_modes.txt
+	$(call signoff_modes,signoff/rseq_top.toml) > $(HANDOFF_STAGE)/logs/rseq_top_modes.txt
+	while read mode files; do \
+	  $(TOP_HANDOFF_ORFS) run RUN_LOG_NAME_STEM=$$mode VIEW=$$mode MODE_SDC="$$files" < /dev/null || exit 1; \
+	done < $(HANDOFF_STAGE)/logs/rseq_top_modes.txt
+
+# Every view read back as its user reads it
+	set -o pipefail; $(PYTHON) scripts/handoff_check.py $(HANDOFF_STAGE) --flat-record $(CHECKS_DIR)/flat_timing.txt \
+	  --threads $(HANDOFF_THREADS) --work $(HANDOFF_STAGE)/check | tee $(HANDOFF_STAGE)/check.txt
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_STAGE) $(HANDOFF_DIR)
+
+# Reports, each whatever the other gives
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-power || status=1; \
+	$(MAKE) --no-print-directory handoff-ir || status=1; \
+	exit $$status
+
+# Power by level and unit, on the activity of check-power_ratios and the
+# figures of the other checks
+handoff-power:
+	set -o pipefail; $(PYTHON) scripts/power_report.py $(HANDOFF_DIR) --checks $(CHECKS_DIR) \
+	  --threads $(HANDOFF_THREADS) --work $(HANDOFF_DIR)/power | tee $(HANDOFF_DIR)/power.txt
+
+# Static IR drop of both levels from their whole sign-off runs
+handoff-ir:
+	set -o pipefail; $(PYTHON) scripts/ir_report.py $(SLICE_SIGNOFF) $(TOP_SIGNOFF) --handoff $(HANDOFF_DIR) \
+	  | tee $(HANDOFF_DIR)/ir.txt
 
 # Whole sign-off runs, the slice's first because the top's levels check
 # looks for it. Only SIGNOFF PASS counts, though OPEN also exits 0.
