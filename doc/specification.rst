@@ -182,20 +182,139 @@ Every timing and power figure that rests on these views is an estimate.
 Sizes
 -----
 
-The planned cell counts are estimates. The number of miss entries per slice
-is the sizing parameter, planned at 32 and allowed between 24 and 48. It is
-set at 40 because full load needs it (see the microarchitecture page, section
-Miss entries), and ``axi_arid`` carries the entry in six bits. The limits set ceilings of
-44,000 and 34,000 cells, and the placed count is held to the plan by the sizing
-parameter and by the outline.
+The number of miss entries per slice is the sizing parameter, planned at 32
+and allowed between 24 and 48. It is set at 40 because full load needs it
+(see the microarchitecture page, section Miss entries), and ``axi_arid``
+carries the entry in six bits.
 
-===========================  ===============  ======  =======  ======
-Level                        Cells (planned)  Copies  Total    SRAMs
-===========================  ===============  ======  =======  ======
-``rseq_slice``               22,000           4       88,000   20
-``rseq_top`` (own logic)     17,000           1       17,000   9
-Unit                                                  105,000  29
-===========================  ===============  ======  =======  ======
+The measured cell counts below replace the plan's estimates of 22,000 cells a
+slice and 17,000 for the top's own logic. The netlist that is placed is
+synthesized flat, and in it only the registers and macros keep their unit in
+their names. So we count the units on a second synthesis of the same RTL that
+keeps every module (``flow/common/unit_netlist.tcl``, run by ``make size-table``), and
+``scripts/unit_size.py`` adds up each unit's cells by instance path, with the
+standard-cell areas of the SS Liberty views. SRAMs and slices are counted
+apart, as macros. The script stops on a cell whose unit or area it cannot
+tell, and on a total that differs from the synthesis report. All figures are
+from the RTL of commit 021feaa, counted at synthesis, before scan, the clock
+tree and repair add their cells.
+
+================  =======  =======  ============  ============
+Level             Plan     Flat     Modules kept  Flops (flat)
+================  =======  =======  ============  ============
+``rseq_slice``    22,000   37,025   37,164        6,825
+``rseq_top``      17,000   49,116   53,157        10,826
+Unit              105,000  197,216  201,813       38,126
+================  =======  =======  ============  ============
+
+The flat netlist is the one that is placed, and the unit's total counts each
+slice four times. A slice is 1.7 times its plan and the top 2.9 times, and
+the in-flight table alone is 39% of the top. The synthesis that keeps the
+modules maps 139 more cells in the slice and 4,041 more in the top. At the
+top it has 4,347 more inverters (8,339 against 3,992) and about 300 fewer
+other cells. The flops agree in the slice. The flat top has 6 fewer,
+because it drops two address bits of the register bridge that nothing reads
+and merges the victim buffer's four reservation flags with the dispatch's
+copy of them.
+
+Slice
+~~~~~
+
+================  ======  =====  ==========  ======
+Unit               Cells  Flops  Area (um2)  Macros
+================  ======  =====  ==========  ======
+``u_misses``      14,014  3,249     2,097.1
+``u_contexts``    13,546  1,917     1,762.5       4
+``u_window``       5,560    385       635.7
+``u_tags``         1,084    137       135.0       1
+``u_slots``          250     74        38.9
+``u_root_gate``        1      0         0.3
+cells of no unit   2,709  1,063       425.4
+Total             37,164  6,825     5,094.8       5
+================  ======  =====  ==========  ======
+
+The large items are these:
+
+* ``u_misses`` holds 40 miss entries of 71 bits in flops (set, tag, way,
+  head, tail, the tail at the last replay request, state and flags). Every
+  lookup compares its 38-bit set and tag with all 40 entries at cycle 4, and
+  the entries' tags, sets, heads and tails are read through 40-way AND-OR
+  selects.
+* ``u_contexts`` is two parts. The write-combining buffer (``u_buffer``,
+  7,150 cells) holds 8 entries of a 128-bit context with its set and way
+  (1,145 flops), and its contexts leave through five 128-bit selects, one
+  copy to the window check and one drain for each context SRAM. The rest
+  (6,396 cells) is mostly the pseudo-LRU state, 256 sets of 3 bits in flops
+  with its write decode and 256-way read, and the 128-bit select of the
+  stored context at cycle 6. In the flat netlist the pseudo-LRU state and
+  its logic alone take 5,198 cells.
+* ``u_window`` has two window checks of about 1,800 cells each, one on the
+  result that the operation one ahead has just produced and one on the
+  registered copy, so that the loop at cycle 7 ends in a single select. It
+  also holds three 128-bit context registers (stage 8, stage 9 and the
+  selected copy).
+* The cells of no unit are the slice's own pipeline in ``rseq_slice``. Its
+  1,063 flops are the port registers (92 lookup bits and the 64-bit fill
+  beat), the lookup fields of cycles 4 to 8, the 128-bit fill buffer with its
+  128-bit copy at cycle 4, the 64-bit high half of an eviction and the
+  response registers.
+* ``u_tags`` registers the 128-bit tag word and compares the four 30-bit
+  tags.
+
+Top
+~~~
+
+========================  ======  ======  ==========  ======
+Unit                       Cells   Flops  Area (um2)  Macros
+========================  ======  ======  ==========  ======
+``u_inflight``            20,918   3,349     2,702.4
+``u_merge``                8,308   1,826     1,123.6
+``u_fetch``                6,374   1,741       973.3
+``u_dispatch``             6,440   1,245       837.9
+``u_early_headers``        5,011   1,064       640.8       5
+``u_victims``              3,584   1,026       590.9       4
+``u_csr_regs``             1,782     353       239.9
+``u_ingress``                489     135        80.9
+``u_csr_bridge``             226      88        34.5
+``u_core_reset``               7       2         1.0
+``u_reg_reset``                7       2         1.0
+``u_slice0 to u_slice3``       0       0         0.0       4
+cells of no unit              11       1         1.4
+Total                     53,157  10,832     7,227.6      13
+========================  ======  ======  ==========  ======
+
+The large items are these:
+
+* ``u_inflight`` holds 24 entries of a 64-bit handle, a 64-bit body and an
+  8-bit slot (3,264 flops). Each body is written from four ports (the new
+  header and three result lanes) and each handle from two, which takes about
+  8,900 cells of select logic. The reads over all 24 entries take about
+  8,600 more: the 128-bit result read, the 128-bit park read, the 64-bit
+  resend read and the slot read. The park read is kept apart from the result
+  read for timing.
+* ``u_merge`` registers the four slices' responses (153 bits each, with a
+  one-hot copy of the lookup id) and their miss and replay requests. It also
+  holds the park queue (16 entries of 22 bits, 1,524 cells), the result-order
+  queue (32 ids, 1,199 cells), the result register with a second register
+  behind it (258 flops) and the selects that bring result bodies into the
+  lanes.
+* ``u_fetch`` holds the four slices' miss queues (16 entries of 44 bits, 704
+  flops), the R beat register and four 128-bit fill entries (640 flops), the
+  128-bit fill select and a 64-bit low-beat select for each slice (about
+  1,550 cells), the inverse hash and the address adder.
+* ``u_dispatch`` holds the registers beside each slice port (166 bits a
+  slice), the retry and wait lists linked through the 24 in-flight ids, the
+  fill and flush sequences and the high beat of a fill.
+* ``u_early_headers`` stages each park twice on its way to the banks (256
+  flops), keeps 256 free-slot flags with a search for the lowest one (568
+  cells) and queues up to four replay requests a slice. The headers
+  themselves sit in the five register files.
+* ``u_victims`` keeps a 16-bit key of each of its 32 entries in flops (512)
+  and compares all of them with every fetch (about 730 cells). It also holds
+  the 128-bit W data, the AW address, a copy of the base with the address
+  adder, and the inverse hash.
+* ``u_csr_regs`` is mostly its seven 32-bit event counters and their
+  incrementers.
 
 The macro areas come from the kit's LEF files.
 
@@ -389,8 +508,9 @@ Resets
 Both resets may be asserted at any time and pass a two-flop synchronizer in
 their own domain. Every other flop is reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. Every clock-gate enable is ORed with its
-domain's synchronized reset and ``gate_en`` is high during reset, so every flop
-sees clock edges while the reset lasts. A reset must last at least 16 cycles
+domain's synchronized reset (the slice's miss-table gate with a copy one cycle
+later, since that gate's enable comes from flops alone) and ``gate_en`` is high
+during reset, so every flop sees clock edges while the reset lasts. A reset must last at least 16 cycles
 of its clock. Each handshake output is ANDed with its domain's synchronized
 reset, so it falls in the first cycle of reset. What a reset of one domain
 alone does at the ports is given in *Rosarno-SEQ interface*, Clocks and
@@ -400,11 +520,20 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the middle of the south edge and runs along the spine
-to each slice's clock pin and to the top's own gates. Inside a slice the root
-clock gates sit right behind the clock pin. Their enable is ``gate_en``, ORed
-with the slice's own busy flop and with reset, so an idle slice stops its
-whole tree. Below them every pipeline stage, miss entry and buffer has its own
-gate.
+to each slice's clock pin and to the top's root gate. That gate stops the
+spine's units (everything but the register bridge's core side and the reset
+synchronizers) while the unit is idle. It opens for a header taken in the
+cycle or a register access, stays open while anything is in flight, a
+result waits, a write-back is outstanding, a slice gate is open, or a flush
+or the tag clear runs, and closes 16 cycles after the last of these. Below
+it, every register of four flops or more with an enable has its own gate.
+
+Inside a slice the root clock gates sit right behind the clock pin. Their
+enable is ``gate_en``, ORed with the slice's own busy flop and with reset, so
+an idle slice stops its whole tree. Below them every pipeline stage and
+buffer has its own gate, the 768 pseudo-LRU bits open only for a touch or
+the tag clear, and the miss table's entries only in a cycle with an
+operation at cycle 5, a miss or replay issue, or reset.
 
 The SRAM clock pins are clocked about 50 ps ahead of the flops that drive
 them. This meets the SRAMs' 50 ps hold without delay cells and gives the same

@@ -213,18 +213,38 @@ its workload run at seed 1.
   gate's enable it missed by 69.4 ps, since the port's budget counts from the
   registers' clock and the gate's own edge comes about 300 ps earlier.
 
+* ``rseq_top``: the spine's units (all but the register bridge's core side,
+  the reset synchronizers and the gate's own flops) run on a clock gated at
+  the root. The gate opens for a header taken in the cycle, a register
+  access, or while the dispatch is not quiet, a result waits at the port, a
+  write-back is outstanding, a slice gate is open, or a flush or the tag
+  clear runs, and it stays open 16 cycles after the last of these. Reason:
+  idle power. The top's clock tree ran in every cycle at every load (about
+  3.9 mW of the routed netlists' 6.03 mW idle power), and the slice change
+  above lowers full load, which raises the idle ratio toward its 15%. An
+  assertion checks in every bench run that no slice response or request and
+  no AXI R or B beat arrives while the gate is closed; with the write-backs
+  left out of the gate's condition, it stopped five of the bench's runs
+  (seen once, not kept). Bench figures unchanged.
+* Top synthesis: enables of four flops or more get a clock gate (eight
+  before). 859 of the top's 10,826 flops had no gate, mostly registers of
+  four to seven bits (queue pointers and counts, the result-order entries,
+  the dispatch's list pointers); with four, 381 have none, behind 98 more
+  gates.
+
 Estimate of the slice change, on the top's placed netlist (place-37) with
-the slice after its clock tree, without parasitics, TT
-(``scripts/power_ratios.py --no-parasitics``):
+the slice after its clock tree (the frozen RTL and this round's, each
+synthesized, placed and given its tree with the committed slice flow),
+without parasitics, TT (``scripts/power_ratios.py --no-parasitics``):
 
 =====================  ==============  ==============
 standard cells (mW)    frozen RTL      this round
 =====================  ==============  ==============
-full load              29.988          22.759
-idle                   1.984           1.999
-quarter load           13.430          8.363
-idle / full            6.62%           8.78%
-quarter / full         44.78%          36.75%
+full load              29.988          22.998
+idle                   1.984           1.928
+quarter load           13.430          8.451
+idle / full            6.62%           8.38%
+quarter / full         44.78%          36.74%
 =====================  ==============  ==============
 
 The estimate has neither the top's clock tree nor any wire, so its ratios

@@ -43,7 +43,10 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 909
 export CLOCK_GATE_CELL = ICGx2_ASAP7_75t_L
-export CLOCK_GATE_MIN_FLOPS = 8
+# Enables of four flops or more get a gate. At eight, 859 flops ran on the
+# free tree in every cycle (counters, queue pointers and the result-order
+# entries of five bits); at four, 381 do, behind 98 more gates.
+export CLOCK_GATE_MIN_FLOPS = 4
 
 # Scan: every flop is swapped for its scan twin in the synthesized database
 # (scan_swap.tcl) and the chains are stitched by location after global placement

@@ -88,6 +88,9 @@ module rseq_top
   assign csr_reset_n = test_mode ? core_reset_n : csr_reset_q;
   assign bridge_reset_n = core_reset_n && csr_reset_n;
 
+  // Clock of the spine's units, gated at the root (see Top clock gate)
+  logic top_clk;
+
   // Register port
   logic                  access;
   logic                  access_write;
@@ -129,7 +132,7 @@ module rseq_top
   );
 
   csr_regs u_csr_regs (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(csr_reset_n),
     .access(access),
     .access_write(access_write),
@@ -190,7 +193,7 @@ module rseq_top
   logic [DESC_W-1:0]               replay_offer_header;
 
   inflight_table u_inflight (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .alloc_valid(alloc_valid),
     .alloc_id(alloc_id),
@@ -235,7 +238,7 @@ module rseq_top
   logic [PSN_W-1:0]    new_psn;
 
   header_ingress u_ingress (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .hdr_in_valid(hdr_in_valid),
     .hdr_in_ready(hdr_in_ready),
@@ -301,6 +304,67 @@ module rseq_top
   logic [SLICES-1:0]                  miss_idle;
   logic [SLICES:0][SLICE_CHAINS-1:0]  slice_chain;
 
+  // Top clock gate
+  // The spine's units stop while the unit is idle. They have work only while
+  // the dispatch is not quiet (the state that a flush waits for: no header in
+  // the table, parked or waiting, no fetch, replay or slice miss entry), a
+  // result waits at the port, a write-back is outstanding, a slice gate is
+  // open, or a flush or the tag clear runs. A header taken in this cycle
+  // opens the gate at once, as does a register access, and the gate stays
+  // open for 16 cycles after the last of these, so that every pulse to the
+  // slices has ended before it closes. Only the synchronizers, the bridge's
+  // core side and this logic stay on the free clock.
+  logic       spine_quiet;
+  logic       spine_busy;
+  logic [3:0] spine_linger;
+  logic       spine_wake;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      spine_busy <= 1'b1;
+    end else begin
+      spine_busy <= !spine_quiet || res_out_valid || victims_used != 6'd0 || flush_busy || clear_busy
+                    || gate_en != '0;
+    end
+  end
+
+  assign spine_wake = !core_reset_n || (hdr_in_valid && hdr_in_ready) || access || spine_busy;
+
+  always_ff @(posedge core_clk) begin
+    if (spine_wake) begin
+      spine_linger <= '1;
+    end else if (spine_linger != '0) begin
+      spine_linger <= spine_linger - 1'b1;
+    end
+  end
+
+  logic spine_open;
+
+  assign spine_open = spine_wake || spine_linger != '0;
+
+  clock_gate u_top_gate (
+    .clk(core_clk),
+    .enable(spine_open),
+    .test_enable(test_mode),
+    .gated_clk(top_clk)
+  );
+
+  // Nothing that the spine's units take arrives while their clock is stopped
+  logic spine_checks_on;
+
+  check_enable u_spine_checks (
+    .clk(core_clk),
+    .rst_n(core_reset_n),
+    .enabled(spine_checks_on)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && spine_checks_on && !spine_open) begin
+      assert (resp_valid == '0 && replay_valid == '0 && miss_valid == '0);
+      assert (!axi_rvalid && !axi_bvalid);
+    end
+  end
+
   // Between the merge and the other units
   logic [SLICES-1:0]                  hold;
   logic [SLICES-1:0]                  slice_idle;
@@ -337,7 +401,7 @@ module rseq_top
   logic [5:0]                         parks_written;
 
   result_merge u_merge (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .resp_valid(resp_valid),
     .resp_kind(resp_kind),
@@ -427,7 +491,7 @@ module rseq_top
   logic              replay_idle;
 
   early_header_buffer u_early_headers (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .park_write(park),
     .park_slot(park_slot),
@@ -474,7 +538,7 @@ module rseq_top
   logic [SLICES-1:0]  fill_waiting;
 
   context_fetch u_fetch (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .port_rst_n(core_rst_n),
     .base(base),
@@ -514,7 +578,7 @@ module rseq_top
   );
 
   victim_buffer u_victims (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .port_rst_n(core_rst_n),
     .base(base),
@@ -548,7 +612,7 @@ module rseq_top
 
   // Dispatch
   slice_dispatch u_dispatch (
-    .clk(core_clk),
+    .clk(top_clk),
     .rst_n(core_reset_n),
     .ack_interval(ack_interval),
     .flush_start(flush_start),
@@ -603,6 +667,7 @@ module rseq_top
     .fetch_idle(fetch_idle),
     .replay_idle(replay_idle),
     .victims_empty(victims_used == 6'd0),
+    .quiet(spine_quiet),
     .slice_rst_n(slice_rst_n),
     .gate_en(gate_en),
     .lookup_valid(lookup_valid),

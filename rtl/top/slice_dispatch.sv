@@ -80,6 +80,7 @@ module slice_dispatch
   input  logic                               fetch_idle,
   input  logic                               replay_idle,
   input  logic                               victims_empty,
+  output logic                               quiet,
 
   // Slice ports
   output logic [SLICES-1:0]                  slice_rst_n,
@@ -525,7 +526,6 @@ module slice_dispatch
 
   // Flush: drain, walk every set of every slice, wait for the write-backs
   logic [3:0] drain_count;
-  logic       quiet;
 
   assign quiet = table_empty && parked_empty && fetch_idle && replay_idle && (&miss_idle)
                  && !resend_valid && !send_valid && !new_valid;
