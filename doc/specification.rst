@@ -521,9 +521,11 @@ Clock tree
 
 ``core_clk`` enters at the middle of the south edge and runs along the spine
 to each slice's clock pin and to the top's root gate. That gate stops the
-spine's units (everything but the register bridge's core side and the reset
-synchronizers) while the unit is idle. It opens for a header taken in the
-cycle or a register access, stays open while anything is in flight, a
+spine's units (everything but the ingress, the in-flight table, the register
+bridge's core side and the reset synchronizers) while the unit is idle. It
+opens in the cycle after a header is taken and for a register access, and
+its enable comes from flops alone, because its clock arrives about 530 ps
+ahead of the flops that it drives. It stays open while anything is in flight, a
 result waits, a write-back is outstanding, a slice gate is open, or a flush
 or the tag clear runs, and closes 16 cycles after the last of these. Below
 it, every register of four flops or more with an enable has its own gate.

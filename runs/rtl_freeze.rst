@@ -213,12 +213,19 @@ its workload run at seed 1.
   gate's enable it missed by 69.4 ps, since the port's budget counts from the
   registers' clock and the gate's own edge comes about 300 ps earlier.
 
-* ``rseq_top``: the spine's units (all but the register bridge's core side,
-  the reset synchronizers and the gate's own flops) run on a clock gated at
-  the root. The gate opens for a header taken in the cycle, a register
-  access, or while the dispatch is not quiet, a result waits at the port, a
-  write-back is outstanding, a slice gate is open, or a flush or the tag
-  clear runs, and it stays open 16 cycles after the last of these. Reason:
+* ``rseq_top``: the spine's units (all but the ingress, the in-flight
+  table, the register bridge's core side, the reset synchronizers and the
+  gate's own flops) run on a clock gated at the root. The gate opens in the
+  cycle after a header is taken, for a register access, or while the
+  dispatch is not quiet, a result waits at the port, a write-back is
+  outstanding, a slice gate is open, or a flush or the tag clear runs, and
+  it stays open 16 cycles after the last of these. A first version also
+  gated the ingress and the table and opened for the header in the cycle
+  that it was taken; on its clock tree (place and cts on the placed slice's
+  views, not kept) the gate's enable missed setup by 1,013 ps, because the
+  gate's clock arrives about 530 ps ahead of the spine's flops and the
+  header's handshake came through ``hdr_in_ready``. Now the enable comes
+  from flops alone. Reason:
   idle power. The top's clock tree ran in every cycle at every load (about
   3.9 mW of the routed netlists' 6.03 mW idle power), and the slice change
   above lowers full load, which raises the idle ratio toward its 15%. An

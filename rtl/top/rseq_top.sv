@@ -193,7 +193,7 @@ module rseq_top
   logic [DESC_W-1:0]               replay_offer_header;
 
   inflight_table u_inflight (
-    .clk(top_clk),
+    .clk(core_clk),
     .rst_n(core_reset_n),
     .alloc_valid(alloc_valid),
     .alloc_id(alloc_id),
@@ -238,7 +238,7 @@ module rseq_top
   logic [PSN_W-1:0]    new_psn;
 
   header_ingress u_ingress (
-    .clk(top_clk),
+    .clk(core_clk),
     .rst_n(core_reset_n),
     .hdr_in_valid(hdr_in_valid),
     .hdr_in_ready(hdr_in_ready),
@@ -309,11 +309,14 @@ module rseq_top
   // the dispatch is not quiet (the state that a flush waits for: no header in
   // the table, parked or waiting, no fetch, replay or slice miss entry), a
   // result waits at the port, a write-back is outstanding, a slice gate is
-  // open, or a flush or the tag clear runs. A header taken in this cycle
-  // opens the gate at once, as does a register access, and the gate stays
-  // open for 16 cycles after the last of these, so that every pulse to the
-  // slices has ended before it closes. Only the synchronizers, the bridge's
-  // core side and this logic stay on the free clock.
+  // open, or a flush or the tag clear runs. The gate's clock arrives long
+  // before its flops' (it drives the whole spine's tree), so its enable comes
+  // from flops alone. The ingress and the in-flight table, which take a
+  // header in the cycle that it arrives, stay on the free clock with the
+  // synchronizers and the bridge's core side, and the gate opens in the
+  // cycle after, with the header's first step into the dispatch. A register
+  // access opens it too, and it stays open for 16 cycles after the last of
+  // these, so that every pulse to the slices has ended before it closes.
   logic       spine_quiet;
   logic       spine_busy;
   logic [3:0] spine_linger;
@@ -328,7 +331,7 @@ module rseq_top
     end
   end
 
-  assign spine_wake = !core_reset_n || (hdr_in_valid && hdr_in_ready) || access || spine_busy;
+  assign spine_wake = !core_reset_n || new_valid || access || spine_busy;
 
   always_ff @(posedge core_clk) begin
     if (spine_wake) begin
