@@ -124,10 +124,16 @@ proc clock_route_split { net } {
   set first [lmap point [lrange $points 0 [expr { $half - 1 }]] { lindex $point 0 }]
   set second [lmap point [lrange $points $half end] { lindex $point 0 }]
 
+  # A leaf split in the first round can be split again in the second
   set name [$inst getName]_split
+  set suffix 1
+  while { [$block findInst $name] ne "NULL" || [$block findNet [$net getName]_split$suffix] ne "NULL" } {
+    incr suffix
+    set name [$inst getName]_split$suffix
+  }
   set buffer [odb::dbInst_create $block [$inst getMaster] $name]
   [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-  set output [odb::dbNet_create $block [$net getName]_split]
+  set output [odb::dbNet_create $block [$net getName]_split$suffix]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
   foreach iterm $second {
