@@ -393,17 +393,12 @@ The port has 182 inputs and 205 outputs besides ``core_clk`` and
 Top
 ~~~
 
-The four slices sit in a row above the spine, 8 um apart, which gives
-4 x 196 + 3 x 8 = 808 um. With the spine about 45 um tall, the die is about
-830 x 150 um. The spine holds, from west to east:
-
-#. the port registers of slice 0,
-#. the early-header buffer and the link table,
-#. ``header_ingress`` and ``slice_dispatch``,
-#. ``context_fetch``, the victim buffer and the AXI registers,
-#. ``result_merge``,
-#. the port registers of slice 3,
-#. the register block.
+The four slices sit in a row above the spine, 8 um apart, so the row takes
+4 x 217.19 + 3 x 8 = 892.8 um of the die's 898.56 um. The spine's rows end
+59.13 um above the core's south edge (219 rows of 0.27 um), a 2 um halo
+separates them from the slices, and the die is 898.56 x 173.34 um. The height
+follows from the wires that cross the spine, as derived below, and not from
+its cells, which fill about a fifth of its rows.
 
 ===========================  ====================================================
 Top edge                     Pins
@@ -414,42 +409,83 @@ East                         ``csr_*``, ``reg_clk``, ``reg_rst_n``
 West                         ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 ===========================  ====================================================
 
-The early-header buffer's register files are 33.6 um tall, three quarters of
-the spine, and they block M1 to M4. They stand flush with the south edge just
-east of slice 0's port, and the rows above them are removed, so the band
-between their tops and the slices (36.7 to 48.2 um) carries only wires. The two
-banks' halves that take the same write data face each other across a 10 um
-channel, which holds the write fanout and the read mux, so only one copy of
-each bus leaves a pair. The link table faces east toward the replay logic
-that follows its read data. What passes the group is slice 0's port (389
-signals) and the two pairs' buses (about 290). Above and below the register
-files, 14.6 um of M2 and M4 give about 700 tracks, and M6 runs over them. The
-victim buffer's register files are 16.8 um tall and lie on the south edge
-east of the middle, in two back-to-back pairs 30 um apart, so that every pin
-edge faces open rows.
+The early-header buffer's register files are 33.6 um tall and block M1 to
+M4. They stand flush with the south edge just east of slice 0's port, and
+the rows above them are removed, so the band between their tops and the
+slices carries only wires. The two banks' halves that take the same write
+data face each other across a 10 um channel, which holds the write fanout and
+the read mux, so only one copy of each bus leaves a pair. The link table
+faces east toward the replay logic that follows its read data.
 
-The spine's height is set by its horizontal tracks and not by its cells (about
-2,900 um2 of cells and 1,770 um2 of register files fill an eighth of it). The
-busiest cut is between slices 1 and 2.
+The victim buffer's four register files are 16.8 um tall. They lie on the
+south edge 190 um east of the middle, under the AXI crossing, one at a time
+and 10.8 um apart (one M7 strap pitch). Each file then has open rows on both
+sides and straps of its own. In back-to-back pairs, as before, two files
+shared the straps of one pitch, and the first routed top had its worst
+static drop there (2.38% on VDD at ``u_victims.g_high[0]``).
 
-=====  ==========  ==========================
-Layer  Pitch (um)  Tracks across 45 um
-=====  ==========  ==========================
-M2     0.036       1,250
-M4     0.048       937
-M6     0.064       703
-Sum                2,890
-=====  ==========  ==========================
+Spine height
+^^^^^^^^^^^^
 
-The cells use most of M2, the M6 straps take their share and the router's
-adjustment removes a quarter, which leaves about 1,500 tracks for long wires.
-At most, the cut carries the outputs of the two slices on one side and the
-inputs of the two on the other (2 x 205 + 2 x 182 = 774 signals), plus about
-250 signals of the spine's own (parks into the early-header buffer and the
-register outputs). That is about 1,020 tracks, or 68%. A port of 545 signals,
-which is what the fills and evictions cost as single 128-bit beats, would need
-about 1,340 and leave too little for local wiring, so fills and evictions
-cross as two 64-bit beats and the port is kept under about 420 signals.
+The spine must carry every wire that runs along it. We count, in a global
+route of a spread placement, the nets whose route crosses a vertical cut
+through the spine at each gap between slices, by layer. A layer's usable
+tracks at a cut are its tracks between the core's south edge and the slices,
+less those that a supply rail or strap holds there, times the share that the
+global router keeps (75% of M2, all of M4 and 90% of M6). At a slice gap that
+gives 16.8 tracks per um on M2, 20.8 on M4 and 12.0 on M6. Each layer must
+keep 15% of its usable tracks free.
+
+The demand was measured on a placement that held the centre units (ingress,
+dispatch, merge and in-flight table) by region on the cut between slices 1
+and 2, so that both halves of the spine meet there (place-38, 57.1 um of
+tracks). Its cut between slices 1 and 2 carried 857 nets on M2, 1,023 on M4
+and 622 on M6. With 15% free, M6 needs 622 / (0.85 x 12.0) = 61.0 um of
+tracks, M2 857 / (0.85 x 16.8) = 60.0 um and M4 1,023 / (0.85 x 20.8) =
+57.9 um. The halo adds its 2 um of tracks, so the rows need 59 um, and the
+floorplan rounds them to 219 rows. The first routed top's 45 um of rows had
+been sized for about 1,500 usable tracks, on the assumption that the cells
+take most of M2. Counted as above, 45 um give about 2,340, and that top
+carried about 1,950 nets across the same cut (83%).
+
+The placement that the flow makes on this floorplan (place-40, timing-driven,
+without regions) gives, in its global route of five rounds with no overflow:
+
+=====================  =====  =====  =====  ==============  ============
+Cut                    M2     M4     M6     Usable tracks   Most used
+=====================  =====  =====  =====  ==============  ============
+Slices 0 and 1         294    147    215    3,191           29% (M6)
+Slices 1 and 2         740    925    512    3,027           73% (M4)
+Slices 2 and 3         247    241    96     2,407           33% (M2)
+Early-header banks     188    171    34     1,838           35% (M2)
+=====================  =====  =====  =====  ==============  ============
+
+Placement
+^^^^^^^^^
+
+Placement is timing-driven and the placer chooses where the spine's units
+stand. A placement by data flow was built and measured first: the floorplan
+step gives every spine cell to a unit (each slice's port registers and the
+staging that serves that slice alone under its pins, then the early-header
+buffer, the centre units on the centre line over the header and result
+pins, the fetch, the victim buffer and the register block), and each unit a
+region on the site and row grid, held through global placement. The placer
+gives each buffer of a timing-driven run to every region at once, and with
+regions that run stopped in the scan enable's rebuffering, so the regions
+hold only through a placement that is not timing-driven and go before the
+resizer. On this floorplan that left -219.5 ps after placement's setup
+repair (place-39), against -1.9 ps for the timing-driven placement
+(place-40), so the regions are off (``SPINE_REGIONS``).
+
+Grid in the spine
+^^^^^^^^^^^^^^^^^
+
+The spine's grid has M1 and M2 rails, M5 straps every 1.35 um, M6 straps
+every 5.4 um and M7 straps every 10.8 um, with M8 and M9 over the whole die.
+The M5 straps are four times as dense as in the slice. Read by layer on
+place-38, the densest cells of the centre lost 1.9 mV of their 4.8 mV
+between the M5 straps and the M2 rails, and the victim register files lost
+1.0 mV between M6 and M5.
 
 Signal layers are M1 to M6 in a slice and M1 to M7 at the top. The AXI nets
 cross the slice row on M7 between the slices' M7 straps, so the slice abstract
@@ -524,8 +560,7 @@ to each slice's clock pin and to the top's root gate. That gate stops the
 spine's units (everything but the ingress, the in-flight table, the register
 bridge's core side and the reset synchronizers) while the unit is idle. It
 opens in the cycle after a header is taken and for a register access, and
-its enable comes from flops alone, because its clock arrives about 530 ps
-ahead of the flops that it drives. It stays open while anything is in flight, a
+its enable comes from flops alone. It stays open while anything is in flight, a
 result waits, a write-back is outstanding, a slice gate is open, or a flush
 or the tag clear runs, and closes 16 cycles after the last of these. Below
 it, every register of four flops or more with an enable has its own gate.

@@ -62,6 +62,13 @@ top place-35    placement, repair   -223.3   -5.6e3      -5.8     n/a         n/
 top place-36    placement, repair   -242.3   -6.9e3      -7.5     n/a         n/a     n/a          rseq_top/place-37.rst (functional, slice drt-18 views)
 top place-37a   placement, repair   +0.1     0           -6.6     n/a         n/a     n/a          rseq_top/place-37.rst (functional, placed slice views)
 top place-37    placement, repair   0.0      0           -8.5     n/a         n/a     75.3%        rseq_top/place-37.rst (functional, slice drt-18 views)
+top place-38    placement, repair   -476.8   -4.86e5     -5.3     98          n/a     n/a          rseq_top/floorplan_demand.rst (55 um spine, regions)
+top place-39    placement, repair   -219.5   -2.61e5     -4.6     54          n/a     n/a          rseq_top/floorplan_demand.rst (58 um spine, regions)
+top place-40    placement, repair   -1.9     -3.8        n/a      0           n/a     n/a          rseq_top/floorplan_demand.rst (59 um spine, committed flow)
+top place-41a   placement, repair   -3.9     -23.6       n/a      n/a         n/a     n/a          rtl_freeze.rst (45 um, root gate, first version)
+top cts-7       tree, stopped       -1013.1  -4.05e4     n/a      n/a         n/a     n/a          rtl_freeze.rst (root gate's enable, first version)
+top place-41    placement, repair   -210.0   -1.37e4     n/a      n/a         n/a     n/a          rtl_freeze.rst (45 um, root gate)
+top cts-8       tree, no repair     -777.1   n/a         n/a      n/a         n/a     n/a          rtl_freeze.rst (root gate's enable)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

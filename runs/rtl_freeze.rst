@@ -222,10 +222,14 @@ its workload run at seed 1.
   it stays open 16 cycles after the last of these. A first version also
   gated the ingress and the table and opened for the header in the cycle
   that it was taken; on its clock tree (place and cts on the placed slice's
-  views, not kept) the gate's enable missed setup by 1,013 ps, because the
-  gate's clock arrives about 530 ps ahead of the spine's flops and the
-  header's handshake came through ``hdr_in_ready``. Now the enable comes
-  from flops alone. Reason:
+  views, not kept) the gate's enable missed setup by 1,013 ps, through the
+  header's handshake and ``hdr_in_ready``. Now the enable comes from flops
+  alone. On that version's tree (cts without repair, not kept) it still
+  misses by 777 ps: the tree builder hangs the gate on the port's own tree
+  at 142 ps at SS, ahead of the 17 delay stages that hold the spine's flops
+  back to the slices' latency, while the flops that form the enable are
+  clocked at about 736 ps. The clock tree must feed the gate behind those
+  stages (open, with the top's clock tree). Reason:
   idle power. The top's clock tree ran in every cycle at every load (about
   3.9 mW of the routed netlists' 6.03 mW idle power), and the slice change
   above lowers full load, which raises the idle ratio toward its 15%. An

@@ -1,33 +1,33 @@
 name,figure,value
 rseq_slice,bench_cycles,20603
 rseq_slice,bench_full_load_end_ns,13091
-rseq_slice,bench_full_load_fetches,497
-rseq_slice,bench_full_load_miss_pct,10.2
-rseq_slice,bench_full_load_rate_pct,97.42
+rseq_slice,bench_full_load_fetches,488
+rseq_slice,bench_full_load_miss_pct,9.92
+rseq_slice,bench_full_load_rate_pct,98.34
 rseq_slice,bench_full_load_start_ns,8546
-rseq_slice,bench_full_load_writebacks,365
+rseq_slice,bench_full_load_writebacks,386
 rseq_slice,bench_hit_latency_cycles,10
 rseq_slice,bench_hit_throughput_pct,100
 rseq_slice,bench_idle_end_ns,5467.2
 rseq_slice,bench_idle_start_ns,1831.2
-rseq_slice,bench_miss_interval_cycles,40.4
+rseq_slice,bench_miss_interval_cycles,41.1
 rseq_slice,bench_miss_saturated_interval_cycles,20.8
 rseq_slice,bench_quarter_end_ns,9857.7
 rseq_slice,bench_quarter_rate_pct,25
 rseq_slice,bench_quarter_start_ns,6221.7
-rseq_slice,bench_quarter_writebacks,104
+rseq_slice,bench_quarter_writebacks,92
 rseq_slice,bench_replay_recovered_rate_pct,100
 rseq_slice,bench_victim_writes_peak,32
-rseq_slice,cell_area_um2,5944.16
+rseq_slice,cell_area_um2,6045.41
 rseq_slice,core_area_um2,23165
 rseq_slice,die_area_um2,23866.8
 rseq_slice,excepted_endpoints,2
 rseq_slice,exceptions,6
-rseq_slice,hold_slack_ns,0.005694
+rseq_slice,hold_slack_ns,0.00338
 rseq_slice,multicycles,3
 rseq_slice,period_ns,0.909
-rseq_slice,power_mw,42.787
-rseq_slice,setup_slack_ns,0.003937
-rseq_slice,synth_cells,37025
-rseq_slice,timed_endpoints,29490
-rseq_slice,wire_length_um,413719
+rseq_slice,power_mw,40.4763
+rseq_slice,setup_slack_ns,-0.005919
+rseq_slice,synth_cells,36790
+rseq_slice,timed_endpoints,29512
+rseq_slice,wire_length_um,434453

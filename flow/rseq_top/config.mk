@@ -80,22 +80,28 @@ export PLACE_DENSITY = 0.45
 # detailed placement by global routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/gate_launch.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
-# Spine regions hold each unit in its own stretch through detailed
-# placement. They are off: with them, detailed placement leaves 310 cells
-# outside their regions and stops (DPL-0033), and timing-driven global
-# placement stops in the scan enable's rebuffering (RSZ-2008).
+# Placement by data flow (SPINE_REGIONS = 1): every spine cell is given to a
+# unit and each unit a region in the floorplan's order (spine_regions.tcl),
+# held through global placement only, which is then not timing-driven: the
+# placer gives each buffer of a timing-driven run to every region at once,
+# and with regions that run stopped in the scan enable's rebuffering
+# (RSZ-2008). The regions go before the resizer (region_release.tcl). On the
+# 59 um spine this left -219.5 ps after placement's repair (place-39), where
+# timing-driven placement without regions gave -1.9 ps (place-40), so the
+# regions are off.
 SPINE_REGIONS ?= 0
 ifeq ($(SPINE_REGIONS),1)
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/spine_regions.tcl
-export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_join.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/region_release.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/region_release.tcl
+PLACE_REPAIR_TNS_PERCENT ?= 100
 else
 export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/launch_hold.tcl
-export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/gate_launch.tcl
 endif
 
 # Setup repair after detailed placement (place_repair.tcl) works on this

@@ -8,13 +8,16 @@ import odb
 
 SLICE_GAP = 8.0
 SLICE_SIDE = 3.0
-SPINE_HEIGHT = 45.0
+# With 15% of its tracks free, the cut between slices 1 and 2 needs 59.4 um
+# of tracks for the sum of M2, M4 and M6 and 61.0 um for M6 alone (place-38's
+# global route), and the slices' 2 um halo adds its tracks to the rows'.
+SPINE_HEIGHT = 59.0
 SLICE_HALO = 2.0
 CORE_MARGIN = 1.08
 MACRO_CHANNEL = 10.0
 BACK_GAP = 4.0
-VICTIM_GAP = 30.0
-VICTIM_OFFSET = 140.0
+VICTIM_GAP = 10.8
+VICTIM_OFFSET = 190.0
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.270
@@ -224,18 +227,17 @@ def main():
         x += 2 * bank_width + MACRO_CHANNEL + BACK_GAP
     placements.append((link_tables[0], x, y, "MY"))
 
-    # Victim buffer, east of the middle
-    # Its register files lie low on the south edge in two back-to-back pairs
-    # with open rows between them, so every pin edge faces rows. A channel
-    # shut in between two of them sends its nets over one of them on M6.
+    # Victim buffer, east of the middle beyond the fetch, under the AXI
+    # crossing. Its register files lie low on the south edge one at a time,
+    # 10.8 um (an M7 strap pitch) apart, so each has open rows on both sides
+    # and straps of its own. Back-to-back pairs shared their straps and had
+    # the top's worst drop.
     victim_width, victim_height = master_size(block, victim_entries[0])
-    pair_width = 2 * victim_width + BACK_GAP
-    x = centre + VICTIM_OFFSET - (2 * pair_width + VICTIM_GAP) / 2
+    x = centre + VICTIM_OFFSET
     y = CORE_MARGIN + SLICE_HALO
-    for pair in (victim_entries[0:2], victim_entries[2:4]):
-        placements.append((pair[0], x, y, "R0"))
-        placements.append((pair[1], x + victim_width + BACK_GAP, y, "MY"))
-        x += pair_width + VICTIM_GAP
+    for entry in victim_entries:
+        placements.append((entry, x, y, "R0"))
+        x += victim_width + VICTIM_GAP
 
     # Pins: header and result south of the middle, AXI north over slices 1
     # and 2 on M7 between the slices' M7 shapes, register port east, scan west

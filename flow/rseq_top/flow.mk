@@ -58,7 +58,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_WORK)/floorplan/floorplan.mk \
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top_place, \
     flow/rseq_top/spine_regions.tcl flow/rseq_top/scan_stitch.tcl flow/rseq_top/gate_launch.tcl \
-    flow/rseq_top/region_join.tcl flow/rseq_top/region_release.tcl flow/rseq_top/place_report.tcl \
+    flow/rseq_top/region_release.tcl flow/rseq_top/place_report.tcl \
     flow/rseq_top/place_repair.tcl flow/rseq_top/launch_cells.tcl flow/rseq_top/launch_hold.tcl)
 	$(TOP_ORFS) do-place
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_top/place_report.tcl \

@@ -7,12 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Spine: M1 and M2 rails, M5 and M6 straps, M7 up to the bump layers
-# M5 straps stand twice as dense as in the slice because the spine's logic
-# packs into its middle at several W/mm2.
+# M5 straps stand four times as dense as in the slice. On place-38 the
+# densest cells of the centre lost 1.9 mV of their 4.8 mV between M5 and the
+# M2 rails, and the victim register files 1.0 mV between M6 and M5.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
 # The M6 offset comes from floorplan.py, which keeps the strap pairs clear of
 # the thin strip of core above the slices.
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $::env(TOP_M6_OFFSET)

@@ -1,14 +1,32 @@
-# Regions end with placement
-# The clock tree and the later repairs add cells of no unit, which
-# legalization would push out of every region, so the regions are removed
-# once the units stand where they belong.
+# Regions end with global placement
+# Each unit now stands in its own stretch of the spine. The resizer's
+# buffers belong to no unit, and with the regions still in place detailed
+# placement failed its region check (DPL-0033 on place-20), so the regions go
+# before the resizer and legalization only moves cells near where they stand.
 set block [ord::get_db_block]
-set released 0
 foreach group [$block getGroups] {
+  set name [$group getName]
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set inside 0
+  set total 0
+  foreach inst [$group getInsts] {
+    lassign [$inst getLocation] x y
+    incr total
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      incr inside
+    }
+  }
+  utl::info FLW 983 [format "region %-13s %5d of %5d cells inside after global placement" $name $inside $total]
   odb::dbGroup_destroy $group
-  incr released
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-utl::info FLW 983 "$released regions released after detailed placement"
+
+# Blockage over the slice row, as the floorplan made it
+set core [$block getCoreArea]
+odb::dbBlockage_create $block [$core xMin] [ord::microns_to_dbu $::env(TOP_SPINE_TOP)] [$core xMax] [$core yMax]
+
+# Launch cells under their pins
+source [file join [file dirname [info script]] gate_launch.tcl]

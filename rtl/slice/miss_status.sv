@@ -133,15 +133,26 @@ module miss_status
     end
   end
 
+  // Reset one cycle late, for the gates' enables. Those gates stand high in
+  // the tree, and the reset port's budget counts from the registers' clock,
+  // which left a gate's earlier edge no time (drt-19). A reset lasts at
+  // least 16 cycles, so their flops still see 15 edges in it.
+  logic in_reset;
+
+  always_ff @(posedge clk) begin
+    in_reset <= !rst_n;
+  end
+
   // The issue condition comes from small registers of its own, because the
   // entries' enables hang off it. The pick loads only while an entry waits or
-  // a pick is held, and reset joins its enable so that its gate is open then.
+  // a pick is held, and the late reset joins its enable so that its gate is
+  // open then.
   logic send_active;
 
   assign send_active = |waiting_send || pick_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || send_active) begin
+    if (in_reset || send_active) begin
       miss_pick <= {ENTRIES{rst_n}} & next_pick;
       miss_index <= {ENTRY_W{rst_n}} & next_index;
       pick_valid <= rst_n && |next_pick;
@@ -181,7 +192,7 @@ module miss_status
   assign request_active = |waiting_request || replay_pick_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || request_active) begin
+    if (in_reset || request_active) begin
       replay_pick <= {ENTRIES{rst_n}} & next_replay_pick;
       replay_pick_valid <= rst_n && |next_replay_pick;
     end
@@ -288,7 +299,7 @@ module miss_status
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || ahead_load || ahead_loaded) begin
+    if (in_reset || ahead_load || ahead_loaded) begin
       ahead_allocated <= {ENTRIES{rst_n && allocate5}} & first_free;
       ahead_freed <= {ENTRIES{rst_n}} & tail_passed & ~pending;
     end
@@ -307,17 +318,13 @@ module miss_status
   // cycle 5, an issue, or reset. Their enables are too narrow for the gates
   // that synthesis infers, and a gate for each entry would take the late
   // match into its enable. The gate stands high in the tree, so its enable
-  // comes from flops alone: the reset port's budget counts from the
-  // registers' clock and would leave the gate's earlier edge no time. A reset
-  // lasts at least 16 cycles, so the entries still see 15 edges in it.
+  // comes from flops alone, with the late reset.
   logic table_clk;
   logic table_event;
   logic operation5;
-  logic in_reset;
 
   always_ff @(posedge clk) begin
     operation5 <= rst_n && lookup_valid4;
-    in_reset <= !rst_n;
   end
 
   assign table_event = in_reset || operation5 || miss_issue || replay_issue;

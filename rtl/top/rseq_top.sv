@@ -670,7 +670,7 @@ module rseq_top
     .fetch_idle(fetch_idle),
     .replay_idle(replay_idle),
     .victims_empty(victims_used == 6'd0),
-    .quiet(spine_quiet),
+    .quiet_q(spine_quiet),
     .slice_rst_n(slice_rst_n),
     .gate_en(gate_en),
     .lookup_valid(lookup_valid),

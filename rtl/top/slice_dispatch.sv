@@ -80,7 +80,7 @@ module slice_dispatch
   input  logic                               fetch_idle,
   input  logic                               replay_idle,
   input  logic                               victims_empty,
-  output logic                               quiet,
+  output logic                               quiet_q,
 
   // Slice ports
   output logic [SLICES-1:0]                  slice_rst_n,
@@ -526,9 +526,20 @@ module slice_dispatch
 
   // Flush: drain, walk every set of every slice, wait for the write-backs
   logic [3:0] drain_count;
+  logic       quiet;
 
   assign quiet = table_empty && parked_empty && fetch_idle && replay_idle && (&miss_idle)
                  && !resend_valid && !send_valid && !new_valid;
+
+  // The top's root gate reads the quiet state from this flop, so that its
+  // wire to the gate at the clock port starts at a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      quiet_q <= 1'b0;
+    end else begin
+      quiet_q <= quiet;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
