@@ -265,3 +265,24 @@ the top's spine was given a root gate for idle. On the same kind of
 estimate, with the slice after its clock tree, quarter load went from
 44.78% to 36.74% of full load; the ratios on routed netlists are still to
 be taken.
+
+With the top's tree (place-41 and cts-8)
+----------------------------------------
+
+``scripts/power_ratios.py --no-parasitics`` on the top after its clock tree
+with the spine's root gate (cts-8: the committed 45 um floorplan, this
+round's RTL, the tree built without timing repair) and the routed slice of
+this round (drt-19), both without parasitics, TT::
+
+    full: 4545 ns window, standard cells 27.794 mW (sequential 9.391, combinational 7.888, clock 10.530)
+    idle: 3636 ns window, standard cells 2.027 mW (sequential 0.242, combinational 0.442, clock 1.343)
+    quarter: 3636 ns window, standard cells 11.559 mW (sequential 3.189, combinational 2.388, clock 6.002)
+    idle_power_pct rseq_top 7.29
+    quarter_power_pct rseq_top 41.59
+
+The root gate leaves 1.34 mW of clock power at idle, and idle is 7.29% of
+full load. At a quarter of the headers the estimate is 41.59%, still over
+the 40%, and the clock network is 6.0 of its 11.6 mW. The root gate's enable
+does not meet timing on this tree (record of RTL changes), so this run is an
+estimate of the power only. Wires are left out at both levels, so the routed
+ratios will differ.

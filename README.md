@@ -25,18 +25,19 @@ pass (drt-5 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
 slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
-**The design is not signed off.** The slice's run at this commit's flow
-(drt-18: the whole flow from synthesis, drt-17, with its ECO run again at a
-12 ps setup margin for threshold swaps) has its routed database, GDS and
-views, and a whole sign-off run that ended SIGNOFF PASS: setup +3.9 ps at
-SS, hold +5.7 ps at FF. The top's placement on the drt-18 views meets the
--45 ps placement target with no negative functional endpoint (place-37,
-0.0 ps; +0.1 ps on the placed slice's views, place-37a). The top has not
-been taken through its tree and routing since: its routed database on the
-current outline is still drt-5 of the top, from place-27, dirty (setup
--356 ps, 75,546 violations after one detailed-route pass), with its GDS and
-a whole sign-off run that ended FAIL with 17 checks passed. Every miss
-stands in `signoff/pending`.
+**The design is not signed off.** This round changed the RTL of both
+levels after freeze (slice clock gates for the pseudo-LRU bits and the miss
+table, the fetch's requeue of misses behind their own write-back, the AXI
+write order, a root clock gate for the top's spine, assertions that wait for
+the reset), rebuilt the slice from synthesis on the outline fixed at freeze,
+and gave the top a new floorplan with a 59 um spine derived from measured
+wire demand (place-40: -1.9 ps after placement's repair, no global-route
+overflow). The rebuilt slice (drt-19) failed its whole sign-off run on one
+setup endpoint (-5.9 ps, the reset port into a new gate's enable) and on
+port-register skew; the RTL fix for both is in the slice built next (drt-20,
+see Status). The top has not been given a clock tree or a route on the new
+floorplan, and its routed database is still drt-5 of the top (from place-27).
+Every miss stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -56,7 +57,7 @@ parasitics or on the SRAMs' typical-only views.
 | Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
-| Full load, 10% misses | one header per cycle | 97.42% of offered headers on the bench's seed, 91.52% to 97.46% over seeds 1 to 10 (open) | bench `+test=workload` on the committed RTL |
+| Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
 | Slice utilization | 56% | 56.19% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-13, `make check-outline` |
@@ -65,7 +66,7 @@ parasitics or on the SRAMs' typical-only views.
 | SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
 | Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 12.16% on the routed netlists with their SPEF (an earlier estimate without parasitics gave 6.34%) | `make check-power_ratios` on drt-5 of the top with drt-12 slices ([record](runs/power_by_unit.rst)) |
-| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists, the clock network 10.8 of its 22.9 mW (open); the earlier estimate gave 47.30%, set mostly in the slices | as above ([record](runs/power_by_unit.rst)) |
+| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists of the frozen RTL (open); estimate after this round's slice gates 36.74%, against 44.78% for the frozen RTL on the same kind of estimate (placed top without its tree, slice after its tree, no parasitics) | as above; the estimate in [the record of RTL changes](runs/rtl_freeze.rst) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
 | Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.555% (3.89 mV), VDD 0.445% at sign-off (drt-13; drt-12 the same to 0.001%); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.841% against 2.4% (open) | drt-13 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
@@ -84,29 +85,25 @@ plan's 830.
 ## Status
 
 RTL freeze is declared at the commit that adds
-[runs/rtl_freeze.rst](runs/rtl_freeze.rst), which gives the slice's measured
-area and the outline that 56% yields. A later RTL change needs a reason from a
-report, a review finding or a failing test.
+[runs/rtl_freeze.rst](runs/rtl_freeze.rst); every later RTL change is listed
+there with its reason.
 
-Closed: the specification and its review table, the reference model and its
-generated cases, the two Murphi models of the replay protocol, the RTL of
-every unit, the self-checking testbench (twelve runs, all passing, with
-coverage and mutants at both levels), constraints by mode for both levels,
-the slice flow to a routed database, GDS and views, with its clock tree
-mended on a trial global route (port-register arrivals now pass), the
-routed-database ECO by threshold swaps and reroute rounds, the top flow to a
-routed database and GDS, whole sign-off runs of both levels that ended, and
-the project's own checks with their make targets (each shown failing on a
-bad input), every one of which now has figures on routed netlists.
+Closed: the specification and its review table (with the closure plan's
+findings), the reference model and its generated cases, the Murphi models
+(the message model now takes the fetch's requeue), the RTL of every unit,
+the self-checking testbench (twelve runs, all passing, with coverage and
+mutants at both levels), constraints by mode for both levels, the slice flow
+to a routed database, GDS and views, the top flow to placement on the new
+floorplan, the project's own checks with their make targets, the hand-off
+scripts (`make handoff`; run on the routed slice, not yet on a routed top),
+and the measurement of every clock gate's open share
+(`scripts/gate_activity.py`, [runs/power_by_unit.rst](runs/power_by_unit.rst)).
 
-Open: the top's timing after the tree and on its routed database (its
-placement now meets the -45 ps target, place-37, but no tree or route has
-been built from it); the top's global-route overflow and
-detailed-route violations (one pass only); the top's sign-off checks that
-fail; the power ratio at one header per four cycles (46.17%) and the IR sum
-(2.84%); the full-load rate over seeds; the slices' assertions that stop the
-top's gate-level runs from all-ones starts (a guard that changes the
-slice's synthesized netlist, so it waits for a slice rebuild).
+Open: the slice's whole sign-off on its latest build; the top's clock tree
+(its root gate must be fed behind the delay stages, see the record of RTL
+changes), route and sign-off on the new floorplan; the power ratios, IR sum
+and flat timing on routed netlists of this RTL; the full-load rate on two of
+ten seeds (the 40 miss entries); the 1.0 release.
 
 ## Tools
 
@@ -128,7 +125,8 @@ models need rumur (Debian package `rumur`), outside CI.
 | `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-final` | the top flow by stage, under `build/rseq_top` |
 | `make bench-slice`, `bench-top` | `signoff run --only lock,design,bench,coverage,mutants` per level |
 | `make checks` | the project's own checks on both levels' final results (below) |
-| `make handoff` | copies the hand-off views into `build/handoff/rseq_slice` and `build/handoff/rseq_top` |
+| `make handoff` | writes and checks the hand-off views, then the power and IR reports, into `build/handoff` |
+| `make size-table` | cells, flops and area by unit at both levels, into `build/size` |
 | `make signoff` | the whole sign-off from a clean checkout, outside CI (below) |
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
@@ -176,10 +174,16 @@ fails. The target fails unless both runs end in SIGNOFF PASS and all checks
 pass. It takes hours. `CHECK_THREADS` (2) and `SIGNOFF_CORES` (4) set the
 threads of the checks and of each run.
 
-`make handoff` copies each level's GDS, netlist, SPEF and SDC, and the
-slice's abstract LEF and its slow, typical and fast Liberty views, from the
-results folders. It fails without copying anything when a view is missing or
-a slice view is older than the slice's final database.
+`make handoff` writes, from the final databases of both levels, each
+level's GDS, netlist, SPEF, abstract LEF, Liberty at SS, TT and FF and SDC
+by mode into `build/handoff/` (the top's views one OpenROAD session a
+corner). It stops before writing anything when a file of the flow is missing
+or older than its level's database, reads every view back as its user would
+(`scripts/handoff_check.py`), and then writes the power report
+(`scripts/power_report.py`, from the checks' activity) and the IR report
+(`scripts/ir_report.py`, from both whole sign-off runs, with a picture of
+each level's IR map). `make size-table` counts cells, flops and area by unit
+from a synthesis that keeps every module.
 
 ## Layout of the repository
 
