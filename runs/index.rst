@@ -121,8 +121,8 @@ its overflow is the estimate on that database. They were timed with views
 of the slice after its tree, so their slack is not comparable with place-4
 to place-8.
 
-``rseq_top_place.png`` is place-37 as a placement-density map (``make
-top-image``, ``flow/rseq_top/layout_image.tcl``): the four slices in a row,
-the spine below them with the early-header buffer's register files low at
-the west end of the logic and the empty band above them, and the victim
-buffer's two pairs east of the middle.
+``rseq_top_place.png`` is place-40 as a placement-density map (``make
+top-image``, ``flow/rseq_top/layout_image.tcl``): the four slices in a row
+over the 59 um spine, the early-header buffer's register files low at the
+west end of the logic, the logic densest under slices 1 and 2, and the
+victim buffer's four files one at a time east of the middle.
