@@ -334,3 +334,53 @@ show the fault gone.
        the plan's estimates, and logic that serves no function is removed.
      - The size table's generator on the synthesized netlists of both
        levels.
+
+Top floorplan
+-------------
+
+The new floorplan section of the top (spine height from measured demand,
+register files, grid and placement) was reviewed in the same way, by a
+reviewer who read only the requirements and that section, before the
+floorplan was taken into the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 32 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Free tracks counted on the sum of the layers
+     - At 58 um of rows (60.1 um of tracks) the centre cut's M6 carried 622
+       of 721 usable tracks (86%) and M2 857 of 1,010 (85%), although the
+       sum was at 84%. Sized per layer, M6 needs 622 / (0.85 x 12.0) =
+       61.0 um of tracks, 58.9 um of rows.
+     - low
+     - The 15% margin holds for each layer, and the spine is 59 um
+       (specification, Floorplan, Top).
+     - The global route of place-40: 72%, 73% and 70% of M2, M4 and M6 at
+       the centre cut, no overflow.
+   * - Cut table mixed two heights
+     - The row for the cut between slices 0 and 1 used 60.1 um of tracks
+       while the others used place-38's 57.1 um, so its use read 33% for
+       35%.
+     - low
+     - The table is now taken whole from one run (place-40).
+     - place-40's cut counts.
+   * - Old estimate compared with the wrong demand
+     - With the old 33.3 usable tracks a micron and 15% free, the 2,502
+       crossings that set the height need 88.3 um of rows, not the 69 um
+       quoted for drt-5's 1,950 nets, and a global route counts a net that
+       changes layer at the cut twice.
+     - low
+     - The comparison was taken out of the section, which now gives each
+       count with its run.
+     - None needed.
+   * - Spine height not on the row grid
+     - 58 um is 214.8 rows of 0.27 um, while the section holds every region
+       edge on the row grid.
+     - low
+     - The section gives the spine as 219 rows (59.13 um).
+     - The floorplan report of place-40 (spine top at 60.21 um).
