@@ -52,6 +52,8 @@ drt-14   ECO, stopped             n/a    n/a    n/a    0          8           n/
 drt-16   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/a          runs.rst (below)
 drt-17   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/a          runs.rst (below)
 drt-18   ECO again, swaps to 12   +3.9   0      +5.7   0          2           n/a          runs.rst (below)
+drt-19   final, whole flow, ECO   -5.9   -5.9   n/a    0          0           n/a          runs.rst (below)
+drt-20   final, whole flow, ECO   -4.9   -4.9   +7.6   0          3           n/a          runs.rst (below)
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed
@@ -84,3 +86,24 @@ further). drt-18's whole sign-off run (``signoff run --record``): setup
 +3.9 ps at SS, hold +5.7 ps at FF, slack passes, and its row in
 ``runs/signoff.csv``. The router's report keeps its 2 M3 spacing violations
 to VSS; the sign-off's routing and DRC checks pass.
+
+drt-19 and drt-20 are the whole flow from synthesis on this round's RTL
+(the pseudo-LRU and miss-table gates, record of RTL changes), on the outline
+fixed at freeze (core 215.03 x 107.73 um). Their WNS and TNS are the whole
+sign-off runs' (``signoff run --record``). drt-19's first build stopped in
+the clock route when a leaf split in the first round was split again in the
+second (fixed in ``clock_route.tcl``). Its sign-off failed slack (setup
+-5.9 ps, ``core_rst_n`` into the enable of the miss picks' gate) and clocks
+(port skew 61.7 ps at SS against 45.5 ps: the first flop of a scan chain,
+``u_contexts.lru_left[126]``, behind the new pseudo-LRU gate, was a port
+register through ``scan_in`` and sat 60.2 ps ahead of the mean on the trial
+global route, and the clock route's step that takes out delay stages stops
+when the earliest register lies as far ahead as the latest lies behind).
+drt-20 takes the miss table's gate enables from a reset one cycle late. Its
+clock route read -41.9 to +39.5 ps about the mean, and its sign-off passes
+27 checks, clocks among them, and fails slack on one endpoint: setup
+-4.9 ps at SS from ``core_rst_n`` into the enable of the gate of the
+response's park fields (``!active || resp_park7`` in ``rseq_slice``), where
+the flow's own report read +0.9 ps. The router's report keeps 3
+violations; the sign-off's routing and DRC checks pass.
+

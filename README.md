@@ -32,10 +32,11 @@ write order, a root clock gate for the top's spine, assertions that wait for
 the reset), rebuilt the slice from synthesis on the outline fixed at freeze,
 and gave the top a new floorplan with a 59 um spine derived from measured
 wire demand (place-40: -1.9 ps after placement's repair, no global-route
-overflow). The rebuilt slice (drt-19) failed its whole sign-off run on one
-setup endpoint (-5.9 ps, the reset port into a new gate's enable) and on
-port-register skew; the RTL fix for both is in the slice built next (drt-20,
-see Status). The top has not been given a clock tree or a route on the new
+overflow). The slice rebuilt with that RTL (drt-20) passes 27 checks of its
+whole sign-off run and fails slack on one endpoint: setup -4.9 ps at SS from
+the reset port into a clock gate's enable (hold +7.6 ps at FF); drt-19
+before it also failed port-register skew, which the late reset in the miss
+table's gates cleared. The top has not been given a clock tree or a route on the new
 floorplan, and its routed database is still drt-5 of the top (from place-27).
 Every miss stands in `signoff/pending`.
 
@@ -72,7 +73,7 @@ parasitics or on the SRAMs' typical-only views.
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-20 (this round's RTL): FAIL, 27 passed, slack -4.9 ps on one endpoint (open); drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
