@@ -213,6 +213,19 @@ its workload run at seed 1.
   gate's enable it missed by 69.4 ps, since the port's budget counts from the
   registers' clock and the gate's own edge comes about 300 ps earlier.
 
+* ``rseq_slice``: the response fields' load enables take the reset one
+  cycle late from a flop (``late_reset``), as the miss table's gates
+  already did, and the fields load zeros in the cycle after release that
+  the late reset keeps their gates open. Reason: drt-20 missed setup by
+  4.9 ps at SS on one endpoint, the reset port into the enable of the park
+  fields' clock gate; with the port's budget counted from the registers'
+  clock, a gate's earlier edge leaves the port no time. A timing query on
+  drt-20 (every clock gate's enable from ``core_rst_n``) found four: the root
+  gate (a two-cycle path with its own proof) and three response-field gates
+  (-4.9, +9.3 and +61.4 ps). A reset lasts at least 16 cycles, so the
+  fields still see 15 edges in it. The bench at the slice's level passes
+  (bench, coverage and mutants, the slice's bench run of this round).
+
 * ``rseq_top``: the spine's units (all but the ingress, the in-flight
   table, the register bridge's core side, the reset synchronizers and the
   gate's own flops) run on a clock gated at the root. The gate opens in the

@@ -612,38 +612,48 @@ module rseq_slice
     end
   end
 
-  // Reset joins each load enable, so that the clock gate that synthesis
-  // infers for the group is open during reset.
+  // The reset joins each load enable one cycle late, so that the clock gate
+  // that synthesis infers for the group is open during reset. The gates'
+  // enables then start at a register: from the reset port, a gate's earlier
+  // edge left no time (drt-20, setup -4.9 ps at the park fields' gate). A
+  // reset lasts at least 16 cycles, so the fields still see 15 edges in it,
+  // and they load zeros in the one cycle after release that the late reset
+  // keeps the gates open.
+  logic late_reset;
   logic active;
   logic load_kind;
   logic load_data;
 
-  assign active = core_rst_n;
+  always_ff @(posedge clk) begin
+    late_reset <= !core_rst_n;
+  end
+
+  assign active = core_rst_n && !late_reset;
   assign load_kind = valid7 || high_pending;
   assign load_data = high_pending || evict7 || resp_result7;
 
   always_ff @(posedge clk) begin
     resp_valid <= active && (valid7 || high_pending);
-    if (!active || load_kind) begin
+    if (late_reset || load_kind) begin
       resp_kind <= {KIND_W{active}} & (high_pending ? KIND_EVICT_HIGH : kind7);
       resp_evict <= active && evict7;
     end
-    if (!active || resp_header7) begin
+    if (late_reset || resp_header7) begin
       resp_id <= {ID_W{active}} & id7;
     end
-    if (!active || resp_result7) begin
+    if (late_reset || resp_result7) begin
       resp_status <= {2{active && !error7}} & status7;
       resp_ack <= active && ack7 && !error7;
       resp_error <= active && error7;
     end
-    if (!active || load_data) begin
+    if (late_reset || load_data) begin
       resp_data <= {64{active}} & (({64{take_result7}} & result_data7) | ({64{!take_result7}} & other_data7));
     end
-    if (!active || evict7) begin
+    if (late_reset || evict7) begin
       resp_set <= {SET_W{active}} & set7;
       resp_tag <= {TAG_W{active}} & victim_tag7;
     end
-    if (!active || resp_park7) begin
+    if (late_reset || resp_park7) begin
       resp_slot <= {SLOT_W{active}} & slot7;
       resp_link_valid <= active && link_valid7;
       resp_link <= {SLOT_W{active}} & link7;
