@@ -108,9 +108,14 @@ proc eco_rip_up { names } {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
+    # A net that a repair split has lost its wire already (slice drt-21: the
+    # slew repair's three buffers left five nets without wires, none of them
+    # counted, so no reroute ran), and it is routed again all the same.
     set wire [$net getWire]
     if { $wire ne "NULL" } {
       odb::dbWire_destroy $wire
+      incr ripped
+    } elseif { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
       incr ripped
     }
   }
