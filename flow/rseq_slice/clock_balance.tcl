@@ -19,47 +19,10 @@
 source [file join [file dirname [info script]] clock_procs.tcl]
 
 # Step 1: leaf buffers whose sinks see too much slew
-set stronger [dict create \
+clock_balance_leaf_slew [dict create \
   BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
   BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
-  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L]
-set slew_target $::env(CLOCK_SLEW_TARGET)
-set db [ord::get_db]
-set block [ord::get_db_block]
-foreach round {1 2} {
-  set resized 0
-  set worst 0.0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" } {
-      continue
-    }
-    set driver [clock_balance_driver $net]
-    if { $driver eq "" } {
-      continue
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if { ![dict exists $stronger $master] } {
-      continue
-    }
-    set slew [clock_balance_sink_slew $net]
-    if { $slew > $worst } {
-      set worst $slew
-    }
-    if { $slew > $slew_target } {
-      utl::info FLW 996 [format "%s (%s, %d pins): %.1f ps" [$net getName] $master \
-        [llength [$net getITerms]] $slew]
-      $inst swapMaster [$db findMaster [dict get $stronger $master]]
-      incr resized
-    }
-  }
-  utl::info FLW 991 [format "Clock slew round %d: worst sink %.1f ps at SS before it, %d tree buffers made stronger" \
-    $round $worst $resized]
-  estimate_parasitics -placement
-  if { $resized == 0 } {
-    break
-  }
-}
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L] $::env(CLOCK_SLEW_TARGET)
 
 # Step 2: registers on port paths against the mean register arrival
 # A register is on a port path when a timed path starts at an input port

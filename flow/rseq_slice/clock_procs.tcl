@@ -122,3 +122,44 @@ proc clock_balance_remove_stage { stage } {
   odb::dbNet_destroy $output
   return $stage_name
 }
+
+# Tree cells whose sinks see more slew (ps, SS, placement estimate) than
+# the target get the next stronger master of the map, in up to two rounds
+proc clock_balance_leaf_slew { stronger slew_target } {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach round {1 2} {
+    set resized 0
+    set worst 0.0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      set driver [clock_balance_driver $net]
+      if { $driver eq "" } {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if { ![dict exists $stronger $master] } {
+        continue
+      }
+      set slew [clock_balance_sink_slew $net]
+      if { $slew > $worst } {
+        set worst $slew
+      }
+      if { $slew > $slew_target } {
+        utl::info FLW 996 [format "%s (%s, %d pins): %.1f ps" [$net getName] $master \
+          [llength [$net getITerms]] $slew]
+        $inst swapMaster [$db findMaster [dict get $stronger $master]]
+        incr resized
+      }
+    }
+    utl::info FLW 991 [format "Clock slew round %d: worst sink %.1f ps at SS before it, %d tree cells made stronger" \
+      $round $worst $resized]
+    estimate_parasitics -placement
+    if { $resized == 0 } {
+      break
+    }
+  }
+}
