@@ -331,7 +331,14 @@ module rseq_top
     end
   end
 
-  assign spine_wake = !core_reset_n || new_valid || access || spine_busy;
+  // The reset reaches the gate through spine_busy, which the reset sets: a
+  // core reset lasts at least 16 cycles, so the gate is open from its second
+  // cycle and the spine's flops see at least 15 edges in it. Taken straight
+  // from the synchronizer, the reset came to the gate's enable through the
+  // spine's whole reset tree (a trial tree, topC0: 700 ps from the
+  // synchronizer's flop to the enable, against a gate that the tree hangs
+  // about 100 ps ahead of the flops).
+  assign spine_wake = new_valid || access || spine_busy;
 
   always_ff @(posedge core_clk) begin
     if (spine_wake) begin
