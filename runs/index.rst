@@ -69,6 +69,13 @@ top place-41a   placement, repair   -3.9     -23.6       n/a      n/a         n/
 top cts-7       tree, stopped       -1013.1  -4.05e4     n/a      n/a         n/a     n/a          rtl_freeze.rst (root gate's enable, first version)
 top place-41    placement, repair   -210.0   -1.37e4     n/a      n/a         n/a     n/a          rtl_freeze.rst (45 um, root gate)
 top cts-8       tree, no repair     -777.1   n/a         n/a      n/a         n/a     n/a          rtl_freeze.rst (root gate's enable)
+top place-42    placement, repair   -1.0     -2.0        n/a      n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional, slice drt-20 views)
+top cts-9       tree, no repair     -1558.1  -1.23e5     +6.2     n/a         n/a     n/a          rseq_top/cts_root_gate.rst (root gate split, probe)
+top place-43    placement, repair   +0.1     0           n/a      n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional, slice drt-21 views)
+top cts-10      tree, no repair     -1674.7  -8.41e4     -35.1    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (reset through spine_busy, probe)
+top cts-11      tree, repair        -113.9   -4.31e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst
+top cts-12      tree, no repair     -1674.7  -9.05e4     -71.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (leaves fed again, not kept)
+top grt-9       global route, hold  -142.8   -1.95e4     -7.5     0           n/a     n/a          rseq_top/cts_root_gate.rst (on cts-11)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -250,6 +250,16 @@ its workload run at seed 1.
   no AXI R or B beat arrives while the gate is closed; with the write-backs
   left out of the gate's condition, it stopped five of the bench's runs
   (seen once, not kept). Bench figures unchanged.
+* ``rseq_top``: the spine's root gate takes the reset through
+  ``spine_busy``, which the reset sets, instead of straight from the
+  synchronizer. Reason: with the gate copied along the spine so that it
+  stands as deep in the tree as the flops that form its enable (the tree
+  step, runs/rseq_top/cts_root_gate.rst), a trial tree (cts-9, no repair)
+  still missed the enable by 1,558 ps, 700 ps of it from the synchronizer's
+  flop through the spine's reset tree. A core reset lasts at least 16
+  cycles, and the gate is open from its second cycle, so the spine's flops
+  still see 15 edges in it. The top's bench passes (bench, coverage and
+  mutants, with the known survivors).
 * Top synthesis: enables of four flops or more get a clock gate (eight
   before). 859 of the top's 10,826 flops had no gate, mostly registers of
   four to seven bits (queue pointers and counts, the result-order entries,

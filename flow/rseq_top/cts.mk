@@ -33,9 +33,25 @@ export SLICE_CLOCK_TOLERANCE = 10
 export SLICE_TRUNK_SPACING = 100
 export CLOCK_STAGE_DELAY = 20
 
+# Width (um) of the spine's stretch that each copy of the root gate serves
+# (cts_pre.tcl)
+export ROOT_GATE_SPAN ?= 40
+
 # Gap (um) between a register file and its clock buffer, past the halo that
 # the floorplan leaves free of rows
 export REGFILE_FEED_GAP = 2.5
+
+# Port registers more than this (ps, SS) from the mean register arrival get
+# a feed of their own, one for the outliers of a leaf net within
+# PORT_FEED_BIN (um) of each other (cts_post.tcl)
+export PORT_SKEW_TARGET ?= 30
+export PORT_FEED_BIN ?= 20
+
+# Clock-pin slew target (ps, SS, placement estimate), as the slice's
+export CLOCK_SLEW_TARGET ?= 45
+
+# Reach (um) of a feed's wire to the tree net it joins (cts_post.tcl)
+export FEED_REACH ?= 100
 
 # A flop farther than this (um) from its leaf buffer is moved to a nearer one
 export LEAF_REACH = 50

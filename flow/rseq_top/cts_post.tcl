@@ -9,6 +9,10 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 
+# Clock-tree helpers shared with the slice (clock_balance_leaf_slew,
+# clock_balance_port_registers)
+source $::env(RSEQ_ROOT)/flow/rseq_slice/clock_procs.tcl
+
 # The hook is sourced inside a procedure, so what the procedures below
 # share is declared global.
 global block corner buffer_master stage_master trunk_master site_width row_height mean lead view_latency report
@@ -22,6 +26,8 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
+# The midpoint of a clock pin's early and late arrival, as sign-off's port
+# skew reads it
 proc arrival_at { pin corner } {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -133,68 +139,100 @@ proc candidate_drivers { candidates corner } {
   return $found
 }
 
+# A feed takes the candidate within FEED_REACH (um) whose arrival brings it
+# nearest its target, or the nearest candidate where none lies within reach:
+# on a trial tree (the root gate split, topC0) a port register's feed joined
+# a net 300 um away, whose wire gave its pins 277 ps of slew.
 proc choose_feed { buffer x y target drivers } {
   set best ""
+  set nearest ""
   foreach driver $drivers {
     lassign $driver net inst arrival driver_x driver_y
     if { $inst eq $buffer } {
       continue
     }
     set length [expr { (abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0 }]
+    if { $nearest eq "" || $length < [lindex $nearest 0] } {
+      set nearest [list $length $net]
+    }
+    if { $length > $::env(FEED_REACH) } {
+      continue
+    }
     set error [expr { abs($arrival + [feed_delay $length] - $target) }]
     if { $best eq "" || $error < [lindex $best 0] } {
       set best [list $error $net]
     }
   }
+  if { $best eq "" } {
+    return [lindex $nearest 1]
+  }
   return [lindex $best 1]
 }
 
-# Each feed is {buffer x y correction pins}. Each pass corrects the choice by
-# the error that the last one left. The wire estimate is rough over a few
-# hundred um, so the passes can overshoot, and each feed keeps the best net
-# that any pass found.
-proc place_feeds { feeds candidates target_of corner } {
+# Each feed is {buffer x y correction pins}; a group is {feeds candidates},
+# the feeds of one clock domain and the nets they may join. Each pass
+# corrects every feed's choice by the error that the last one left, with one
+# parasitics estimate a pass for all groups. The wire estimate is rough over
+# a few hundred um, so the passes can overshoot, and each feed keeps the best
+# net that any pass found.
+proc place_feed_groups { groups target_of corner } {
   foreach pass {1 2 3} {
     set updated {}
-    set drivers [candidate_drivers $candidates $corner]
-    foreach feed $feeds {
-      lassign $feed buffer x y correction pins
-      set input [$buffer findITerm A]
-      if { [$input getNet] ne "NULL" } {
-        $input disconnect
+    foreach group $groups {
+      lassign $group feeds candidates
+      set drivers [candidate_drivers $candidates $corner]
+      foreach feed $feeds {
+        lassign $feed buffer x y correction pins
+        set input [$buffer findITerm A]
+        if { [$input getNet] ne "NULL" } {
+          $input disconnect
+        }
+        set target [expr { [{*}$target_of $buffer] - $correction }]
+        $input connect [choose_feed $buffer $x $y $target $drivers]
       }
-      set target [expr { [{*}$target_of $buffer] - $correction }]
-      $input connect [choose_feed $buffer $x $y $target $drivers]
     }
     estimate_parasitics -placement
-    foreach feed $feeds {
-      lassign $feed buffer x y correction pins
-      set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
-      set net [[$buffer findITerm A] getNet]
-      if { ![info exists best($buffer)] || abs($error) < abs([lindex $best($buffer) 0]) } {
-        set best($buffer) [list $error $net]
+    foreach group $groups {
+      lassign $group feeds candidates
+      set next {}
+      foreach feed $feeds {
+        lassign $feed buffer x y correction pins
+        set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
+        set net [[$buffer findITerm A] getNet]
+        if { ![info exists best($buffer)] || abs($error) < abs([lindex $best($buffer) 0]) } {
+          set best($buffer) [list $error $net]
+        }
+        lappend next [list $buffer $x $y [expr { $correction + $error }] $pins]
       }
-      lappend updated [list $buffer $x $y [expr { $correction + $error }] $pins]
+      lappend updated [list $next $candidates]
     }
-    set feeds $updated
+    set groups $updated
   }
 
-  foreach feed $feeds {
-    lassign $feed buffer x y correction pins
-    lassign $best($buffer) error net
-    set input [$buffer findITerm A]
-    if { [$input getNet] ne $net } {
-      $input disconnect
-      $input connect $net
+  foreach group $groups {
+    foreach feed [lindex $group 0] {
+      lassign $feed buffer x y correction pins
+      lassign $best($buffer) error net
+      set input [$buffer findITerm A]
+      if { [$input getNet] ne $net } {
+        $input disconnect
+        $input connect $net
+      }
     }
   }
   estimate_parasitics -placement
-  foreach feed $feeds {
-    lassign $feed buffer x y correction pins
-    set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
-    utl::info FLW 963 [format "%s fed from %s, %.1f ps from its target" \
-      [[[lindex $pins 0] getInst] getName] [[[$buffer findITerm A] getNet] getName] [expr { $error * 1e12 }]]
+  foreach group $groups {
+    foreach feed [lindex $group 0] {
+      lassign $feed buffer x y correction pins
+      set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
+      utl::info FLW 963 [format "%s fed from %s, %.1f ps from its target" \
+        [[[lindex $pins 0] getInst] getName] [[[$buffer findITerm A] getNet] getName] [expr { $error * 1e12 }]]
+    }
   }
+}
+
+proc place_feeds { feeds candidates target_of corner } {
+  place_feed_groups [list [list $feeds $candidates]] $target_of $corner
 }
 
 # Clock tree path of a timing view: the midpoint of its earliest and latest
@@ -492,10 +530,212 @@ set regfile_groups {}
 foreach feed $regfile_feeds {
   dict lappend regfile_groups [lindex $feed 5] [lrange $feed 0 4]
 }
+# The net below the nearest cell above a net that is not a buffer: a clock
+# gate's output, or the clock port's net
+proc domain_root { net } {
+  for { set depth 0 } { $depth < 60 } { incr depth } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      return $net
+    }
+    set inst [$driver getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] } {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return $net
+}
+
+# One name for the domain of every copy of the root gate
+proc domain_of { net_name } {
+  if { $net_name in $::root_gate_nets } {
+    return root_gate
+  }
+  return $net_name
+}
+
+# The nets of a clock domain: the tree below a net, or below every copy of
+# the spine's root gate (cts_pre.tcl), which all carry one gated clock
+proc domain_nets { net_name skip } {
+  global block
+  set roots [list $net_name]
+  if { $net_name in $::root_gate_nets } {
+    set roots $::root_gate_nets
+  }
+  set found {}
+  foreach root $roots {
+    lappend found {*}[tree_nets [$block findNet $root] $skip]
+  }
+  return $found
+}
 dict for {net_name feeds} $regfile_groups {
-  place_feeds $feeds [tree_nets [$block findNet $net_name] $skip] regfile_target $corner
+  place_feeds $feeds [domain_nets $net_name $skip] regfile_target $corner
 }
 detailed_placement
+
+# Clock-pin slew
+# drt-5 read clock-pin slews over the sign-off's 60 ps at TT on 193 pins.
+# A tree cell, clock gates included, whose sinks see more than
+# CLOCK_SLEW_TARGET (ps, SS, placement estimate) gets a stronger master.
+# This comes before the port registers' feeds, because a stronger cell
+# moves the arrivals below it: on a trial tree (topC0) the feeds had left
+# 10 port registers more than 30 ps from the mean, and after the slew step
+# 140 lay more than 45.5 ps from it.
+clock_balance_leaf_slew [dict create \
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L \
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L \
+  ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L \
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L \
+  ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+  ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L] $::env(CLOCK_SLEW_TARGET)
+detailed_placement
+
+# Port registers to the mean
+# Port budgets count from the mean register arrival, and sign-off wants
+# each register on a port path within 5% of the period of it. The top's
+# tree spreads its flops by about 200 ps at SS (cts-6: 195.5 ps; drt-5 left
+# 234 of 739 port registers up to 106 ps from the mean). A port register
+# more than PORT_SKEW_TARGET (ps, SS) from the mean therefore gets a feed:
+# the outlying registers of one leaf net within PORT_FEED_BIN (um) of each
+# other share a buffer at their centre, which joins the net of their own
+# clock domain (below the same gate, or the free tree) whose arrival brings
+# them nearest to the mean. Slice trunks, delay stages and register file
+# feeds are never taken.
+
+global port_names port_domain_of port_index port_target port_bin port_skip
+set port_target [expr { $::env(PORT_SKEW_TARGET) * 1e-12 }]
+set port_bin [ord::microns_to_dbu $::env(PORT_FEED_BIN)]
+set port_skip $skip
+foreach feed $regfile_feeds {
+  lappend port_skip [[[[lindex $feed 0] findITerm Y] getNet] getName]
+}
+proc port_target_of { buffer } {
+  global mean
+  return $mean
+}
+# Each round moves the feeds that still miss, and gives feeds to registers
+# that earlier changes moved out.
+set port_names [clock_balance_port_registers]
+set port_domain_of {}
+set port_index 0
+proc port_feed_rounds { rounds } {
+  global block corner mean port_names port_domain_of port_index port_target port_bin port_skip
+  set outliers 0
+  foreach round $rounds {
+    set mean [register_mean $corner]
+    set port_groups {}
+    set refeeds {}
+    set outliers 0
+    foreach name $port_names {
+      set inst [$block findInst $name]
+      if { $inst eq "NULL" } {
+        continue
+      }
+      set clock_iterm [$inst findITerm CLK]
+      if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"
+           || [string match ICG* [[$inst getMaster] getName]] } {
+        continue
+      }
+      set arrival [arrival_at [sta_pin $clock_iterm] $corner]
+      if { $arrival eq "" || abs($arrival - $mean) <= $port_target } {
+        continue
+      }
+      incr outliers
+      set driver [driver_of [$clock_iterm getNet]]
+      set driver_inst [lindex $driver 1]
+      if { $driver_inst ni {"" NULL} && [string match port_clock_* [$driver_inst getName]] } {
+        dict set refeeds [$driver_inst getName] $driver_inst
+        continue
+      }
+      lassign [$clock_iterm getAvgXY] found x y
+      set key "[[$clock_iterm getNet] getName] [expr { $x / $port_bin }] [expr { $y / $port_bin }]"
+      dict lappend port_groups $key [list $clock_iterm $x $y]
+    }
+    utl::info FLW 977 [format "round %d: %d port registers, %d more than %.1f ps from the mean %.1f ps, %d of them on a feed" \
+      $round [llength $port_names] $outliers [expr { $port_target * 1e12 }] [expr { $mean * 1e12 }] [dict size $refeeds]]
+    if { $outliers == 0 } {
+      break
+    }
+    set port_domains {}
+    dict for {key members} $port_groups {
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $members {
+        lassign $member iterm x y
+        incr sum_x $x
+        incr sum_y $y
+        lappend pins $iterm
+      }
+      set x [expr { $sum_x / [llength $members] }]
+      set y [expr { $sum_y / [llength $members] }]
+      set root [domain_root [[lindex $pins 0] getNet]]
+      foreach iterm $pins {
+        dict set port_domain_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [$root getName]
+      }
+      set buffer [create_feed "port_clock_$port_index" $x $y]
+      # A feed never joins another feed's net, which could close a loop
+      lappend port_skip [[[$buffer findITerm Y] getNet] getName]
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm Y] getNet]
+      }
+      dict lappend port_domains [$root getName] [list $buffer $x $y 0.0 $pins]
+      incr port_index
+    }
+    dict for {name buffer} $refeeds {
+      set output [[$buffer findITerm Y] getNet]
+      set pins {}
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          lappend pins $iterm
+        }
+      }
+      lassign [$buffer getLocation] x y
+      dict lappend port_domains [[domain_root $output] getName] [list $buffer $x $y 0.0 $pins]
+    }
+    set port_groups_by_domain {}
+    dict for {root_name feeds} $port_domains {
+      lappend port_groups_by_domain [list $feeds [domain_nets $root_name $port_skip]]
+    }
+    place_feed_groups $port_groups_by_domain port_target_of $corner
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  return $outliers
+}
+port_feed_rounds {1 2}
+
+# Every register file and port register still hangs in the clock domain it
+# had: below the same gate, or below any copy of the root gate
+proc check_domains { } {
+  global block port_domain_of
+  foreach entry $::regfile_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    set root [[domain_root $net] getName]
+    if { [domain_of $root] ne [domain_of $net_name] } {
+      utl::error FLW 979 "$inst_name/$pin_name moved from the domain of $net_name to that of $root"
+    }
+  }
+  dict for {pin_name root_name} $port_domain_of {
+    lassign [split $pin_name /] inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set root [[domain_root $net] getName]
+    if { [domain_of $root] ne [domain_of $root_name] } {
+      utl::error FLW 979 "$pin_name moved from the domain of $root_name to that of $root"
+    }
+  }
+  utl::info FLW 980 "register files and port registers kept their clock domains"
+}
+check_domains
 
 # Setup and hold at both corners
 # Setup first, then hold, so that hold repair sees the final setup slack.
@@ -503,12 +743,45 @@ estimate_parasitics -placement
 if { $::env(CTS_REPAIR_SETUP) } {
   repair_timing_helper -setup
 }
+# The port registers once more, after the setup repair and ahead of the hold
+# repair: on cts-10 a probe on the written database found 122 port
+# registers more than 45.5 ps from the mean where the step above had left
+# none more than 30 ps out.
+port_feed_rounds {3 4}
+check_domains
+# Cells already placed stay where they are through the hold repair's
+# legalization, so that only its new buffers move: on a trial tree (cts-12)
+# the legalization after 1,661 hold buffers moved the clock tree's leaves,
+# and 11 port registers that the step above had left within 30 ps lay up to
+# 60.8 ps from the mean.
 set before_hold [llength [$block getInsts]]
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
 repair_timing_helper -hold
 set hold_buffers [expr { [llength [$block getInsts]] - $before_hold }]
 detailed_placement
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "LOCKED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 check_placement -verbose
 estimate_parasitics -placement
+lassign [clock_balance_port_arrivals $port_names] port_mean port_arrivals
+set port_over 0
+set port_worst 0.0
+foreach entry $port_arrivals {
+  set offset [expr { abs([lindex $entry 0] - $port_mean) }]
+  if { $offset > 45.5e-12 } {
+    incr port_over
+  }
+  set port_worst [expr { max($port_worst, $offset) }]
+}
+utl::info FLW 981 [format "After the repairs: %d port registers, worst %.1f ps from the mean, %d more than 45.5 ps" \
+  [llength $port_arrivals] [expr { $port_worst * 1e12 }] $port_over]
 
 # Clock report
 set report [open $::env(REPORTS_DIR)/4_cts_clock.txt w]

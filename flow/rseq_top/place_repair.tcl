@@ -29,6 +29,26 @@ place_port_feet
 detailed_placement
 estimate_parasitics -placement
 
+# Test controls under case analysis get no port buffer (buffer_ports skips
+# them), and repair_design then leaves their nets on the port's own wire:
+# test_mode, which drives 347 clock-gate test enables and reset muxes along
+# the spine, read 19.3 ns of slew at SS after placement's resize (topC, the
+# 59 um floorplan), and drt-5 failed sign-off's electrical check with
+# 18.6 ns on the same kind of pins. Each such port gets a buffer beside its
+# pin, so that repair_design below rebuffers the net behind it.
+foreach port_name {scan_en test_mode} {
+  set port_net [[$block findBTerm $port_name] getNet]
+  set port_loads [llength [$port_net getITerms]]
+  if { $port_loads > 1 } {
+    set port_box [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+    set port_x [ord::dbu_to_microns [expr { ([$port_box xMin] + [$port_box xMax]) / 2 }]]
+    set port_y [ord::dbu_to_microns [expr { ([$port_box yMin] + [$port_box yMax]) / 2 }]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port_name -location [list $port_x $port_y] \
+      -buffer_name ${port_name}_port_buffer -net_name ${port_name}_buffered
+    utl::info FLW 978 "$port_name: buffer after the port for its $port_loads loads"
+  }
+}
+
 # Long wires get repeaters before the setup repair (PLACE_MAX_WIRE_LENGTH):
 # the repair sized and rebuffered only the worst paths, and left single
 # buffers driving 300 um of spine on place-30.
