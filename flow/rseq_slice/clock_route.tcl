@@ -25,8 +25,10 @@
 #    sinks (cut across the longer side of their box) getting a buffer of the
 #    same size at its centre;
 # 2. while the latest port register lies more than PORT_ROUTE_SKEW_TARGET
-#    (ps, SS) after the mean, and further from it than the earliest lies
-#    before it, the delay stage nearest above the latest is taken out.
+#    (ps, SS) after the mean, and at least as far from it as the earliest
+#    lies before it, the delay stage nearest above the latest is taken out;
+# 3. otherwise each port register more than PORT_ROUTE_SKEW_TARGET ahead of
+#    the mean gets a buffer in front of its clock pin; 2 and 3 repeat.
 # Global route then routes the mended tree and repairs timing on it.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -240,28 +242,83 @@ lassign [clock_route_worst_slew] worst worst_pin
 utl::info FLW 983 [format "Clock slew on the global route after the splits: worst clock pin %.1f ps at SS (%s)" \
   $worst $worst_pin]
 
-# Step 2: port registers against the mean register arrival
+# Port registers and their target about the mean register arrival
 set port_target [expr { $::env(PORT_ROUTE_SKEW_TARGET) * 1e-12 }]
 set port_registers [clock_balance_port_registers]
-for { set removed 0 } { $removed < 4 } { incr removed } {
+
+# Steps 2 and 3, taken in turn until both sides lie within the target
+# Too early: on drt-19 the head of a scan chain, u_contexts.lru_left[126]
+# behind the pseudo-LRU gate, was a port register through scan_in and sat
+# 60.2 ps ahead of the mean here and 48.5 ps ahead at TT in the sign-off
+# (limit 45.5 ps). Each port register that lies more than
+# PORT_ROUTE_SKEW_TARGET ahead of the mean gets a buffer of its own in front
+# of its clock pin.
+# Too late: the delay stage nearest above the latest port register is taken
+# out. A stage feeds a branch, so that can leave others too early, which the
+# next round's buffers mend: on drt-22's first trial the early buffers came
+# once before the stages, and the sixth stage taken out left -41.9 ps.
+# The later side is mended first; at most PORT_ROUTE_STAGES rounds.
+proc clock_route_early_buffers { early_pins round } {
+  set block [ord::get_db_block]
+  set early_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  global_route -start_incremental
+  foreach entry $early_pins {
+    lassign $entry pin_name offset
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    set name [$inst getName]_clock_delay_$round
+    regsub -all {[^A-Za-z0-9_]} $name _ name
+    set buffer [odb::dbInst_create $block $early_master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $iterm disconnect
+    $iterm connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 989 [format "%s: %.1f ps from the mean, buffer %s in front of its clock pin" $pin_name $offset $name]
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+for { set round 1 } { 1 } { incr round } {
   lassign [clock_balance_port_arrivals $port_registers] mean arrivals
   lassign [lindex $arrivals 0] early early_pin
   lassign [lindex $arrivals end] late late_pin
   utl::info FLW 984 [format "Port registers on the global route at SS: %.1f to %+.1f ps about the mean register arrival (%.1f ps), latest %s" \
     [expr { ($early - $mean) * 1e12 }] [expr { ($late - $mean) * 1e12 }] [expr { $mean * 1e12 }] $late_pin]
-  if { $late - $mean <= $port_target || $late - $mean <= $mean - $early } {
+  if { $round > $::env(PORT_ROUTE_STAGES) } {
     break
   }
-  set stage [clock_balance_delay_stage $late_pin]
-  if { $stage eq "" } {
-    utl::warn FLW 985 "no delay stage above $late_pin to take out"
+  if { $late - $mean > $port_target && $late - $mean >= $mean - $early } {
+    set stage [clock_balance_delay_stage $late_pin]
+    if { $stage eq "" } {
+      utl::warn FLW 985 "no delay stage above $late_pin to take out"
+      break
+    }
+    global_route -start_incremental
+    set stage_name [clock_balance_remove_stage $stage]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    utl::info FLW 986 "Delay stage $stage_name taken out above $late_pin"
+    continue
+  }
+  set early_pins {}
+  foreach entry $arrivals {
+    lassign $entry arrival pin_name
+    if { $mean - $arrival > $port_target } {
+      lappend early_pins [list $pin_name [expr { ($arrival - $mean) * 1e12 }]]
+    }
+  }
+  if { ![llength $early_pins] } {
     break
   }
-  global_route -start_incremental
-  set stage_name [clock_balance_remove_stage $stage]
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  utl::info FLW 986 "Delay stage $stage_name taken out above $late_pin"
+  clock_route_early_buffers $early_pins $round
 }
 
 # Port budgets follow the mended tree

@@ -48,8 +48,15 @@ export SKIP_REPORT_METRICS = 1
 # On grt-9, the global route under drt-12, the worst clock pin read 88.9 ps
 # there and 69.5 ps at TT in the sign-off (limit 60 ps), and fill_beat read
 # +73.5 ps there and +66.3 ps in the sign-off (limit 45.5 ps about the mean).
+# On drt-21 the latest port register, u_misses.miss_tag[28], read +45.1 ps
+# here after one delay stage came out (the step stopped, the earliest lying
+# 50.5 ps ahead) and +60.0 ps in the sign-off, so the trial route and the
+# sign-off differ by up to 15 ps either way. Port registers are therefore
+# brought within 25 ps on both sides, those too early by a buffer of their
+# own in front of the clock pin.
 export CLOCK_ROUTE_SLEW_TARGET = 70
-export PORT_ROUTE_SKEW_TARGET = 40
+export PORT_ROUTE_SKEW_TARGET = 25
+export PORT_ROUTE_STAGES = 12
 # Leaf buffers further than this (um) from the centre of their sinks move
 # to it before the trial route's checks (clock_route.tcl)
 export CLOCK_ROUTE_LEAF_REACH = 15

@@ -36,6 +36,16 @@ if { $view eq "abstract" } {
   set source [open $lef]
   set lines [split [read $source] "\n"]
   close $source
+  # Each layer's obstruction is the box around the slice's shapes, whose top
+  # edge moved with the cells near the top row between otherwise equal
+  # builds (drt-20 109.283 um, drt-21 109.517 um), so that a top built on
+  # one view no longer matched the next. Each box is widened to the core's
+  # width and the die's height, which holds every shape of these builds.
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set envelope [list [ord::dbu_to_microns [$core xMin]] [ord::dbu_to_microns [$die yMin]] \
+    [ord::dbu_to_microns [$core xMax]] [ord::dbu_to_microns [$die yMax]]]
   set kept {}
   set in_obs 0
   set skip 0
@@ -50,6 +60,11 @@ if { $view eq "abstract" } {
     } elseif { $in_obs && $word eq "LAYER" } {
       set skip [expr { [lindex $line 1] eq "M7" }]
       incr dropped $skip
+    } elseif { $in_obs && $word eq "RECT" } {
+      lassign [lrange $line 1 4] x1 y1 x2 y2
+      lassign $envelope ex1 ey1 ex2 ey2
+      set line [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr { min($x1, $ex1) }] [expr { min($y1, $ey1) }] \
+        [expr { max($x2, $ex2) }] [expr { max($y2, $ey2) }]]
     }
     if { !$skip } {
       lappend kept $line

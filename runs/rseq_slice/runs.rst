@@ -54,6 +54,7 @@ drt-17   final, whole flow, ECO   -1.6   -3.1   +5.7   0          2           n/
 drt-18   ECO again, swaps to 12   +3.9   0      +5.7   0          2           n/a          runs.rst (below)
 drt-19   final, whole flow, ECO   -5.9   -5.9   n/a    0          0           n/a          runs.rst (below)
 drt-20   final, whole flow, ECO   -4.9   -4.9   +7.6   0          3           n/a          runs.rst (below)
+drt-21   final, whole flow, ECO   +12.6  0      +3.6   0          0           n/a          runs.rst (below)
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed
@@ -106,4 +107,16 @@ clock route read -41.9 to +39.5 ps about the mean, and its sign-off passes
 response's park fields (``!active || resp_park7`` in ``rseq_slice``), where
 the flow's own report read +0.9 ps. The router's report keeps 3
 violations; the sign-off's routing and DRC checks pass.
+
+drt-21 takes the response fields' gate enables from a late reset as well
+(record of RTL changes). Its first build stopped in the routed ECO: the
+slew repair's three buffers left five nets without wires, which the reroute
+did not count, so nothing was routed again (``drt_eco.tcl`` now counts them).
+Its sign-off (``signoff run --record``) passes 27 checks, slack among them
+(setup +12.6 ps at SS, hold +3.6 ps), and fails clocks: port skew 60.0 ps
+at SS and 50.5 ps at TT against 45.5 ps, the latest port register
+``u_misses.miss_tag[28]``, 78 of 773 over at SS. The clock route had read
+-51.0 to +67.3 ps about the mean, taken one delay stage out above that
+register (-50.5 to +45.1 ps) and then stopped, the earliest lying further
+ahead than the latest behind. The router's report is clean.
 
