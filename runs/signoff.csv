@@ -18,16 +18,16 @@ rseq_slice,bench_quarter_start_ns,6221.7
 rseq_slice,bench_quarter_writebacks,92
 rseq_slice,bench_replay_recovered_rate_pct,100
 rseq_slice,bench_victim_writes_peak,32
-rseq_slice,cell_area_um2,6017.34
+rseq_slice,cell_area_um2,6051.68
 rseq_slice,core_area_um2,23165
 rseq_slice,die_area_um2,23866.8
 rseq_slice,excepted_endpoints,2
 rseq_slice,exceptions,6
-rseq_slice,hold_slack_ns,0.007587
+rseq_slice,hold_slack_ns,0.004179
 rseq_slice,multicycles,3
 rseq_slice,period_ns,0.909
-rseq_slice,power_mw,40.2492
-rseq_slice,setup_slack_ns,-0.004937
-rseq_slice,synth_cells,37192
+rseq_slice,power_mw,40.3731
+rseq_slice,setup_slack_ns,0.000981
+rseq_slice,synth_cells,37004
 rseq_slice,timed_endpoints,29512
-rseq_slice,wire_length_um,415544
+rseq_slice,wire_length_um,433831

@@ -55,6 +55,7 @@ drt-18   ECO again, swaps to 12   +3.9   0      +5.7   0          2           n/
 drt-19   final, whole flow, ECO   -5.9   -5.9   n/a    0          0           n/a          runs.rst (below)
 drt-20   final, whole flow, ECO   -4.9   -4.9   +7.6   0          3           n/a          runs.rst (below)
 drt-21   final, whole flow, ECO   +12.6  0      +3.6   0          0           n/a          runs.rst (below)
+drt-22   final, from the tree     +1.0   0      +4.2   0          0           n/a          runs.rst (below)
 =======  =======================  =====  =====  =====  =========  ==========  ===========  ===========================
 
 From place-9 on the core is 215.03 x 107.73 um, sized for the routed
@@ -119,4 +120,20 @@ at SS and 50.5 ps at TT against 45.5 ps, the latest port register
 -51.0 to +67.3 ps about the mean, taken one delay stage out above that
 register (-50.5 to +45.1 ps) and then stopped, the earliest lying further
 ahead than the latest behind. The router's report is clean.
+
+drt-22 is drt-21's placement built again from the clock tree, with the
+clock route's port-register step taking early registers (a buffer of their
+own) and late ones (a delay stage out) in turn to within 25 ps, and the
+abstract's obstructions widened to a fixed envelope (core width, die
+height). Its first trial stopped after four stages at +36.9 ps (the old
+limit) and its second, with the early buffers run once before the stages,
+ended at -41.9 ps; both were stopped and the step changed. The third
+trial route ended at -24.2 to +22.3 ps about the mean (138 early buffers,
+eight stages out). Its sign-off (``signoff run --record``) is SIGNOFF PASS,
+28 checks: setup +1.0 ps at SS (``u_misses.credit_left`` into the miss
+table's gate enable), hold +4.2 ps, port skew 28.7 ps at SS and 24.9 ps at
+TT (limit 45.5 ps), clock-pin slew 49.9 ps at TT (limit 60 ps). The slice's
+hold margin is below the 4 to 6 ps by which flat timing reads hold inside
+a block worse than alone; flat timing has not been run on it. The views
+that the top is built on from place-44 on are drt-22's.
 
