@@ -544,10 +544,13 @@ Resets
 Both resets may be asserted at any time and pass a two-flop synchronizer in
 their own domain. Every other flop is reset synchronously, because no ASAP7
 scan flop has an asynchronous reset. Every clock-gate enable is ORed with its
-domain's synchronized reset (the slice's miss-table gate with a copy one cycle
-later, since that gate's enable comes from flops alone) and ``gate_en`` is high
-during reset, so every flop sees clock edges while the reset lasts. A reset must last at least 16 cycles
-of its clock. Each handshake output is ANDed with its domain's synchronized
+domain's synchronized reset or with a flop that the reset sets, and
+``gate_en`` is high during reset, so every flop sees clock edges while the
+reset lasts. Gates that stand high in the tree take the reset one cycle
+late from a flop (the slice's miss-table, pick and response-field gates), and
+the top's root gate takes it through ``spine_busy``, which the reset sets;
+those gates are open from a reset's second cycle. A reset must last at
+least 16 cycles of its clock. Each handshake output is ANDed with its domain's synchronized
 reset, so it falls in the first cycle of reset. What a reset of one domain
 alone does at the ports is given in *Rosarno-SEQ interface*, Clocks and
 resets.
@@ -564,6 +567,10 @@ its enable comes from flops alone. It stays open while anything is in flight, a
 result waits, a write-back is outstanding, a slice gate is open, or a flush
 or the tag clear runs, and closes 16 cycles after the last of these. Below
 it, every register of four flops or more with an enable has its own gate.
+In layout the root gate is copied once for each 40 um of the spine's width,
+each copy on the same enable and serving the flops and gates of its stretch,
+so that each copy stands about as deep in the tree as the flops that form
+its enable (the tree step of the top's flow).
 
 Inside a slice the root clock gates sit right behind the clock pin. Their
 enable is ``gate_en``, ORed with the slice's own busy flop and with reset, so

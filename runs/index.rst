@@ -76,6 +76,9 @@ top cts-10      tree, no repair     -1674.7  -8.41e4     -35.1    n/a         n/
 top cts-11      tree, repair        -113.9   -4.31e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst
 top cts-12      tree, no repair     -1674.7  -9.05e4     -71.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (leaves fed again, not kept)
 top grt-9       global route, hold  -142.8   -1.95e4     -7.5     0           n/a     n/a          rseq_top/cts_root_gate.rst (on cts-11)
+top place-44    placement, repair   -2.7     -9.6        n/a      n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional, slice drt-22 views)
+top cts-13      tree, repair        -118.2   -9.71e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional worst -88.9)
+top grt-10      global route, hold  -165.6   -3.38e4     +10.0    0           n/a     n/a          rseq_top/cts_root_gate.rst (on cts-13)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

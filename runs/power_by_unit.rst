@@ -286,3 +286,23 @@ the 40%, and the clock network is 6.0 of its 11.6 mW. The root gate's enable
 does not meet timing on this tree (record of RTL changes), so this run is an
 estimate of the power only. Wires are left out at both levels, so the routed
 ratios will differ.
+
+With the signed-off slice and the split root gate (cts-13 and drt-22)
+---------------------------------------------------------------------
+
+The same estimate on the top after its tree and setup repair on the 59 um
+floorplan (cts-13, the root gate copied along the spine) with the slice that
+signs off (drt-22), both without parasitics, TT::
+
+    full: 4545 ns window, standard cells 28.477 mW (sequential 9.360, combinational 7.904, clock 11.227)
+    idle: 3636 ns window, standard cells 2.177 mW (sequential 0.240, combinational 0.496, clock 1.440)
+    quarter: 3636 ns window, standard cells 12.202 mW (sequential 3.184, combinational 2.423, clock 6.617)
+    idle_power_pct rseq_top 7.64
+    quarter_power_pct rseq_top 42.85
+
+The same estimate on cts-11 (the same flow on the drt-21 views) gave 8.37%
+and 43.46%. Against cts-8 (41.59%), full load rose by 0.7 mW and quarter
+load by 0.6 mW, nearly all of it in the clock group (10.530 to 11.227 mW
+and 6.002 to 6.617 mW); cts-8 had no timing repair, and the rise was not
+traced to cells. The quarter-load ratio stays over the
+40%; the routed ratios are still to be taken.

@@ -1,10 +1,11 @@
 Top: the spine's root gate on the clock tree, port registers and clock slew
 ===========================================================================
 
-Runs place-42, cts-9, place-43, cts-10 to cts-12 and grt-9 of the top, on the 59 um
+Runs place-42 to place-44, cts-9 to cts-13, grt-9 and grt-10 of the top, on the 59 um
 floorplan with this round's RTL (the spine's root gate ``u_top_gate``).
 place-42 and cts-9 used the slice's drt-20 views, place-43 and the tree runs
-after it the slice's drt-21 views. Figures are the flow's own (SS, placement
+after it the slice's drt-21 views, place-44, cts-13 and grt-10 the signed-off
+slice's drt-22 views (the build that the top goes on from). Figures are the flow's own (SS, placement
 wire estimate) unless a probe is named.
 
 The gate's enable on one gate
@@ -71,9 +72,21 @@ after the setup repair and ahead of the hold repair, and the flow logs the
 port registers as the tree step leaves them (FLW-0981). On cts-12 (below)
 the second run of the step found none more than 30 ps out, and after the
 hold repair 11 lay up to 60.8 ps out (``u_victims.axi_wdata[117]`` to
-``[127]``, on one leaf): the legalization after the hold repair's 1,661
-buffers had moved the tree's leaves. Cells already placed are now locked
-through that legalization, so that only the new buffers move; not yet run.
+``[127]``, on one leaf). Locking the placed cells through the hold
+repair's legalization did not change that (a trial on place-43 with the
+lock and the tree builder's ``-balance_levels``, no repair, not kept: the same
+180.6 ps spread of the flops and the same 122 registers out). The cause was the step itself: it looked the timer's
+register names up in the database, where a bus bit's brackets are not
+escaped, and 795 of the 830 port registers were not found and went
+unmeasured (a probe on that database). The step now finds them through the
+timer and stops the flow on a name it cannot find.
+
+On cts-13 (place-44, drt-22 views, with the setup repair) the step measured
+all 830: 717 lay more than 30 ps from the mean, 215 after the first round of
+feeds (53 of them on a feed already) and 211 after the rounds after the
+setup repair, no nearer net being in reach for the rest. After the repairs
+67 of the 733 that sign-off's measure counts lay more than 45.5 ps from the
+mean, the worst 95.9 ps (against drt-5's 234 of 739, worst 106.3 ps).
 
 Leaves to the mean (tried, not kept)
 ------------------------------------
@@ -99,6 +112,36 @@ wires (+10.0 ps at the tree) and -7.5 ps after the repair; setup read
 spread (180.6 ps at SS on cts-11) costs the setup that placement, timed
 with ideal clocks, had met (+0.1 ps): the detailed route was not started on
 this timing.
+
+cts-13 and grt-10 (place-44, the signed-off slice's views)
+-----------------------------------------------------------
+
+place-44 read -2.7 ps (TNS -9.6 ps) after placement's repair. On its tree
+(cts-13) the flops spread 576.2 to 780.6 ps at SS (204.4 ps), each slice's
+flops within 1.8 to 12.0 ps of the top's mean, and the setup repair
+(680 s) left -118.2 ps (TNS -9.7 ns), hold +10.0 ps. The worst endpoints
+are shift paths (lockup latch to a slice's ``scan_in``, a half-cycle path
+at the core clock, which the flow times only so that hold is repaired;
+sign-off times shift at 10 ns). The worst functional path, -88.9 ps, runs
+from ``u_slice0/miss_tag[9]`` (724 ps after the slice's clock pin, per its
+view) through one buffer and 354 ps of unbuffered wire across about 350 um
+of spine into ``u_merge.miss_request_tag[9]``, whose setup time grows to
+126 ps with that slew; the capturing flop sits behind four delay stages
+that the tree builder put below a root-gate copy. The next are the merge's
+``direct`` and ``lane_select`` registers from the same slice outputs, a
+root-gate copy's enable (-68.5 ps) and the victim register file's write
+data (-61.0 ps).
+
+grt-10: no overflow (M2 30.0%, M3 18.1%, M4 27.6%, M5 6.9%, M6 19.6%,
+M7 4.1%, 1,178 mm, 1 min 43 s for the route), hold -16.3 ps on the route's
+wires and +10.0 ps after its repair, setup -165.6 ps (TNS -33.8 ns), 47 ps
+worse than at the tree. M5 and M7 are nearly empty while the long spine
+wires that miss setup run on the lower layers; the detailed route was not
+started.
+
+The power estimate on cts-13 with the routed slice (``scripts/power_ratios.py
+--no-parasitics``, TT): full load 28.477 mW, idle 2.177 mW (7.64%), one
+header per four cycles 12.202 mW (42.85%), clock 6.617 of it.
 
 Clock-pin slew
 --------------

@@ -12,7 +12,7 @@ level (`rseq_top`), on ASAP7 with 29 SRAMs.
 
 ![Routed slice: five SRAMs upright, logic between them, ports on the south edge](runs/rseq_slice_route.png)
 
-The picture is the routed slice's final database (run drt-18, drawn by
+The picture is the routed slice's final database (run drt-22, drawn by
 `flow/rseq_slice/layout_image.py`): the five SRAMs in blue, flops in green,
 other cells and fill in grey, the M7 supply straps in orange and the port
 pins along the south edge. The white box below the tag SRAM's south-west
@@ -26,18 +26,19 @@ slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
 **The design is not signed off.** This round changed the RTL of both
-levels after freeze (slice clock gates for the pseudo-LRU bits and the miss
-table, the fetch's requeue of misses behind their own write-back, the AXI
-write order, a root clock gate for the top's spine, assertions that wait for
-the reset), rebuilt the slice from synthesis on the outline fixed at freeze,
-and gave the top a new floorplan with a 59 um spine derived from measured
-wire demand (place-40: -1.9 ps after placement's repair, no global-route
-overflow). The slice rebuilt with that RTL (drt-20) passes 27 checks of its
-whole sign-off run and fails slack on one endpoint: setup -4.9 ps at SS from
-the reset port into a clock gate's enable (hold +7.6 ps at FF); drt-19
-before it also failed port-register skew, which the late reset in the miss
-table's gates cleared. The top has not been given a clock tree or a route on the new
-floorplan, and its routed database is still drt-5 of the top (from place-27).
+levels after freeze (slice clock gates for the pseudo-LRU bits, the miss
+table and the response fields, the fetch's requeue of misses behind their
+own write-back, the AXI write order, a root clock gate for the top's spine,
+assertions that wait for the reset), rebuilt the slice on the outline fixed
+at freeze, and gave the top a new floorplan with a 59 um spine derived from
+measured wire demand. The slice rebuilt with that RTL signs off: drt-22's
+whole run is SIGNOFF PASS (setup +1.0 ps, hold +4.2 ps). The top, built on
+drt-22's views, has been placed (place-44, -2.7 ps after placement's
+repair), given its clock tree (cts-13, with the root gate copied along the
+spine; setup -118.2 ps after repair, the worst functional path -88.9 ps)
+and globally routed without overflow (grt-10, setup -165.6 ps); it has not
+been routed in detail on the new floorplan, and its only routed database is
+still drt-5 of the top (from place-27).
 Every miss stands in `signoff/pending`.
 
 ## Targets and results
@@ -50,11 +51,11 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13), global route -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
-| Slice, routed | timing met at SS and FF | drt-18: setup +3.9 ps at SS, hold +5.7 ps at FF in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-16 and drt-17 -1.6 ps and +5.7 ps | drt-18 ([record](runs/rseq_slice/runs.rst)) |
-| Top clock tree | balanced to the slices' views | each slice's clock pin within 3.7 ps of the 630.1 ps that drt-10's views ask for; the top's flops 662.7 ps mean insertion at SS, 195.5 ps skew; 1,905 hold buffers, hold +10.0 ps | cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Top global route | no overflow | 40 overflows left after five rounds, left to the detailed router (open); hold -41.9 ps after its repair | grt-8 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Slice, routed | timing met at SS and FF | drt-22 (this round's RTL): setup +1.0 ps at SS, hold +4.2 ps in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-21 +12.6 ps and +3.6 ps; on the frozen RTL drt-18 +3.9 ps and +5.7 ps | drt-22, drt-21, drt-18 ([record](runs/rseq_slice/runs.rst)) |
+| Top clock tree | balanced to the slices' views | cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS); the top's flops spread 204.4 ps; 67 of 733 port registers more than 45.5 ps from the mean, worst 95.9 ps (open); setup -118.2 ps after repair, hold +10.0 ps; cts-6 on the old floorplan: 195.5 ps spread | cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top global route | no overflow | grt-10 on the 59 um spine: no overflow on any layer (M2 30.0%, M4 27.6%, M6 19.6% of the adjusted tracks used), hold +10.0 ps after its repair, setup -165.6 ps (open); on the 45 um spine grt-8 left 40 overflows | grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
@@ -67,13 +68,13 @@ parasitics or on the SRAMs' typical-only views.
 | SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
 | Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 12.16% on the routed netlists with their SPEF (an earlier estimate without parasitics gave 6.34%) | `make check-power_ratios` on drt-5 of the top with drt-12 slices ([record](runs/power_by_unit.rst)) |
-| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists of the frozen RTL (open); estimate after this round's slice gates 36.74%, against 44.78% for the frozen RTL on the same kind of estimate (placed top without its tree, slice after its tree, no parasitics) | as above; the estimate in [the record of RTL changes](runs/rtl_freeze.rst) |
+| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists of the frozen RTL (open); this round's RTL, estimate on the top after its tree (cts-13) with the routed slice (drt-22), no parasitics: 42.85%, idle 7.64% (open); without the top's tree the slice change had taken the same kind of estimate from 44.78% to 36.74% | as above; cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); the earlier estimate in [the record of RTL changes](runs/rtl_freeze.rst) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
 | Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.555% (3.89 mV), VDD 0.445% at sign-off (drt-13; drt-12 the same to 0.001%); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.841% against 2.4% (open) | drt-13 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-20 (this round's RTL): FAIL, 27 passed, slack -4.9 ps on one endpoint (open); drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-22 (this round's RTL): SIGNOFF PASS, 28 checks passed (setup +1.0 ps, hold +4.2 ps, port skew 28.7 ps at SS); drt-21: FAIL, port skew 60.0 ps; drt-20: FAIL, slack -4.9 ps; drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-22, drt-21, drt-20, drt-19, drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -100,11 +101,16 @@ scripts (`make handoff`; run on the routed slice, not yet on a routed top),
 and the measurement of every clock gate's open share
 (`scripts/gate_activity.py`, [runs/power_by_unit.rst](runs/power_by_unit.rst)).
 
-Open: the slice's whole sign-off on its latest build; the top's clock tree
-(its root gate must be fed behind the delay stages, see the record of RTL
-changes), route and sign-off on the new floorplan; the power ratios, IR sum
-and flat timing on routed netlists of this RTL; the full-load rate on two of
-ten seeds (the 40 miss entries); the 1.0 release.
+Closed this round as well: the slice's whole sign-off on this round's RTL
+(drt-22, SIGNOFF PASS).
+
+Open: the top's timing after its tree (the tree builder spreads the top's
+flops by about 200 ps, and long spine wires from the slices' outputs run
+unbuffered on the lower layers), its port-register skew and clock-pin slew,
+its detailed route and sign-off on the new floorplan; the power ratio at
+one header per four cycles (42.85% on the estimate) and the IR sum and flat
+timing on routed netlists of this RTL; the full-load rate on two of ten
+seeds (the 40 miss entries); the 1.0 release.
 
 ## Tools
 
