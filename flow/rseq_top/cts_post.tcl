@@ -634,10 +634,15 @@ proc port_feed_rounds { rounds } {
     set refeeds {}
     set outliers 0
     foreach name $port_names {
-      set inst [$block findInst $name]
-      if { $inst eq "NULL" } {
-        continue
+      # The timer's names escape a bus bit's brackets, the database's do
+      # not: looked up in the database by name, 795 of the 830 port
+      # registers of a trial tree on place-43 were not found and went
+      # unmeasured.
+      set cell [get_cells -quiet $name]
+      if { $cell eq "" } {
+        utl::error FLW 997 "port register $name not found"
       }
+      set inst [sta::sta_to_db_inst $cell]
       set clock_iterm [$inst findITerm CLK]
       if { $clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"
            || [string match ICG* [[$inst getMaster] getName]] } {
@@ -750,10 +755,8 @@ if { $::env(CTS_REPAIR_SETUP) } {
 port_feed_rounds {3 4}
 check_domains
 # Cells already placed stay where they are through the hold repair's
-# legalization, so that only its new buffers move: on a trial tree (cts-12)
-# the legalization after 1,661 hold buffers moved the clock tree's leaves,
-# and 11 port registers that the step above had left within 30 ps lay up to
-# 60.8 ps from the mean.
+# legalization, so that only its new buffers move and the tree that the
+# port step has balanced keeps its leaves where they were.
 set before_hold [llength [$block getInsts]]
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" } {
