@@ -79,6 +79,7 @@ top grt-9       global route, hold  -142.8   -1.95e4     -7.5     0           n/
 top place-44    placement, repair   -2.7     -9.6        n/a      n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional, slice drt-22 views)
 top cts-13      tree, repair        -118.2   -9.71e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional worst -88.9)
 top grt-10      global route, hold  -165.6   -3.38e4     +10.0    0           n/a     n/a          rseq_top/cts_root_gate.rst (on cts-13)
+top cts-14      tree, repair        -118.0   -5.10e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (long wires buffered, functional worst -75.5)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

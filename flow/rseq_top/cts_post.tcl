@@ -746,7 +746,15 @@ check_domains
 # Setup first, then hold, so that hold repair sees the final setup slack.
 estimate_parasitics -placement
 if { $::env(CTS_REPAIR_SETUP) } {
-  repair_timing_helper -setup
+  # Repeaters on long wires first, and no buffer removal in the repair, as
+  # in placement's repair (place_repair.tcl): on cts-13 the repair took 127
+  # buffers out, and the worst functional path then ran from
+  # u_slice0/miss_tag[9] through one buffer and 354 ps of bare wire across
+  # about 350 um of spine.
+  repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) -verbose
+  detailed_placement
+  estimate_parasitics -placement
+  repair_timing_helper -setup -skip_buffer_removal
 }
 # The port registers once more, after the setup repair and ahead of the hold
 # repair: on cts-10 a probe on the written database found 122 port

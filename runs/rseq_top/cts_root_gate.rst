@@ -1,7 +1,7 @@
 Top: the spine's root gate on the clock tree, port registers and clock slew
 ===========================================================================
 
-Runs place-42 to place-44, cts-9 to cts-13, grt-9 and grt-10 of the top, on the 59 um
+Runs place-42 to place-44, cts-9 to cts-14, grt-9 and grt-10 of the top, on the 59 um
 floorplan with this round's RTL (the spine's root gate ``u_top_gate``).
 place-42 and cts-9 used the slice's drt-20 views, place-43 and the tree runs
 after it the slice's drt-21 views, place-44, cts-13 and grt-10 the signed-off
@@ -138,6 +138,18 @@ wires and +10.0 ps after its repair, setup -165.6 ps (TNS -33.8 ns), 47 ps
 worse than at the tree. M5 and M7 are nearly empty while the long spine
 wires that miss setup run on the lower layers; the detailed route was not
 started.
+
+cts-14 is cts-13's tree step again with repeaters on wires over 100 um
+(``repair_design -max_wire_length``, 481 buffers in 470 nets) ahead of the
+setup repair, and no buffer removal in that repair (cts-13's had taken 127
+buffers out). After the repairs setup read -118.0 ps, TNS -5.1 ns (-9.7 ns
+on cts-13), hold +10.0 ps; the shift paths still lead, and the worst
+functional endpoints (probe on its database) are a unit gate's enable
+(-75.5 ps), the victim register file's write data (-65.5 ps) and the
+merge's ``direct`` registers (-63.7 ps); ``u_merge.miss_request_tag[9]``
+(-88.9 ps on cts-13) is off the list of the 25 worst. The port registers
+came out as on cts-13 (67 of 733 over 45.5 ps, worst 95.5 ps). It was not
+routed.
 
 The power estimate on cts-13 with the routed slice (``scripts/power_ratios.py
 --no-parasitics``, TT): full load 28.477 mW, idle 2.177 mW (7.64%), one

@@ -51,7 +51,7 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13), global route -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
 | Slice, routed | timing met at SS and FF | drt-22 (this round's RTL): setup +1.0 ps at SS, hold +4.2 ps in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-21 +12.6 ps and +3.6 ps; on the frozen RTL drt-18 +3.9 ps and +5.7 ps | drt-22, drt-21, drt-18 ([record](runs/rseq_slice/runs.rst)) |
 | Top clock tree | balanced to the slices' views | cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS); the top's flops spread 204.4 ps; 67 of 733 port registers more than 45.5 ps from the mean, worst 95.9 ps (open); setup -118.2 ps after repair, hold +10.0 ps; cts-6 on the old floorplan: 195.5 ps spread | cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
