@@ -80,6 +80,8 @@ top place-44    placement, repair   -2.7     -9.6        n/a      n/a         n/
 top cts-13      tree, repair        -118.2   -9.71e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (functional worst -88.9)
 top grt-10      global route, hold  -165.6   -3.38e4     +10.0    0           n/a     n/a          rseq_top/cts_root_gate.rst (on cts-13)
 top cts-14      tree, repair        -118.0   -5.10e3     +10.0    n/a         n/a     n/a          rseq_top/cts_root_gate.rst (long wires buffered, functional worst -75.5)
+top cts-15      tree, repair        -79.3    -3.17e3     +10.0    n/a         n/a     n/a          rseq_top/cts_lockup.rst (lockup latches on slice clocks, probe -74.7)
+top grt-11      global route, hold  -111.1   -1.38e4     +10.0    0           n/a     n/a          rseq_top/cts_lockup.rst (on cts-15)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -409,6 +409,37 @@ foreach entry $::slice_clock_pins {
   $iterm connect $driver
   dict set slices $inst_name $iterm
 }
+
+# Lockup latches on their slice's clock
+# One buffer beside a slice's latches, on the net of the slice's clock pin,
+# so that the latches follow the slice's delay stages.
+set lockup_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach name [dict keys $slices] {
+  set latches {}
+  set x 0
+  set y 0
+  foreach entry $::lockup_clock_pins {
+    if { [lindex $entry 1] ne $name } {
+      continue
+    }
+    set latch [$block findInst [lindex $entry 0]]
+    lassign [$latch getLocation] latch_x latch_y
+    incr x $latch_x
+    incr y $latch_y
+    lappend latches [$latch findITerm CLK]
+  }
+  if { ![llength $latches] } {
+    continue
+  }
+  set count [llength $latches]
+  set buffer [create_buffer ${name}_lockup_clock $lockup_master \
+    [expr { $x / $count }] [expr { $y / $count - $row_height }]]
+  [$buffer findITerm A] connect [[dict get $slices $name] getNet]
+  foreach iterm $latches {
+    $iterm connect [[$buffer findITerm Y] getNet]
+  }
+  utl::info FLW 1003 "$count lockup latches on the clock of $name"
+}
 estimate_parasitics -placement
 
 proc slice_flops { iterm corner } {
@@ -596,6 +627,16 @@ clock_balance_leaf_slew [dict create \
   ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
   ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L] $::env(CLOCK_SLEW_TARGET)
 detailed_placement
+
+# Register files again, after the slew step
+# The stronger cells move the arrivals below them: on cts-14 the feed of
+# u_victims.g_low[1] ended 71 ps ahead of its target (6.6 ps at its feed),
+# and its write data missed setup by 65.5 ps. The feeds therefore join their
+# nets again against the mean as it now stands.
+set mean [register_mean $corner]
+dict for {net_name feeds} $regfile_groups {
+  place_feeds $feeds [domain_nets $net_name $skip] regfile_target $corner
+}
 
 # Port registers to the mean
 # Port budgets count from the mean register arrival, and sign-off wants

@@ -56,6 +56,30 @@ if { [llength $::slice_clock_pins] != 4 } {
 utl::info FLW 962 "[llength $::regfile_clock_pins] register file and\
   [llength $::slice_clock_pins] slice clock pins left out of the tree build"
 
+# Lockup latches ahead of the slices' scan inputs, off the tree
+# On cts-14 the tree builder hung these latches on the top's register tree,
+# about 830 ps in at SS, so the half cycle from a latch to the next slice's
+# scan_in (timed in functional mode too, since the slice's view has no
+# condition on its scan_in arcs) missed setup by up to 118 ps. cts_post.tcl
+# hangs each slice's latches on that slice's own clock pin, where they open
+# half a cycle after the slice's flops and close as they do.
+set ::lockup_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![regexp {^(u_slice\d+)_lockup_\d+$} [$inst getName] -> slice_name] } {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  if { [$iterm getNet] eq "NULL" } {
+    utl::error FLW 1001 "lockup latch [$inst getName] has no clock"
+  }
+  $iterm disconnect
+  lappend ::lockup_clock_pins [list [$inst getName] $slice_name]
+}
+if { [llength $::lockup_clock_pins] != 24 } {
+  utl::error FLW 1002 "expected 24 lockup latches ahead of slice scan inputs,\
+    found [llength $::lockup_clock_pins]"
+}
+
 # The spine's root gate, split by place
 # u_top_gate gates the whole spine, so the tree builder hangs it near the
 # port and builds the spine's tree below it: on cts-8 its clock pin was at
