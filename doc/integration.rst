@@ -255,7 +255,9 @@ in turn and then through a share of the top's ``core_clk`` flops, from under
 slice 3 back west to ``scan_out[k]``. Where it leaves a slice, including
 slice 3, it passes a lockup latch (``DLLx1_ASAP7_75t_L``) that is open while
 ``core_clk`` is low, because the next flops hang on another branch of the
-clock tree. Chain 8 holds the ``reg_clk`` flops alone. No chain ends on the
+clock tree. Every latch is clocked from the clock pin of the slice
+whose ``scan_in`` or ``scan_out`` it stands at, so it opens half a cycle
+after that slice's flops and closes with them. Chain 8 holds the ``reg_clk`` flops alone. No chain ends on the
 first stage of a synchronizer.
 
 .. list-table:: Chains (top placement run place-37, slice drt-18)

@@ -650,7 +650,9 @@ from the port. No chain ends on the first stage of a synchronizer. Where a
 chain leaves a slice, it passes a lockup latch (``DLLx1``) that is open while
 ``core_clk`` is low, because the next slice or the top's flops sit on
 another branch of the clock tree. The latch holds the bit for half a cycle
-and so covers the skew between the branches. The scan
+and so covers the skew between the branches. Each latch is clocked from the clock
+pin of the slice at whose scan pin it stands, where it sees that slice's
+own latency. The scan
 ports stand in the RTL with their outputs tied low and are listed as inserted
 in the sign-off configuration.
 

@@ -411,28 +411,29 @@ foreach entry $::slice_clock_pins {
 }
 
 # Lockup latches on their slice's clock
-# One buffer beside a slice's latches, on the net of the slice's clock pin,
-# so that the latches follow the slice's delay stages.
+# One buffer beside each group of latches (ahead of a slice's scan_in, or
+# after its scan_out), on the net of the slice's clock pin, so that the
+# latches follow the slice's delay stages.
 set lockup_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-foreach name [dict keys $slices] {
-  set latches {}
+set lockup_groups {}
+foreach entry $::lockup_clock_pins {
+  dict lappend lockup_groups [lindex $entry 1] [lindex $entry 0]
+}
+dict for {group names} $lockup_groups {
+  lassign $group name kind
   set x 0
   set y 0
-  foreach entry $::lockup_clock_pins {
-    if { [lindex $entry 1] ne $name } {
-      continue
-    }
-    set latch [$block findInst [lindex $entry 0]]
+  set latches {}
+  foreach latch_name $names {
+    set latch [$block findInst $latch_name]
     lassign [$latch getLocation] latch_x latch_y
     incr x $latch_x
     incr y $latch_y
     lappend latches [$latch findITerm CLK]
   }
-  if { ![llength $latches] } {
-    continue
-  }
   set count [llength $latches]
-  set buffer [create_buffer ${name}_lockup_clock $lockup_master \
+  set suffix [expr { $kind eq "out" ? "lockup_out_clock" : "lockup_clock" }]
+  set buffer [create_buffer ${name}_$suffix $lockup_master \
     [expr { $x / $count }] [expr { $y / $count - $row_height }]]
   [$buffer findITerm A] connect [[dict get $slices $name] getNet]
   foreach iterm $latches {
@@ -632,10 +633,16 @@ detailed_placement
 # The stronger cells move the arrivals below them: on cts-14 the feed of
 # u_victims.g_low[1] ended 71 ps ahead of its target (6.6 ps at its feed),
 # and its write data missed setup by 65.5 ps. The feeds therefore join their
-# nets again against the mean as it now stands.
+# nets again against the mean as it now stands. The feeds' own nets are now
+# part of the tree and are never taken (a trial of cts-16 joined a feed to
+# a net below it and left a register file without a clock).
 set mean [register_mean $corner]
+set refeed_skip $skip
+foreach feed $regfile_feeds {
+  lappend refeed_skip [[[[lindex $feed 0] findITerm Y] getNet] getName]
+}
 dict for {net_name feeds} $regfile_groups {
-  place_feeds $feeds [domain_nets $net_name $skip] regfile_target $corner
+  place_feeds $feeds [domain_nets $net_name $refeed_skip] regfile_target $corner
 }
 
 # Port registers to the mean
@@ -792,7 +799,14 @@ if { $::env(CTS_REPAIR_SETUP) } {
   # buffers out, and the worst functional path then ran from
   # u_slice0/miss_tag[9] through one buffer and 354 ps of bare wire across
   # about 350 um of spine.
+  # repair_design passes over a net held constant by case analysis, so
+  # test_mode's net, which the root gate's copies made longer, reached the
+  # sign-off of drt-6 with 29.4 ns of slew at its clock-gate test enables.
+  # On cts-15's database the repair without the case put 24 buffers on it
+  # and left no slew over the limit. The case is lifted for the repair alone.
+  unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) -verbose
+  set_case_analysis 0 [get_ports test_mode]
   detailed_placement
   estimate_parasitics -placement
   repair_timing_helper -setup -skip_buffer_removal

@@ -56,16 +56,18 @@ if { [llength $::slice_clock_pins] != 4 } {
 utl::info FLW 962 "[llength $::regfile_clock_pins] register file and\
   [llength $::slice_clock_pins] slice clock pins left out of the tree build"
 
-# Lockup latches ahead of the slices' scan inputs, off the tree
+# Lockup latches between slices and after the last slice, off the tree
 # On cts-14 the tree builder hung these latches on the top's register tree,
 # about 830 ps in at SS, so the half cycle from a latch to the next slice's
 # scan_in (timed in functional mode too, since the slice's view has no
-# condition on its scan_in arcs) missed setup by up to 118 ps. cts_post.tcl
-# hangs each slice's latches on that slice's own clock pin, where they open
-# half a cycle after the slice's flops and close as they do.
+# condition on its scan_in arcs) missed setup by up to 118 ps, and on
+# cts-15 the half cycle from a latch after slice 3 to the top's first flop
+# of a chain by 74.7 ps. cts_post.tcl hangs the latches at a slice's scan
+# pins on that slice's own clock pin, where they open half a cycle after the
+# slice's flops and close as they do.
 set ::lockup_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if { ![regexp {^(u_slice\d+)_lockup_\d+$} [$inst getName] -> slice_name] } {
+  if { ![regexp {^(u_slice\d+)_lockup_(out_)?\d+$} [$inst getName] -> slice_name kind] } {
     continue
   }
   set iterm [$inst findITerm CLK]
@@ -73,10 +75,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     utl::error FLW 1001 "lockup latch [$inst getName] has no clock"
   }
   $iterm disconnect
-  lappend ::lockup_clock_pins [list [$inst getName] $slice_name]
+  lappend ::lockup_clock_pins [list [$inst getName] "$slice_name [string trim $kind _]"]
 }
-if { [llength $::lockup_clock_pins] != 24 } {
-  utl::error FLW 1002 "expected 24 lockup latches ahead of slice scan inputs,\
+if { [llength $::lockup_clock_pins] != 32 } {
+  utl::error FLW 1002 "expected 32 lockup latches at slice scan pins,\
     found [llength $::lockup_clock_pins]"
 }
 

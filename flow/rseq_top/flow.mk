@@ -37,10 +37,16 @@ $(TOP_SYNTH_NETLIST): $(call stamp,top_synth,$(TOP_RTL) $(TOP_CONFIG) flow/commo
 	$(TOP_ORFS) run-yosys RUN_YOSYS_ARGS='-c $(CURDIR)/flow/common/module_cells.tcl' \
 	  > $(TOP_WORK)/module_cells.log
 
-# A change of constraints alone starts again from the netlist.
+# A change of constraints alone starts again from the netlist, and so does
+# a change of the slice's abstract, which the database keeps from here on:
+# the top's drt-6 was placed on an abstract whose obstructions ended 0.37 um
+# below the slice's top edge, written again before the slice's sign-off,
+# and the sign-off's macro check failed on the difference.
+TOP_SLICE_LEF = $(if $(SLICE_VIEW_DIR),$(SLICE_VIEW_DIR),$(SLICE_RESULTS))/rseq_slice.lef
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SYNTH_NETLIST) $(TOP_WORK)/rseq_top_flow.sdc \
     $(call stamp,top_scan_swap,flow/common/scan_swap.tcl flow/rseq_top/scan_swap.tcl \
-    flow/rseq_top/synth_constraints.tcl)
+    flow/rseq_top/synth_constraints.tcl) \
+    $(if $(wildcard $(TOP_SLICE_LEF)),$(call stamp,top_slice_abstract,$(TOP_SLICE_LEF)))
 	cp $(TOP_WORK)/rseq_top_flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	$(TOP_ORFS) do-1_synth
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_top/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap

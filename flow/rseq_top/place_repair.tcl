@@ -53,7 +53,12 @@ foreach port_name {scan_en test_mode} {
 # the repair sized and rebuffered only the worst paths, and left single
 # buffers driving 300 um of spine on place-30.
 set before_cells [llength [$block getInsts]]
+# The buffer alone does not do it: repair_design passes over a net held
+# constant by case analysis (test_mode's net reached drt-6's sign-off with
+# 29.4 ns of slew), so the case is lifted for the repair.
+unset_case_analysis [get_ports test_mode]
 repair_design -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH) -verbose
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 944 "[expr {[llength [$block getInsts]] - $before_cells}] cells added for wires over\

@@ -1,7 +1,7 @@
 Top: lockup latches on their slice's clock, register files fed again after the slew step
 =========================================================================================
 
-Runs cts-15 and grt-11 of the top, on place-44 (59 um spine, the signed-off
+Runs cts-15, grt-11 and cts-16 of the top, on place-44 (59 um spine, the signed-off
 slice's drt-22 views), with the flow of cts-14 and two changes to the tree
 step. The flow's own figures are at SS with scan_en left free (the flow's
 constraints). The probe figures read the tree's database with the
@@ -89,3 +89,59 @@ The probe's worst functional endpoints on cts-15, by kind:
 
 The hold figure of the probe (-13.65 ps) was not read further. The port
 registers' spread did not improve (74 over 45.5 ps against 67).
+
+Latches after slice 3 (cts-16)
+------------------------------
+
+The probe's worst path on cts-15 started at a latch after slice 3::
+
+    Startpoint: u_slice3_lockup_out_7 (negative level-sensitive latch clocked by core_clk)
+    Endpoint: u_dispatch.lookup_ack_interval[26]$_DFFE_PP_ (SI)
+     1300.79  u_slice3_lockup_out_7/CLK (DLLx3_ASAP7_75t_L)
+     1498.20  data arrival time
+     1423.49  data required time
+      -74.70  slack (VIOLATED)
+
+These eight latches were still on the register tree, 846 ps in, while the
+flop they feed is clocked at 531 ps. cts-16 hangs them, like the others,
+on a ``BUFx4`` from the net of slice 3's clock pin (32 latches in four
+groups). Data from slice 3 then passes the latch while it is open, and
+the half cycle from its opening edge to the top's flop has about 480 ps
+to spare at SS. Worked out from the arrivals of cts-15's paths, the hold
+check from the latch to that flop should keep about 50 ps at SS; it was
+not read on cts-16.
+
+A first run of cts-16 stopped in the second placement of the register
+file feeds, which took the feeds' own nets as candidates (they are on
+the tree after the first placement): one feed joined a net below itself
+and left its register file without a clock. The second placement now
+skips the feeds' nets; cts-15 had not chosen such a net.
+
+================================  ===========  ===========
+figure                            cts-15       cts-16
+================================  ===========  ===========
+flow: setup after repair (ps)     -79.3        -79.6
+flow: setup TNS (ns)              -3.17        -7.92
+port registers over 45.5 ps       74 of 733    74 of 733
+probe: functional setup (ps)      -74.70       -61.15
+probe: functional TNS (ns)        -2.20        -3.93
+================================  ===========  ===========
+
+The scan hop is gone from the list, and the worst functional path is now
+the merge's ``direct[1]`` from slice 0's ``resp_id`` (-61.2 ps). The TNS
+rose in both views although no endpoint of the change is among the
+failing ones; the tree builder built a different tree without the eight
+latches, and where the extra TNS lies was not read. cts-16 was not
+routed.
+
+test_mode's slew
+----------------
+
+drt-6 reached sign-off with 29.4 ns of slew on test_mode's net at the
+clock gates' test enables (842 pins over the limit at SS). A probe on
+cts-15's database ran ``repair_design`` twice: with test_mode under case
+analysis (as the flow's constraints have it) it left the net as it was;
+with the case lifted it put 24 buffers on two nets and no slew stayed
+over the limit. The placement's repair (``place_repair.tcl``) and the
+tree step's (``cts_post.tcl``) now lift the case for ``repair_design``
+alone. This change has not yet been run in a placement or a tree step.
