@@ -83,6 +83,7 @@ top cts-14      tree, repair        -118.0   -5.10e3     +10.0    n/a         n/
 top cts-15      tree, repair        -79.3    -3.17e3     +10.0    n/a         n/a     n/a          rseq_top/cts_lockup.rst (lockup latches on slice clocks, probe -74.7)
 top grt-11      global route, hold  -111.1   -1.38e4     +10.0    0           n/a     n/a          rseq_top/cts_lockup.rst (on cts-15)
 top cts-16      tree, repair        -79.6    -7.92e3     +10.0    n/a         n/a     n/a          rseq_top/cts_lockup.rst (latches after slice 3 too, probe -61.2, not routed)
+top drt-6       final, 2 passes     -156.9   -5.91e4     -30.5    0           26,606  70%          rseq_top/route_drt6.rst (on cts-15 and grt-11; sign-off FAIL, 20 passed)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

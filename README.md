@@ -20,8 +20,8 @@ corner is the placement blockage that keeps the router room there.
 
 ![Routed top: four slices in a row over the spine](runs/rseq_top_route.png)
 
-The second picture is the top's final database after one detailed-route
-pass (drt-5 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
+The second picture is the top's final database after two detailed-route
+passes (drt-6 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
 slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
@@ -33,12 +33,14 @@ assertions that wait for the reset), rebuilt the slice on the outline fixed
 at freeze, and gave the top a new floorplan with a 59 um spine derived from
 measured wire demand. The slice rebuilt with that RTL signs off: drt-22's
 whole run is SIGNOFF PASS (setup +1.0 ps, hold +4.2 ps). The top, built on
-drt-22's views, has been placed (place-44, -2.7 ps after placement's
-repair), given its clock tree (cts-13, with the root gate copied along the
-spine; setup -118.2 ps after repair, the worst functional path -88.9 ps)
-and globally routed without overflow (grt-10, setup -165.6 ps); it has not
-been routed in detail on the new floorplan, and its only routed database is
-still drt-5 of the top (from place-27).
+drt-22's views, has been routed once on the new floorplan (drt-6: place-44,
+the tree of cts-15, grt-11, two detailed-route passes that left 26,606
+violations). Its whole sign-off run is SIGNOFF FAIL with 20 checks passed
+(setup -156.9 ps, hold -30.5 ps, the router's violations, test_mode's
+unrepaired net, port skew, IR on VSS, a reset crossing and a stale slice
+abstract). The flow has changed since drt-6 (cts-16's lockup latches,
+test_mode's repair, the abstract's dependency), and those changes have not
+been routed.
 Every miss stands in `signoff/pending`.
 
 ## Targets and results
@@ -51,30 +53,30 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: routed (drt-6) the sign-off's setup -156.9 ps at SS, TNS -58.75 ns, hold -30.5 ps at FF (open); placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns; lockup latches on the slices' clocks, cts-15: -79.3 ps, probe -74.7 ps; cts-16: probe -61.2 ps, not routed), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | drt-6 ([record](runs/rseq_top/route_drt6.rst)); cts-15, cts-16 ([record](runs/rseq_top/cts_lockup.rst)); place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
 | Slice, routed | timing met at SS and FF | drt-22 (this round's RTL): setup +1.0 ps at SS, hold +4.2 ps in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-21 +12.6 ps and +3.6 ps; on the frozen RTL drt-18 +3.9 ps and +5.7 ps | drt-22, drt-21, drt-18 ([record](runs/rseq_slice/runs.rst)) |
-| Top clock tree | balanced to the slices' views | cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS); the top's flops spread 204.4 ps; 67 of 733 port registers more than 45.5 ps from the mean, worst 95.9 ps (open); setup -118.2 ps after repair, hold +10.0 ps; cts-6 on the old floorplan: 195.5 ps spread | cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Top global route | no overflow | grt-10 on the 59 um spine: no overflow on any layer (M2 30.0%, M4 27.6%, M6 19.6% of the adjusted tracks used), hold +10.0 ps after its repair, setup -165.6 ps (open); on the 45 um spine grt-8 left 40 overflows | grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Top detailed route | no violations | 75,546 violations after one pass on 12 threads (2 h 11 min, 29.3 GB); no later pass or reroute (open) | drt-5 of the top ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top clock tree | balanced to the slices' views | drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top global route | no overflow | grt-11 (on cts-15): no overflow on any layer (M2 30.3%, M4 27.5%, M6 19.4% of the adjusted tracks used), hold +10.0 ps after its repair, setup -111.1 ps (open); grt-10 (on cts-13) -165.6 ps; on the 45 um spine grt-8 left 40 overflows | grt-11 ([record](runs/rseq_top/cts_lockup.rst)), grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top detailed route | no violations | drt-6 on the 59 um spine: 74,688 violations after the first pass and 26,606 after the second, on 12 threads (1 h 33 min, 37.2 GB); no later pass or reroute (open); drt-5 on the 45 um spine: 75,546 after one pass (2 h 11 min) | drt-6 ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 56.19% routed, fill and decap left out (54.87% placed, before the tree and repairs) | drt-13, `make check-outline` |
-| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-13, `make check-outline` |
-| Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-5 of the top, `make check-outline` |
-| SLVT cells per level | at most 28% | slice 9.30%, top 0% on the final netlists | drt-12, drt-5 of the top, `make check-vt_share` |
-| Flops behind clock gates | at least 90% | 97.74% of the unit (top 9,808 of 10,667, each slice 6,825 of 6,825) on the final netlists | drt-12, drt-5 of the top, `make check-gated_flops` |
-| Idle power | at most 15% of full load | 12.16% on the routed netlists with their SPEF (an earlier estimate without parasitics gave 6.34%) | `make check-power_ratios` on drt-5 of the top with drt-12 slices ([record](runs/power_by_unit.rst)) |
-| One header per four cycles | at most 40% of full load | 46.17% on the routed netlists of the frozen RTL (open); this round's RTL, estimate on the top after its tree (cts-13) with the routed slice (drt-22), no parasitics: 42.85%, idle 7.64% (open); without the top's tree the slice change had taken the same kind of estimate from 44.78% to 36.74% | as above; cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); the earlier estimate in [the record of RTL changes](runs/rtl_freeze.rst) |
-| Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF: func setup -356.3 ps at SS, hold -99.0 ps at FF, shift hold -82.1 ps at FF (open) | `make check-flat_timing` on drt-5 of the top with drt-12 slices |
-| Static IR drop | 0.6% slice, 1.8% top at full load | slice VSS 0.555% (3.89 mV), VDD 0.445% at sign-off (drt-13; drt-12 the same to 0.001%); top VDD 2.38%, VSS 2.29% at a victim register file (open); sums per rail 2.829% and 2.841% against 2.4% (open) | drt-13 sign-off, drt-5 sign-off of the top ([record](runs/rseq_top/signoff_drt5.rst)), `make check-ir_drop` |
+| Slice utilization | 56% | 56.88% routed, fill and decap left out (drt-22; drt-13: 56.19%) | drt-22, `make check-outline` |
+| Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-22, `make check-outline` |
+| Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-6 of the top, `make check-outline` |
+| SLVT cells per level | at most 28% | slice 7.81% (drt-22), top 0% (drt-6) on the final netlists | `make check-vt_share` |
+| Flops behind clock gates | at least 90% | 99.92% of the unit (top 10,804 of 10,836, each slice 6,828 of 6,828) on the final netlists | drt-22, drt-6 of the top, `make check-gated_flops` |
+| Idle power | at most 15% of full load | 7.35% on the routed netlists of this round's RTL with their SPEF (met); 12.16% on those of the frozen RTL | `make check-power_ratios` on drt-6 of the top with the slice's drt-22 ([record](runs/rseq_top/route_drt6.rst)); on drt-5 with drt-12 ([record](runs/power_by_unit.rst)) |
+| One header per four cycles | at most 40% of full load | 40.84% on the routed netlists of this round's RTL with their SPEF (open); 46.17% on those of the frozen RTL; the estimate without parasitics on cts-13 with drt-22 had given 42.85% | `make check-power_ratios` on drt-6 with drt-22 ([record](runs/rseq_top/route_drt6.rst)); cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); [the record of RTL changes](runs/rtl_freeze.rst) |
+| Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF (drt-6 with drt-22): func setup -169.2 ps at SS, hold -3.2 ps at SS and -30.5 ps at FF, shift hold -27.9 ps at FF (open); drt-5 with drt-12: -356.3 ps, -99.0 ps, -82.1 ps | `make check-flat_timing` ([record](runs/rseq_top/route_drt6.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-22 (this round's RTL): SIGNOFF PASS, 28 checks passed (setup +1.0 ps, hold +4.2 ps, port skew 28.7 ps at SS); drt-21: FAIL, port skew 60.0 ps; drt-20: FAIL, slack -4.9 ps; drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-5 (ended): FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-22, drt-21, drt-20, drt-19, drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-5 of the top ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-22 (this round's RTL): SIGNOFF PASS, 28 checks passed (setup +1.0 ps, hold +4.2 ps, port skew 28.7 ps at SS); drt-21: FAIL, port skew 60.0 ps; drt-20: FAIL, slack -4.9 ps; drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-6: FAIL, 20 passed, failed slack (setup -156.9 ps, hold -30.5 ps), electrical (test_mode's net, 30.3 ns), clocks (port skew 95.0 ps, clock-pin slew 177.9 ps), routing, DRC, LVS (689 shorts), IR (VSS 1.868%), crossings (core_rst_n into u_fetch.fetch_started) and macros (an older slice abstract) (open); drt-5: FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-22, drt-21, drt-20, drt-19, drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-6 of the top ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
@@ -137,10 +139,9 @@ models need rumur (Debian package `rumur`), outside CI.
 | `make signoff` | the whole sign-off from a clean checkout, outside CI (below) |
 | `scripts/test_checks.sh` | shows each of the project's own checks failing on its bad input |
 
-`runs/signoff.csv` holds the sign-off's main figures of the slice, written by
-`signoff run --record` (the last is the whole run on the slice's drt-18) and
-never edited by hand. The top has no row yet: its whole run on drt-5 was
-made without `--record`.
+`runs/signoff.csv` holds the sign-off's main figures of each level, written
+by `signoff run --record` (the last are the whole runs on the slice's drt-22
+and the top's drt-6) and never edited by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
