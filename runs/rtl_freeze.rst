@@ -286,3 +286,18 @@ are not the routed ones. Taken off the routed netlists' figures (full load
 49.63, quarter load 22.91 and idle 6.03 mW, top drt-5 with slices drt-12),
 the same savings would give about 42% at quarter load and 14% idle, so the
 slice change alone does not meet the 40%.
+
+Closure round: the reset at the AXI read port
+---------------------------------------------
+
+* ``context_fetch``: ``fetch_started`` counts the AR handshake from
+  ``ar_valid_q`` and ``axi_arready`` instead of from the port's
+  ``axi_arvalid``. Reason: ``axi_arvalid`` is ``ar_valid_q`` gated by the
+  port reset, so the unsynchronized ``core_rst_n`` reached the count's flop
+  and the top's whole sign-off run on drt-6 failed ``crossings`` there. The
+  two forms differ only between the port reset and the synchronized reset
+  two to three cycles later, which clears the count and every read in
+  flight. The top's bench passes with the change (bench, coverage and
+  mutants in one run, with the same two survivors as before, and the same
+  figures at seed 1, full-load rate 98.34%). The crossing check itself needs
+  a netlist, so it is judged at the next top build's sign-off.

@@ -270,12 +270,16 @@ module context_fetch
   assign axi_arvalid = ar_valid_q && port_rst_n;
 
   // The AR handshake is registered before it is counted, and so is each R
-  // beat (below), so that no AXI input reaches further than one flop
+  // beat (below), so that no AXI input reaches further than one flop.
+  // The count takes ar_valid_q rather than the port's valid, because the
+  // port reset would otherwise reach this flop without its synchronizer.
+  // The two differ only in the cycles between the port reset and the
+  // synchronized one, which clears the count.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_started <= 1'b0;
     end else begin
-      fetch_started <= axi_arvalid && axi_arready;
+      fetch_started <= ar_valid_q && axi_arready;
     end
   end
 
