@@ -1,8 +1,8 @@
 # Top global route
 # The platform's step stops when its incremental route after power recovery
 # still finds overflow, even when the first route was allowed to end with
-# some. The top's global route ends with overflow on purpose (route.mk), so
-# the step is written out here: pin access, global route, hold repair on
+# some. The top's global route may end with overflow (route.mk), so the step
+# is written out here: pin access, global route, setup and hold repair on
 # its wires, guides.
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -19,34 +19,68 @@ set_placement_padding -global \
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Hold repair on the global route's wires
-# Hold met the tree step's margin at the tree and missed by about 60 ps on
-# the global route's wires (grt-5, grt-6). Setup repair still waits on the
-# RTL (cts.mk), so hold alone is repaired here, with only new and resized
-# cells moving.
+# Setup and hold repair on the global route's wires
+# Setup fell from -79.3 ps at the tree (cts-15) to -111.1 ps on grt-11's
+# wires and to -156.9 ps after detailed routing (drt-6), so setup is
+# repaired here as well, ahead of hold. The clock tree's buffers and gates
+# stay where they are, so that the tree that the port step balanced keeps
+# its shape. Flops are left free, because the repair resizes some of them
+# and a locked flop that grew cannot be legalized (grt-12's first run
+# stopped on 23 overlaps).
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
 report_worst_slack -min
 report_tns -min
 
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
+proc lock_cells { block clock_only } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    set keep [expr { !$clock_only }]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        set keep 1
+      }
+    }
+    if { $keep } {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+proc unlock_cells { block } {
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] eq "LOCKED" } {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 
+lock_cells $block 1
+repair_timing_helper -setup -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_setup.rpt
+check_placement -verbose
+unlock_cells $block
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_setup.odb
+
+# Hold repair with only new and resized cells moving
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+lock_cells $block 0
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 check_placement -verbose
-
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells $block
 
 estimate_parasitics -global_routing
 report_worst_slack -min

@@ -10,17 +10,20 @@ set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 
 # Routing capacity
-# The cells' pins are reached on M2 and M3, which keep the platform's 25%.
-# Across the spine between slices 1 and 2 the placed design needs about 74%
-# of the raw M4 tracks. A gcell holds about eleven M4 tracks, and the router
-# rounds each edge's adjusted capacity down, so 10% on M4 cost two tracks in
-# eleven; at the mouth of the channel between slices 1 and 2 that was the
-# spine's whole shortfall (five-round trials in the run record of the
-# channel mouth: 92 overflows with M4 at 0.10 and M5 at 0.15, 6 with both
-# at 0). M4 and M5 therefore keep all their tracks.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0
-set_global_routing_layer_adjustment M5 0
+# drt-6 left 26,606 violations, 14,585 of them in the 80 um of spine around
+# the gap between slices 1 and 2 (x 390 to 470 um), on M2, M3 and M4 alike
+# (end-of-line keep-outs, spacings and shorts), while M5 carried 6.9% of its
+# tracks and M7 4.1%. M4 and M5 had kept all their tracks to clear the
+# channel mouth between slices 1 and 2, so the global route could fill the
+# spine's M4 to the last track. With M2 at 0.35, M3 at 0.30, M4 at 0.10 and
+# M5 at 0.05, cts-15's tree routes globally with 10 overflows and 34% more
+# wire on M5 to M7. A cut on the hotspot alone (M2 and M3 at 0.35, M4 at
+# 0.15) still had overflow after about 30 rounds and was stopped, so the
+# demand there comes with the placement and the capacities alone do not
+# move it.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
