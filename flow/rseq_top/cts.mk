@@ -50,6 +50,12 @@ export PORT_FEED_BIN ?= 20
 # Clock-pin slew target (ps, SS, placement estimate), as the slice's
 export CLOCK_SLEW_TARGET ?= 45
 
+# Clock sinks farther than FAR_SINK_REACH (um) from the driver of a net
+# whose worst sink is over CLOCK_SLEW_TARGET get a buffer, one for the far
+# sinks within FAR_SINK_BIN (um) of each other (clock_far_sinks.tcl)
+export FAR_SINK_REACH ?= 50
+export FAR_SINK_BIN ?= 30
+
 # Reach (um) of a feed's wire to the tree net it joins (cts_post.tcl)
 export FEED_REACH ?= 100
 

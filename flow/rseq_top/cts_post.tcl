@@ -629,6 +629,15 @@ clock_balance_leaf_slew [dict create \
   ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L] $::env(CLOCK_SLEW_TARGET)
 detailed_placement
 
+# Far sinks: the sinks that a stronger master cannot reach in time get a
+# buffer near them (clock_far_sinks.tcl), before the register files and the
+# port registers are balanced again
+source $::env(RSEQ_ROOT)/flow/rseq_top/clock_far_sinks.tcl
+clock_far_sinks $skip $buffer_master $::env(FAR_SINK_REACH) $::env(FAR_SINK_BIN) \
+  $::env(CLOCK_SLEW_TARGET)
+detailed_placement
+estimate_parasitics -placement
+
 # Register files again, after the slew step
 # The stronger cells move the arrivals below them: on cts-14 the feed of
 # u_victims.g_low[1] ended 71 ps ahead of its target (6.6 ps at its feed),
@@ -848,6 +857,34 @@ foreach entry $port_arrivals {
 }
 utl::info FLW 981 [format "After the repairs: %d port registers, worst %.1f ps from the mean, %d more than 45.5 ps" \
   [llength $port_arrivals] [expr { $port_worst * 1e12 }] $port_over]
+
+# Clock-pin slew after the repairs, against the sign-off's 60 ps (read here
+# at SS with placement's estimate, where sign-off reads TT with SPEF)
+set slew_pins 0
+set slew_over 0
+set slew_worst 0.0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock] } {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if { [string match BUF* $master_name] } {
+      continue
+    }
+    set slew [get_property [sta_pin $iterm] slew_max]
+    incr slew_pins
+    if { $slew > 60.0 } {
+      incr slew_over
+    }
+    set slew_worst [expr { max($slew_worst, $slew) }]
+  }
+}
+utl::info FLW 957 [format "After the repairs: clock-pin slew worst %.1f ps at SS, %d of %d sink pins over 60 ps" \
+  $slew_worst $slew_over $slew_pins]
 
 # Clock report
 set report [open $::env(REPORTS_DIR)/4_cts_clock.txt w]

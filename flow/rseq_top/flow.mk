@@ -73,7 +73,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(call stamp,top_plac
 # Clock tree, register files on the register tree, slices balanced to their
 # views, timing repair at SS and FF
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(call stamp,top_cts,flow/rseq_top/cts.mk \
-    flow/rseq_top/cts_pre.tcl flow/rseq_top/cts_post.tcl flow/rseq_slice/wire_rc.tcl \
+    flow/rseq_top/cts_pre.tcl flow/rseq_top/cts_post.tcl flow/rseq_top/clock_far_sinks.tcl \
+    flow/rseq_slice/wire_rc.tcl \
     flow/rseq_slice/clock_procs.tcl) \
     $(TOP_WORK)/rseq_top_flow.sdc
 	$(TOP_ORFS) do-cts
