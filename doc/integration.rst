@@ -12,27 +12,29 @@ open is in *Rosarno-SEQ 1.0 release note*.
 Outline and pins
 ----------------
 
-The unit is 898.56 x 159.30 um (143,141 um2). Its four slices stand in a row
+The unit is 898.56 x 173.34 um (155,756 um2). Its four slices stand in a row
 along the north edge, above the spine that holds the top's own logic. The
-outline follows from the frozen slice outline of 217.19 x 109.89 um:
+outline follows from the frozen slice outline of 217.19 x 109.89 um and
+from the spine's height (*Rosarno-SEQ specification*, floorplan section):
 
 * Width: 3 um at each end, four slices and three 8 um channels give
   898.75 um, which the floorplan rounds to 898.56 um on the 0.54 um grid of
   ten placement sites.
-* Height: a 1.08 um core margin and the 45 um spine end at 46.17 um on the
-  0.27 um row grid. A 2 um halo, the slice and the north margin then give
-  159.14 um, rounded up to 159.30 um.
+* Height: the spine's 219 rows of 0.27 um end 59.13 um above the core's
+  south edge; a 2 um halo, the slice and the north margin then give the
+  die's 173.34 um.
 
-The slices sit at y = 48.17 um and x = 2.93, 228.10, 453.31 and 678.48 um,
-all in R0. The unit is larger than the specification's first estimate
-(about 830 x 150 um) because the frozen slice is 217.19 um wide rather than
-196 um. The outline changes only with the slice outline or the spine's
-height.
+The slices sit at y = 62.21 um and x = 2.93, 228.10, 453.31 and 678.48 um,
+all in R0 (the top's routed database, drt-7). The unit is larger than the
+specification's first estimate (about 830 x 150 um) because the frozen
+slice is 217.19 um wide rather than 196 um and the spine is 59 um tall
+rather than 45 um. The outline changes only with the slice outline or the
+spine's height.
 
 Signals use M1 to M7 inside the unit, and M8 and M9 carry only its supply
 over the whole outline, so no chip-level signal may cross the unit.
 
-.. list-table:: Pins (floorplan of the top's placement run place-37)
+.. list-table:: Pins (the top's routed database, drt-7)
    :header-rows: 1
    :widths: 12 8 40 40
 
@@ -53,11 +55,11 @@ over the whole outline, so no chip-level signal may cross the unit.
    * - East
      - M4
      - ``csr_*``, ``reg_clk``, ``reg_rst_n`` (85)
-     - y = 7.45 to 39.71 um
+     - y = 14.51 to 46.76 um
    * - West
      - M4
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (20)
-     - y = 19.93 to 27.23 um
+     - y = 26.99 to 34.28 um
 
 Pins stand every 0.48 um on M5, 0.51 um on M7 and 0.38 um on M4. The AXI
 pins lie over slices 1 and 2, with gaps where the slices' M7 supply straps

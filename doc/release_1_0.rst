@@ -2,17 +2,18 @@ Rosarno-SEQ 1.0 release note
 ============================
 
 Rosarno-SEQ 1.0 is the receive sequence-context cache of our HPC network
-adapter, delivered as one hard macro, ``rseq_top``, of 898.56 x 159.30 um on
+adapter, delivered as one hard macro, ``rseq_top``, of 898.56 x 173.34 um on
 ASAP7 at 1.1 GHz. It holds four hardened slices (``rseq_slice``, a 4-way,
 256-set context cache each) above the spine logic, with 29 SRAMs in all, and
 the adapter places two units, one per port. The ports and registers are
 specified in *Rosarno-SEQ interface*, and *Rosarno-SEQ integration notes*
 says how to place, clock, reset and supply the unit.
 
-Release 1.0 is not signed off. The slice passes its whole sign-off, and the
-top does not. The figures below come from the runs that they name. The
-release run (``make signoff`` from a clean checkout) has not been made yet,
-and its figures are left to be filled in the last table.
+Release 1.0 is not signed off and has not been released: no commit is
+tagged ``v1.0``. The slice passes its whole sign-off, and the top does not.
+The figures below come from the runs that they name. The release run
+(``make signoff`` from a clean checkout) and ``signoff run --release`` have
+not been made, and the last table is left to be filled from them.
 
 Signed off and met
 ------------------
@@ -27,8 +28,8 @@ Signed off and met
      - Run
    * - Slice, whole sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 27 checks (setup +3.9 ps at SS, hold +5.7 ps at FF)
-     - slice drt-18
+     - SIGNOFF PASS, 29 checks (setup +1.0 ps at SS, hold +4.2 ps at FF)
+     - slice drt-22, built again from synthesis with the same figures
    * - Hit throughput
      - one header a cycle
      - 100.00%
@@ -48,32 +49,28 @@ Signed off and met
      - ``check-sram_accesses`` on the RTL
    * - Flops behind clock gates
      - at least 90%
-     - 97.74% of the unit
-     - top drt-5, slice drt-12
+     - 99.92% of the unit
+     - top drt-6, slice drt-22
    * - SLVT cells
      - at most 28% a level
-     - slice 9.30%, top 0%
-     - top drt-5, slice drt-12
+     - slice 7.81%, top 0%
+     - top drt-6, slice drt-22
    * - Idle standard-cell power
      - 15% of full load
-     - 12.16%
-     - top drt-5, slice drt-12
+     - 8.32%
+     - top drt-7, slice drt-22
    * - Slice outline and utilization
      - 56%, about 2:1
-     - 56.19%, 217.19 x 109.89 um
-     - slice drt-13
+     - 56.88%, 217.19 x 109.89 um
+     - slice drt-22
    * - Channels between slices
      - at most 10 um
      - 7.98 to 8.03 um
-     - top drt-5
+     - top drt-6
    * - Slice static IR drop
      - 0.6% a rail
-     - VDD 0.445%, VSS 0.555%
-     - sign-off of slice drt-13
-   * - Scan shift
-     - every chain
-     - 9 chains, 37,967 of 37,967 scan flops
-     - top drt-5, slice drt-12
+     - VDD 0.427%, VSS 0.531%
+     - sign-off of slice drt-22
    * - Control outputs after reset, four-state
      - no unknown
      - pass
@@ -83,12 +80,10 @@ Open
 ----
 
 Items with a key in brackets stand in ``signoff/pending`` under that key,
-with the same figure. The top's routed database is still drt-5, from
-placement place-27, which missed the placement target by 67 ps and had one
-detailed-route pass. The top's placement now
-meets that target (place-37, functional WNS 0.0 ps against -45 ps), but no
-clock tree or route has been built from it, so most of the top's figures
-below are those of the older database.
+with the same figure. The top's latest routed database is drt-7 (place-45,
+the tree of cts-18, the global route grt-13 and one detailed-route pass);
+the project checks that need both levels' routed netlists were last run on
+drt-6 unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -98,43 +93,46 @@ below are those of the older database.
      - Figure
      - Cause
    * - Top routing (``top_routing``)
-     - 75,546 violations after one detailed-route pass (drt-5)
-     - The router's later passes were not run, on a placement that missed
-       its target and a global route that left 40 overflows.
+     - 76,437 violations after one detailed-route pass (drt-7, 43 min on 14
+       threads); drt-6 left 26,606 after two passes
+     - Half of the listed violations lie within 80 um of the gap between
+       slices 1 and 2, where the spine's cells gather; later passes and a
+       placement that spreads the centre were not run.
    * - Top sign-off (``top_signoff``)
-     - SIGNOFF FAIL, 17 checks passed (drt-5). Setup -356.3 ps at SS, hold
-       -82.1 ps at FF, 1,507 LVS shorts, slews up to 18.6 ns
-     - Mostly the unfinished route. The gate-level runs stop on a slice
-       assertion from all-ones starts, and the guard for it needs the slice
-       rebuilt from synthesis. The equivalence items are the slices' scan
-       inputs, which the stitching rewires. The RTL comparison's 1,714
-       register next states were not read further.
+     - run on drt-7 without the RTL, equivalence, gate-level and bench
+       checks: fails slack (setup -234.0 ps at SS, hold -53.7 ps at FF),
+       electrical (842 pins over the slew limit), tap distance, LVS (1,708
+       shorts) and IR; drt-6's whole run: SIGNOFF FAIL, 20 checks passed
+     - Mostly the unfinished route: setup and hold at the centre, DRC and
+       LVS follow the router's violations.
    * - Flat timing of the unit (``flat_timing``)
-     - func setup -356.3 ps at SS, func hold -99.0 ps at FF, shift hold
-       -82.1 ps at FF
-     - The same routed top (drt-5, with slice drt-12).
+     - func setup -234.0 ps at SS, func hold -34.4 ps at SS and -57.0 ps
+       at FF, shift hold -15.4 ps at FF (top drt-7, slice drt-22)
+     - The same unfinished top route.
    * - Power at one header per four cycles (``power_ratios``)
-     - 46.17% of full load, against 40%
-     - The clock network keeps 10.8 of its 18.6 mW at a quarter of the
-       header rate. Which clock gates stay open was not traced.
-   * - Static IR drop of the unit (``ir_drop``)
-     - sums of 2.829% (VDD) and 2.841% (VSS) against 2.4%. The top alone
-       has 2.384% and 2.286% against 1.8%.
+     - 41.69% of full load, against 40% (top drt-7, slice drt-22)
+     - The clock network keeps much of its power at a quarter of the header
+       rate (the record of power by unit).
+   * - Static IR drop of the top (``top_signoff``)
+     - VSS 1.868% (13.1 mV) against the top's 1.8% share, VDD met (sign-off
+       run on drt-7); the sum with the slice was 2.399% on drt-6, within
+       2.4%
      - The top's worst drop is at a victim-buffer register file in the
-       spine, measured on the unfinished route.
+       spine.
    * - Full-load rate (``full_load_rate``)
-     - 91.52% to 97.46% of offered headers over seeds 1 to 10, against the
-       bench's 95%
-     - Not traced at 40 miss entries. At 32 entries the slices ran out of
-       miss entries.
+     - 94.20% to 98.54% of offered headers over seeds 1 to 10, against the
+       bench's 95% (seeds 2 and 9 under)
+     - The remaining refusals come from slices with all 40 miss entries in
+       use.
    * - Top cell count
-     - 46,821 synthesized (place-21), against a ceiling of 34,000
-     - The top's own logic came out at 2.75 times the plan's 17,000 cells.
-       The size check allows 1.5 times the ceiling, so it passes.
-   * - Top LEF and Liberty
-     - not written
-     - No flow step writes them yet, so the chip has no abstract or timing
-       view of the unit and its clock latencies are open.
+     - 49,372 cells in the synthesis report of drt-7's netlist, against a
+       ceiling of 34,000 (the size check, which allows 1.5 times, passes)
+     - The top's own logic came out at about 2.75 times the plan's 17,000
+       cells.
+   * - Hand-off views and reports
+     - ``make handoff`` not run on drt-7
+     - The views and the power and IR reports are written only from a
+       release build.
 
 What integration must know
 --------------------------

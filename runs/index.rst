@@ -84,6 +84,12 @@ top cts-15      tree, repair        -79.3    -3.17e3     +10.0    n/a         n/
 top grt-11      global route, hold  -111.1   -1.38e4     +10.0    0           n/a     n/a          rseq_top/cts_lockup.rst (on cts-15)
 top cts-16      tree, repair        -79.6    -7.92e3     +10.0    n/a         n/a     n/a          rseq_top/cts_lockup.rst (latches after slice 3 too, probe -61.2, not routed)
 top drt-6       final, 2 passes     -156.9   -5.91e4     -30.5    0           26,606  70%          rseq_top/route_drt6.rst (on cts-15 and grt-11; sign-off FAIL, 20 passed)
+top place-45    placement, repair   -6.5     -161.3      n/a      n/a         n/a     n/a          rseq_top/route_drt7.rst (functional, new RTL, slice drt-22 views)
+top cts-17      tree, repair        -95.8    -2.29e3     +9.8     n/a         n/a     n/a          rseq_top/route_drt7.rst (previous build of place-45, not routed)
+top grt-12      global route, both  -147.4   -6.42e3     -14.3    24          n/a     n/a          rseq_top/route_drt7.rst (on cts-17, new capacities; its route was cut off)
+top cts-18      tree, repair        -96.3    -3.24e3     +9.8     n/a         n/a     n/a          rseq_top/route_drt7.rst (far clock sinks buffered)
+top grt-13      global route, both  -161.0   -1.02e4     -21.0    22          n/a     n/a          rseq_top/route_drt7.rst (on cts-18, new capacities)
+top drt-7       final, 1 pass       -234.0   -7.57e4     -34.4    22          76,437  70%          rseq_top/route_drt7.rst (on cts-18 and grt-13)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -20,8 +20,8 @@ corner is the placement blockage that keeps the router room there.
 
 ![Routed top: four slices in a row over the spine](runs/rseq_top_route.png)
 
-The second picture is the top's final database after two detailed-route
-passes (drt-6 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
+The second picture is the top's final database after one detailed-route
+pass (drt-7 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
 slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
@@ -32,15 +32,18 @@ own write-back, the AXI write order, a root clock gate for the top's spine,
 assertions that wait for the reset), rebuilt the slice on the outline fixed
 at freeze, and gave the top a new floorplan with a 59 um spine derived from
 measured wire demand. The slice rebuilt with that RTL signs off: drt-22's
-whole run is SIGNOFF PASS (setup +1.0 ps, hold +4.2 ps). The top, built on
-drt-22's views, has been routed once on the new floorplan (drt-6: place-44,
-the tree of cts-15, grt-11, two detailed-route passes that left 26,606
-violations). Its whole sign-off run is SIGNOFF FAIL with 20 checks passed
-(setup -156.9 ps, hold -30.5 ps, the router's violations, test_mode's
-unrepaired net, port skew, IR on VSS, a reset crossing and a stale slice
-abstract). The flow has changed since drt-6 (cts-16's lockup latches,
-test_mode's repair, the abstract's dependency), and those changes have not
-been routed.
+whole run is SIGNOFF PASS (setup +1.0 ps, hold +4.2 ps), and the
+slice built again from synthesis in this round gives the same figures. The top, built on drt-22's views, has been
+routed twice on the new floorplan. The latest, drt-7 (place-45, the tree of
+cts-18, grt-13, one detailed-route pass), left 76,437 router violations,
+half of those listed within 80 um of the gap between slices 1 and 2, where
+the spine's cells gather. Its sign-off run (no sign-off: `rtl`, `equiv`,
+`gatesim`, the bench and `record` left out) now passes `crossings` and
+`macros`, and fails slack (setup -234.0 ps, hold -53.7 ps at FF),
+electrical (slew on 842 data-net pins, no repair after placement), LVS
+(the router's shorts), IR (VSS 1.868% against 1.8%) and tap distance.
+drt-6 before it (two passes, 26,606 violations) ended its whole run SIGNOFF
+FAIL with 20 checks passed.
 Every miss stands in `signoff/pending`.
 
 ## Targets and results
@@ -53,12 +56,12 @@ parasitics or on the SRAMs' typical-only views.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | placed: functional WNS +7.1 ps; clock tree: +4.9 ps, hold -2.1 ps; drt-12 (the tree as built): the sign-off's setup slack +5.0 ps at SS and hold +3.3 ps at FF; drt-13 (the tree mended on a trial global route): global route +5.1 ps, hold +6.1 ps, but the sign-off's extraction gives setup -28.3 ps on a clock-gate enable and hold -4.2 ps at FF on 29 input-port paths (open) | place-9 ([record](runs/rseq_slice/drt_corner_room.rst)); drt-12 ([record](runs/rseq_slice/clock_balance.rst)); cts-11, grt-10, drt-13 ([record](runs/rseq_slice/clock_route.rst)) |
-| Core clock, top, SS | 909 ps | on the 59 um spine with drt-22's views: routed (drt-6) the sign-off's setup -156.9 ps at SS, TNS -58.75 ns, hold -30.5 ps at FF (open); placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns; lockup latches on the slices' clocks, cts-15: -79.3 ps, probe -74.7 ps; cts-16: probe -61.2 ps, not routed), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | drt-6 ([record](runs/rseq_top/route_drt6.rst)); cts-15, cts-16 ([record](runs/rseq_top/cts_lockup.rst)); place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Core clock, top, SS | 909 ps | routed (drt-7) the sign-off's setup -234.0 ps at SS, 2,030 endpoints missing by 83.5 ns in all, hold -53.7 ps at FF (open); after the tree and its repair -96.3 ps (cts-18); on the 59 um spine with drt-22's views: routed (drt-6) the sign-off's setup -156.9 ps at SS, TNS -58.75 ns, hold -30.5 ps at FF (open); placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns; lockup latches on the slices' clocks, cts-15: -79.3 ps, probe -74.7 ps; cts-16: probe -61.2 ps, not routed), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)); cts-15, cts-16 ([record](runs/rseq_top/cts_lockup.rst)); place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
 | Slice, routed | timing met at SS and FF | drt-22 (this round's RTL): setup +1.0 ps at SS, hold +4.2 ps in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-21 +12.6 ps and +3.6 ps; on the frozen RTL drt-18 +3.9 ps and +5.7 ps | drt-22, drt-21, drt-18 ([record](runs/rseq_slice/runs.rst)) |
-| Top clock tree | balanced to the slices' views | drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Top global route | no overflow | grt-11 (on cts-15): no overflow on any layer (M2 30.3%, M4 27.5%, M6 19.4% of the adjusted tracks used), hold +10.0 ps after its repair, setup -111.1 ps (open); grt-10 (on cts-13) -165.6 ps; on the 45 um spine grt-8 left 40 overflows | grt-11 ([record](runs/rseq_top/cts_lockup.rst)), grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Top detailed route | no violations | drt-6 on the 59 um spine: 74,688 violations after the first pass and 26,606 after the second, on 12 threads (1 h 33 min, 37.2 GB); no later pass or reroute (open); drt-5 on the 45 um spine: 75,546 after one pass (2 h 11 min) | drt-6 ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top clock tree | balanced to the slices' views | cts-18, the tree's own reading at SS with placement's estimate: 7 of 733 port registers more than 45.5 ps from the mean (worst 75.2 ps), 4 of 11,226 clock sink pins over 60 ps (worst 77.3 ps), after far sinks got buffers of their own; drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top global route | no overflow | grt-13 (on cts-18, with M2 to M5 giving up 35%, 30%, 10% and 5% of their tracks): 22 overflows after its five rounds, setup -161.0 ps and hold -21.0 ps after its repairs (open); grt-12 (on cts-17): 24 overflows, -147.4 ps and -14.3 ps; grt-11 (on cts-15): no overflow on any layer (M2 30.3%, M4 27.5%, M6 19.4% of the adjusted tracks used), hold +10.0 ps after its repair, setup -111.1 ps (open); grt-10 (on cts-13) -165.6 ps; on the 45 um spine grt-8 left 40 overflows | grt-13, grt-12 ([record](runs/rseq_top/route_drt7.rst)), grt-11 ([record](runs/rseq_top/cts_lockup.rst)), grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top detailed route | no violations | drt-7 (place-45, cts-18, grt-13): 76,437 violations after one pass on 14 threads (43 min, 33.7 GB), half of those listed within 80 um of the gap between slices 1 and 2 (open); drt-6 on the 59 um spine: 74,688 violations after the first pass and 26,606 after the second, on 12 threads (1 h 33 min, 37.2 GB); no later pass or reroute (open); drt-5 on the 45 um spine: 75,546 after one pass (2 h 11 min) | drt-7 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
@@ -69,10 +72,10 @@ parasitics or on the SRAMs' typical-only views.
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-6 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 7.81% (drt-22), top 0% (drt-6) on the final netlists | `make check-vt_share` |
 | Flops behind clock gates | at least 90% | 99.92% of the unit (top 10,804 of 10,836, each slice 6,828 of 6,828) on the final netlists | drt-22, drt-6 of the top, `make check-gated_flops` |
-| Idle power | at most 15% of full load | 7.35% on the routed netlists of this round's RTL with their SPEF (met); 12.16% on those of the frozen RTL | `make check-power_ratios` on drt-6 of the top with the slice's drt-22 ([record](runs/rseq_top/route_drt6.rst)); on drt-5 with drt-12 ([record](runs/power_by_unit.rst)) |
-| One header per four cycles | at most 40% of full load | 40.84% on the routed netlists of this round's RTL with their SPEF (open); 46.17% on those of the frozen RTL; the estimate without parasitics on cts-13 with drt-22 had given 42.85% | `make check-power_ratios` on drt-6 with drt-22 ([record](runs/rseq_top/route_drt6.rst)); cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); [the record of RTL changes](runs/rtl_freeze.rst) |
-| Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF (drt-6 with drt-22): func setup -169.2 ps at SS, hold -3.2 ps at SS and -30.5 ps at FF, shift hold -27.9 ps at FF (open); drt-5 with drt-12: -356.3 ps, -99.0 ps, -82.1 ps | `make check-flat_timing` ([record](runs/rseq_top/route_drt6.rst)) |
-| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
+| Idle power | at most 15% of full load | 8.32% on drt-7 with drt-22 (met); 7.35% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (met); 12.16% on those of the frozen RTL | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 of the top with the slice's drt-22 ([record](runs/rseq_top/route_drt6.rst)); on drt-5 with drt-12 ([record](runs/power_by_unit.rst)) |
+| One header per four cycles | at most 40% of full load | 41.69% on drt-7 with drt-22 (open); 40.84% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (open); 46.17% on those of the frozen RTL; the estimate without parasitics on cts-13 with drt-22 had given 42.85% | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 with drt-22 ([record](runs/rseq_top/route_drt6.rst)); cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); [the record of RTL changes](runs/rtl_freeze.rst) |
+| Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF (drt-7 with drt-22): func setup -234.0 ps at SS, func hold -34.4 ps at SS and -57.0 ps at FF, shift hold -15.4 ps at FF (open); drt-6 with drt-22: func setup -169.2 ps at SS, hold -3.2 ps at SS and -30.5 ps at FF, shift hold -27.9 ps at FF (open); drt-5 with drt-12: -356.3 ps, -99.0 ps, -82.1 ps | `make check-flat_timing` on drt-7 ([record](runs/rseq_top/route_drt7.rst)) and drt-6 ([record](runs/rseq_top/route_drt6.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | top VSS 1.868% (13.1 mV) at the victim register file u_victims.g_low[0] on drt-7, VDD within its share (open); slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-7 sign-off run ([record](runs/rseq_top/route_drt7.rst)); drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
