@@ -101,8 +101,8 @@ drt-6 unless a row says otherwise.
    * - Top sign-off (``top_signoff``)
      - run on drt-7 without the RTL, equivalence, gate-level and bench
        checks: fails slack (setup -234.0 ps at SS, hold -53.7 ps at FF),
-       electrical (842 pins over the slew limit), tap distance, LVS (1,708
-       shorts) and IR; drt-6's whole run: SIGNOFF FAIL, 20 checks passed
+       electrical (842 pins over the slew limit), clocks (port skew 109.4
+       ps), tap distance, LVS (1,708 shorts) and IR; drt-6's whole run: SIGNOFF FAIL, 20 checks passed
      - Mostly the unfinished route: setup and hold at the centre, DRC and
        LVS follow the router's violations.
    * - Flat timing of the unit (``flat_timing``)

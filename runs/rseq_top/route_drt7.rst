@@ -171,6 +171,16 @@ sign-off; ``rtl``, ``equiv``, ``gatesim``, ``bench``, ``coverage``,
 on this RTL (the record of RTL changes, closure round at the AXI read
 port); ``rtl``, ``equiv`` and ``gatesim`` were not run on drt-7.
 
+It ran from 00:23 to 01:13 (2,992 s, the routing check the last to
+end). Verdict::
+
+    SIGNOFF FAIL rseq_top (not signed off): 14 passed; failed: placement, routing, ir, drc,
+    lvs, slack, clocks, electrical, goals; not run: bench, coverage, mutants, gatesim,
+    equiv, rtl, frozen, antenna, rebuilt, faults, record
+
+``goals`` ended in an error, not a pass: the run measured no bench figure
+because the bench was left out.
+
 ===========  ==============================================================
 check        result on drt-7
 ===========  ==============================================================
@@ -199,10 +209,34 @@ lvs          FAIL, 6 of 7: 1,708 shorts, VDD to VSS among them (the
              router's violations)
 ir           FAIL, 1 of 2: VSS 1.868% (13.1 mV) at the victim register
              file ``u_victims.g_low[0]``, as on drt-6; VDD passes
+routing      FAIL, 3 of 45 items pass (the router's 76,437 violations)
+drc          FAIL, 3 of 26 rules pass: 5,517 M4 bends, 4,086 vertical
+             and 2,911 horizontal M4 spacings among them; the places named
+             lie at x 414 to 488 um, y 14 to 48 um, around the gap between
+             slices 1 and 2
+clocks       FAIL, 11 of 16: clock-pin slew 154.5 ps at TT on
+             ``u_dispatch.lookup_psn[88]/CLK``, 37 of 10,868 pins over 60
+             ps (drt-6: 177.9 ps, 112 pins); port skew 109.4 ps at SS,
+             346 of 732 port registers more than 45.5 ps from the mean
+             (drt-6: 95.0 ps, 27), worst
+             ``u_ingress.header_write_handle[55]`` at 654.6 ps against a
+             mean of 763.9 ps
 ===========  ==============================================================
 
-Passed besides: lock, size, structure, design, grid, power, parasitics and
-corners.
+Passed besides: lock, size, structure, design, grid, power, parasitics,
+corners, constrained, sdc, exceptions and levels.
+
+``make check-ir_drop`` on this run and the slice's: VDD 0.427% + 1.653% =
+2.081%, VSS 0.531% + 1.868% = 2.399% against the unit's 2.4% (PASS), while
+the top alone stays over its 1.8% share on VSS.
+
+The tree's own reading at placement's estimate (cts-18) had 7 port
+registers over and a mean of 681.3 ps at SS; the routed mean is 82.6 ps
+later. The far-sink buffers lowered the slew count from drt-6's as
+intended, while the port skew grew: the registers' mean moved later on the
+routed wires than the port registers did. Where the routed clock wires
+lost that time (detours around the centre's hotspot are one candidate) was
+not traced.
 
 Power on drt-7
 --------------

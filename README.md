@@ -37,11 +37,12 @@ slice built again from synthesis in this round gives the same figures. The top, 
 routed twice on the new floorplan. The latest, drt-7 (place-45, the tree of
 cts-18, grt-13, one detailed-route pass), left 76,437 router violations,
 half of those listed within 80 um of the gap between slices 1 and 2, where
-the spine's cells gather. Its sign-off run (no sign-off: `rtl`, `equiv`,
+the spine's cells gather. Its sign-off run (SIGNOFF FAIL with 14 checks passed; `rtl`, `equiv`,
 `gatesim`, the bench and `record` left out) now passes `crossings` and
 `macros`, and fails slack (setup -234.0 ps, hold -53.7 ps at FF),
 electrical (slew on 842 data-net pins, no repair after placement), LVS
-(the router's shorts), IR (VSS 1.868% against 1.8%) and tap distance.
+(the router's shorts), IR (VSS 1.868% against 1.8%), clocks (port
+skew 109.4 ps, 346 port registers over) and tap distance.
 drt-6 before it (two passes, 26,606 violations) ended its whole run SIGNOFF
 FAIL with 20 checks passed.
 Every miss stands in `signoff/pending`.
@@ -59,7 +60,7 @@ parasitics or on the SRAMs' typical-only views.
 | Core clock, top, SS | 909 ps | routed (drt-7) the sign-off's setup -234.0 ps at SS, 2,030 endpoints missing by 83.5 ns in all, hold -53.7 ps at FF (open); after the tree and its repair -96.3 ps (cts-18); on the 59 um spine with drt-22's views: routed (drt-6) the sign-off's setup -156.9 ps at SS, TNS -58.75 ns, hold -30.5 ps at FF (open); placed -2.7 ps (place-44), after the tree and its repair -118.2 ps (functional -88.9 ps, cts-13; with long wires buffered first, cts-14: functional -75.5 ps, TNS -5.1 ns; lockup latches on the slices' clocks, cts-15: -79.3 ps, probe -74.7 ps; cts-16: probe -61.2 ps, not routed), global route of cts-13 -165.6 ps (grt-10) (open); on the 45 um spine, placed, after the setup repair that placement runs: functional WNS 0.0 ps, TNS 0 (place-37 on the slice's drt-18 views; +0.1 ps on the placed slice's views, place-37a), against the -45 ps placement target (met); place-33 -77.5 ps; place-27, which the routed top comes from, -67.4 ps; after place-27's tree and its setup repair -110.6 ps (cts-6); global route -202.3 ps (grt-8); the flow's final report on the routed top -356.3 ps at a victim register file's write data, TNS -668 ns (open) | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)); cts-15, cts-16 ([record](runs/rseq_top/cts_lockup.rst)); place-44, cts-13, grt-10 ([record](runs/rseq_top/cts_root_gate.rst)); place-37 ([record](runs/rseq_top/place-37.rst)), place-33 ([record](runs/rseq_top/place-33.rst)), place-29 ([record](runs/rseq_top/place_launch_ports.rst)), place-27 ([record](runs/rseq_top/place_repair.rst)); cts-6, grt-8, drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Slice detailed route | no violations | drt-13: five passes, 16,394 to 10; the ECO's reroute went 136, 19, 9, 0, so the router's own report is clean; the sign-off's routing and LVS checks pass (drt-12 left one M4 spacing in the router's report) | drt-13 ([record](runs/rseq_slice/clock_route.rst)), drt-12 ([record](runs/rseq_slice/clock_balance.rst)) |
 | Slice, routed | timing met at SS and FF | drt-22 (this round's RTL): setup +1.0 ps at SS, hold +4.2 ps in the sign-off's extraction (met; whole run SIGNOFF PASS); drt-21 +12.6 ps and +3.6 ps; on the frozen RTL drt-18 +3.9 ps and +5.7 ps | drt-22, drt-21, drt-18 ([record](runs/rseq_slice/runs.rst)) |
-| Top clock tree | balanced to the slices' views | cts-18, the tree's own reading at SS with placement's estimate: 7 of 733 port registers more than 45.5 ps from the mean (worst 75.2 ps), 4 of 11,226 clock sink pins over 60 ps (worst 77.3 ps), after far sinks got buffers of their own; drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
+| Top clock tree | balanced to the slices' views | drt-7 (tree of cts-18) at sign-off: port skew 109.4 ps at SS, 346 of 732 port registers more than 45.5 ps from the mean; clock-pin slew 154.5 ps at TT on 37 of 10,868 pins (open); cts-18, the tree's own reading at SS with placement's estimate: 7 of 733 port registers more than 45.5 ps from the mean (worst 75.2 ps), 4 of 11,226 clock sink pins over 60 ps (worst 77.3 ps), after far sinks got buffers of their own; drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top global route | no overflow | grt-13 (on cts-18, with M2 to M5 giving up 35%, 30%, 10% and 5% of their tracks): 22 overflows after its five rounds, setup -161.0 ps and hold -21.0 ps after its repairs (open); grt-12 (on cts-17): 24 overflows, -147.4 ps and -14.3 ps; grt-11 (on cts-15): no overflow on any layer (M2 30.3%, M4 27.5%, M6 19.4% of the adjusted tracks used), hold +10.0 ps after its repair, setup -111.1 ps (open); grt-10 (on cts-13) -165.6 ps; on the 45 um spine grt-8 left 40 overflows | grt-13, grt-12 ([record](runs/rseq_top/route_drt7.rst)), grt-11 ([record](runs/rseq_top/cts_lockup.rst)), grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | drt-7 (place-45, cts-18, grt-13): 76,437 violations after one pass on 14 threads (43 min, 33.7 GB), half of those listed within 80 um of the gap between slices 1 and 2 (open); drt-6 on the 59 um spine: 74,688 violations after the first pass and 26,606 after the second, on 12 threads (1 h 33 min, 37.2 GB); no later pass or reroute (open); drt-5 on the 45 um spine: 75,546 after one pass (2 h 11 min) | drt-7 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
@@ -75,11 +76,11 @@ parasitics or on the SRAMs' typical-only views.
 | Idle power | at most 15% of full load | 8.32% on drt-7 with drt-22 (met); 7.35% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (met); 12.16% on those of the frozen RTL | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 of the top with the slice's drt-22 ([record](runs/rseq_top/route_drt6.rst)); on drt-5 with drt-12 ([record](runs/power_by_unit.rst)) |
 | One header per four cycles | at most 40% of full load | 41.69% on drt-7 with drt-22 (open); 40.84% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (open); 46.17% on those of the frozen RTL; the estimate without parasitics on cts-13 with drt-22 had given 42.85% | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 with drt-22 ([record](runs/rseq_top/route_drt6.rst)); cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); [the record of RTL changes](runs/rtl_freeze.rst) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF (drt-7 with drt-22): func setup -234.0 ps at SS, func hold -34.4 ps at SS and -57.0 ps at FF, shift hold -15.4 ps at FF (open); drt-6 with drt-22: func setup -169.2 ps at SS, hold -3.2 ps at SS and -30.5 ps at FF, shift hold -27.9 ps at FF (open); drt-5 with drt-12: -356.3 ps, -99.0 ps, -82.1 ps | `make check-flat_timing` on drt-7 ([record](runs/rseq_top/route_drt7.rst)) and drt-6 ([record](runs/rseq_top/route_drt6.rst)) |
-| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | top VSS 1.868% (13.1 mV) at the victim register file u_victims.g_low[0] on drt-7, VDD within its share (open); slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-7 sign-off run ([record](runs/rseq_top/route_drt7.rst)); drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | top VSS 1.868% (13.1 mV) at the victim register file u_victims.g_low[0] on drt-7, VDD within its share (open); sums per rail with drt-22 2.081% and 2.399% against 2.4% (met); slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-7 sign-off run ([record](runs/rseq_top/route_drt7.rst)); drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
-| Sign-off | `signoff` PASS at every level | slice, whole run on drt-22 (this round's RTL): SIGNOFF PASS, 28 checks passed (setup +1.0 ps, hold +4.2 ps, port skew 28.7 ps at SS); drt-21: FAIL, port skew 60.0 ps; drt-20: FAIL, slack -4.9 ps; drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, whole run on drt-6: FAIL, 20 passed, failed slack (setup -156.9 ps, hold -30.5 ps), electrical (test_mode's net, 30.3 ns), clocks (port skew 95.0 ps, clock-pin slew 177.9 ps), routing, DRC, LVS (689 shorts), IR (VSS 1.868%), crossings (core_rst_n into u_fetch.fetch_started) and macros (an older slice abstract) (open); drt-5: FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-22, drt-21, drt-20, drt-19, drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-6 of the top ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/signoff_drt5.rst)) |
+| Sign-off | `signoff` PASS at every level | slice, whole run on drt-22 (this round's RTL): SIGNOFF PASS, 28 checks passed (setup +1.0 ps, hold +4.2 ps, port skew 28.7 ps at SS); drt-21: FAIL, port skew 60.0 ps; drt-20: FAIL, slack -4.9 ps; drt-19: FAIL, slack -5.9 ps and port skew 61.7 ps; on the frozen RTL, drt-18: SIGNOFF PASS, 27 checks passed (setup +3.9 ps, hold +5.7 ps); drt-16 before it: 25 passed, open slack (setup -1.6 ps on 2 endpoints); drt-13: setup -28.3 ps, hold -4.2 ps, clock-pin slew 138.7 ps; top, run on drt-7 with `rtl`, `equiv`, `gatesim`, the bench and `record` left out: SIGNOFF FAIL, 14 passed, failed slack (setup -234.0 ps, hold -53.7 ps), electrical (842 data-net pins over the slew limit), clocks (port skew 109.4 ps), placement (taps), routing, DRC, LVS (1,708 shorts), IR (VSS 1.868%) and goals (no bench figures); crossings and macros pass (open); whole run on drt-6: FAIL, 20 passed, failed slack (setup -156.9 ps, hold -30.5 ps), electrical (test_mode's net, 30.3 ns), clocks (port skew 95.0 ps, clock-pin slew 177.9 ps), routing, DRC, LVS (689 shorts), IR (VSS 1.868%), crossings (core_rst_n into u_fetch.fetch_started) and macros (an older slice abstract) (open); drt-5: FAIL, 17 passed, failed slack (setup -356.3 ps), electrical (slews up to 18.6 ns), clocks (port skew 106.3 ps, clock-pin slew 574 ps), routing, DRC, LVS (1,507 shorts), IR (2.38%), gatesim (a slice assertion from all-ones starts), equiv and rtl (the slices' scan inputs; rtl also 1,714 register next states), macros, levels and record (open) | drt-7 of the top ([record](runs/rseq_top/route_drt7.rst)); drt-22, drt-21, drt-20, drt-19, drt-18 and drt-16 ([record](runs/rseq_slice/runs.rst)), drt-13 ([record](runs/rseq_slice/clock_route.rst)); drt-6 of the top ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/signoff_drt5.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. The flow
