@@ -71,3 +71,9 @@ output_ns = [0.0, 4.0]
 [[goal]]
 figure = "bench_hit_throughput_pct"
 min = 100.0
+
+# each slice sustains one new miss every 31 cycles with a 1,000-cycle fetch,
+# measured once its miss entries are all in use
+[[goal]]
+figure = "bench_miss_sustained_interval_cycles"
+max = 31.0
