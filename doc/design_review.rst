@@ -221,12 +221,17 @@ run (``+test=...``), model or flow step that must show the fault is gone.
        which is also ARESETn, falls at the port. The AXI protocol asks a
        master to hold its valids low while ARESETn is low.
      - low
-     - Not changed at the port, because gating the outputs with the raw
-       reset pin would put an unclocked path from an input to every AXI
-       output. The interconnect port is reset by the same pin and ignores
-       the unit for those cycles. The integration notes state this.
-     - ``+test=resets`` (nothing from before the reset is accepted after
-       it).
+     - ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are their
+       registers ANDed with ``core_rst_n`` at the port, so they fall in the
+       cycle in which ``core_rst_n`` is low at the port, as the protocol
+       asks. The path from the pin to these outputs is a false path in the
+       constraints, with its reason: the interconnect is reset by the same
+       pin, so no clocked receiver samples the fall, and at the release the
+       registers are still held clear by the synchronized reset.
+     - ``+test=resets`` checks every handshake output from the third core
+       edge of each core reset, and that nothing from before the reset is
+       accepted after it. The fall in the first cycle rests on the AND at
+       the port, which no test checks on its own.
    * - Park queue overflow in the merge
      - A resend goes to one slice beside a new header to another only while
        the merge's park queue is empty, but both parks come back about nine

@@ -134,9 +134,9 @@ high with the same data until the header is taken. ``hdr_in_ready`` is
 formed from the unit's registers alone and does not depend on
 ``hdr_in_valid``. It is low during reset and the tag clear after it, from a
 ``FLUSH`` write until the flush ends, and while the unit's table of headers
-in flight is full. That table holds 24 headers, four of which are kept for
-replayed headers, so at most 20 new headers can wait for their result or
-their park.
+in flight is full. That table holds 24 headers. At most 19 new headers wait
+in it for their result or their park, one fewer for each replayed header that
+it holds, so that entries always remain for replays.
 
 .. list-table:: Header descriptor
    :header-rows: 1
@@ -612,10 +612,12 @@ depends on it.
    * - R beats of different reads, and R and B in one cycle
      - The order is free.
    * - A failed read (SLVERR or DECERR)
-     - Not retried. Every header waiting for that context, and every header
-       of that key that arrives while they are answered, gets a result with
-       ``error`` set. The next header of the key after that starts a new
-       fetch.
+     - Not retried. Every header of that key that waits in the early-header
+       buffer for that context gets a result with ``error`` set. A header of
+       the key that the unit holds for retry at the failure (counted in
+       ``RETRIES``), or that is taken before the last of these error results
+       has left, gets either an error result or, after a new fetch, a normal
+       one. A header taken after that starts a new fetch.
    * - A failed write (SLVERR or DECERR)
      - The context is lost and ``WRITE_ERRORS`` counts it. The victim entry
        is freed as after a success. The next fetch of the key returns what
@@ -636,7 +638,9 @@ depends on it.
      - No further effect, but the write sets ``ACK_INTERVAL``.
    * - Results held back by ``res_out_ready`` while headers arrive
      - Headers are taken until the table of headers in flight is full, and
-       then ``hdr_in_ready`` falls. No result is lost or reordered.
+       then ``hdr_in_ready`` falls. With every header a hit, 21 headers are
+       taken: two whose results wait in the result registers and 19 in the
+       table. No result is lost or reordered.
    * - A header or register access in the first cycle after a reset
      - See Clocks and resets. A header waits for the tag clear, and a
        register access is performed once both the core side and the

@@ -404,9 +404,12 @@ In-flight table
 
 The top keeps each header in an in-flight table from acceptance to its result
 or park, and the slice port carries only the entry number. The table has 24
-entries, and a new header never takes the last four free ones, so retried
-headers that hold every other entry can never block the replays that free
-miss entries.
+entries. It offers one free entry ahead for a new header and one for a
+replayed header, and counts both as taken so that ``hdr_in_valid`` stays out
+of the allocation path. A new entry is offered only while more than four
+others are free, so at most 19 new headers are held, one fewer for each
+replayed header in the table. Retried headers that hold every other entry
+can then never block the replays that free miss entries.
 
 The table has three read ports, each addressed by a one-hot select that
 leaves from flops. One serves the result register, one the early-header
