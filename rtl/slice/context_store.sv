@@ -1,5 +1,6 @@
 // Context SRAMs with their write-combining buffer and the replacement state.
-// Way w of set s lives in SRAM (w + s) mod 4 at address s. An operation reads
+// Way w of set s lives in SRAM (w + r) mod 4 at address s, where the rotation
+// r is the XOR of the set's four bit pairs. An operation reads
 // its line at cycle 5 unless the buffer or an operation in flight has a newer
 // copy, and at cycle 6 the read data or the buffer copy is the stored
 // context. Replacement is a 3-bit tree pseudo-LRU per set, read at cycle 4
@@ -22,11 +23,11 @@ module context_store
 
   // Cycle 5
   input  logic [SET_W-1:0]    set5,
+  input  logic [WAY_W-1:0]    rotation5,
   input  logic [WAYS-1:0]     read_ways5,
   input  logic [WAYS-1:0]     in_flight_ways5,
   input  logic                need_context5,
   input  logic [WAY_W-1:0]    way5,
-  output logic [WAYS-1:0]     buffer_ways5,
 
   // Cycle 6
   input  logic                touch6,
@@ -39,6 +40,7 @@ module context_store
   input  logic                remove8,
   input  logic [SET_W-1:0]    set8,
   input  logic [WAY_W-1:0]    way8,
+  input  logic [WAY_W-1:0]    sram8,
   input  logic [CTX_W-1:0]    context8,
   output logic [3:0]          buffer_used,
 
@@ -93,6 +95,7 @@ module context_store
 
   // Read at cycle 5. The ways come one-hot and late from the tag compare, so
   // everything else that decides the read is folded in per way beforehand.
+  logic [WAYS-1:0] buffer_ways5;
   logic [WAYS-1:0] read_wanted;
   logic [WAYS-1:0] sram_read;
   logic            read5;
@@ -103,7 +106,7 @@ module context_store
     for (int s = 0; s < WAYS; s++) begin
       sram_read[s] = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
-        if (WAY_W'(w) + set5[WAY_W-1:0] == WAY_W'(s)) begin
+        if (WAY_W'(w) + rotation5 == WAY_W'(s)) begin
           sram_read[s] = sram_read[s] | read_wanted[w];
         end
       end
@@ -137,6 +140,7 @@ module context_store
     .remove(remove8),
     .line_set(set8),
     .line_way(way8),
+    .line_sram(sram8),
     .line_context(context8),
     .used(buffer_used)
   );
@@ -160,7 +164,7 @@ module context_store
 
   always_ff @(posedge clk) begin
     if (read5) begin
-      sram6 <= way5 + set5[WAY_W-1:0];
+      sram6 <= way5 + rotation5;
     end
   end
 

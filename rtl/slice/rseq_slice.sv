@@ -71,13 +71,22 @@ module rseq_slice
   output logic [SLICE_CHAINS-1:0] scan_out
 );
 
-  // Write-combining room, counted as entries held plus new entries still to
-  // come from stages 6 to 8. A new header that finds all eight spoken for is
-  // retried, so new headers never overflow the buffer. Hold is raised only
-  // one entry earlier, because with direct writes at cycle 8 the buffer
-  // rarely holds more than two entries and an earlier hold costs throughput.
-  localparam int HOLD_LEVEL = 7;
-  localparam int RETRY_LEVEL = 8;
+  // Write-combining room, counted as entries held plus one for every result
+  // in stages 6 to 8, so it rises by at most one a cycle. Once it reaches
+  // HOLD_LEVEL, five more new headers can still reach cycle 5 (from the hold
+  // register here, the merge's hold register, the dispatch's port register
+  // and stages 3 and 4), and the last of them finds at most HOLD_LEVEL + 5.
+  // RETRY_LEVEL is one above that and equals the buffer's entries, so a new
+  // header is never retried for room and never overflows the buffer.
+  localparam int HOLD_LEVEL = 6;
+  localparam int RETRY_LEVEL = 12;
+
+  // Way w of set s lives in context SRAM (w + rotation) mod 4. The rotation
+  // folds all eight set bits, so lines of one way in sets a power of two
+  // apart spread over the four SRAMs.
+  function automatic logic [WAY_W-1:0] set_rotation(logic [SET_W-1:0] set);
+    return set[1:0] ^ set[3:2] ^ set[5:4] ^ set[7:6];
+  endfunction
 
   // Root clock gate
   logic busy;
@@ -239,11 +248,11 @@ module rseq_slice
   logic [SLOT_W-1:0]  slot5;
   logic [ENTRY_W-1:0] entry5;
   logic [2:0]         near_set5;
+  logic [WAY_W-1:0]   rotation5;
 
   // Later stages, declared here for the set compare at cycle 4
   logic               valid6;
   logic               produce6;
-  logic               insert6;
   logic               result6;
   logic               fill6;
   logic               evict6;
@@ -262,7 +271,6 @@ module rseq_slice
 
   logic               valid7;
   logic               produce7;
-  logic               insert7;
   logic               result7;
   logic               fill7;
   logic               evict7;
@@ -282,10 +290,10 @@ module rseq_slice
 
   logic               valid8;
   logic               produce8;
-  logic               insert8;
   logic               remove8;
   logic [SET_W-1:0]   set8;
   logic [WAY_W-1:0]   way8;
+  logic [WAY_W-1:0]   sram8;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -306,6 +314,7 @@ module rseq_slice
       slot5 <= slot4;
       entry5 <= entry4;
       near_set5 <= {set4 == set7, set4 == set6, set4 == set5};
+      rotation5 <= set_rotation(set4);
     end
   end
 
@@ -327,7 +336,6 @@ module rseq_slice
   logic               entry_hold;
   logic               entry_busy;
   logic [WAY_W-1:0]   lru_way5;
-  logic [WAYS-1:0]    buffer_ways5;
   logic [3:0]         buffer_used;
   logic               pool_empty;
   logic [SLOT_W-1:0]  pool_head;
@@ -346,7 +354,7 @@ module rseq_slice
   logic [3:0] room_used;
   logic       room_short;
 
-  assign room_used = buffer_used + 4'(insert6) + 4'(insert7) + 4'(insert8);
+  assign room_used = buffer_used + 4'(produce6) + 4'(produce7) + 4'(produce8);
   assign room_short = room_used >= 4'(RETRY_LEVEL);
 
   // A new header is retried while the slice is stopped, or when it lacks a
@@ -398,8 +406,6 @@ module rseq_slice
   logic [2:0]      near5;
   logic [2:0]      forward5;
   logic [WAYS-1:0] in_flight_ways5;
-  logic            in_flight5;
-  logic            buffer_hit5;
 
   assign near5[0] = near_set5[0] && produce6 && way6 == line_way5;
   assign near5[1] = near_set5[1] && produce7 && way7 == line_way5;
@@ -413,9 +419,6 @@ module rseq_slice
                         || (near_set5[2] && produce8 && way8 == WAY_W'(w));
     end
   end
-
-  assign in_flight5 = in_flight_ways5[line_way5];
-  assign buffer_hit5 = buffer_ways5[line_way5];
 
   // Ways to read. A header reads its hit way unless the slice is stopped,
   // and a fill or flush reads the line it evicts. The later retry terms are
@@ -456,7 +459,6 @@ module rseq_slice
     if (!core_rst_n) begin
       valid6 <= 1'b0;
       produce6 <= 1'b0;
-      insert6 <= 1'b0;
       result6 <= 1'b0;
       fill6 <= 1'b0;
       evict6 <= 1'b0;
@@ -464,7 +466,6 @@ module rseq_slice
     end else begin
       valid6 <= valid5;
       produce6 <= produce5;
-      insert6 <= produce5 && !buffer_hit5 && !in_flight5;
       result6 <= result5;
       fill6 <= fill_ok5;
       evict6 <= evict5;
@@ -493,7 +494,6 @@ module rseq_slice
     if (!core_rst_n) begin
       valid7 <= 1'b0;
       produce7 <= 1'b0;
-      insert7 <= 1'b0;
       result7 <= 1'b0;
       fill7 <= 1'b0;
       evict7 <= 1'b0;
@@ -501,7 +501,6 @@ module rseq_slice
     end else begin
       valid7 <= valid6;
       produce7 <= produce6;
-      insert7 <= insert6;
       result7 <= result6;
       fill7 <= fill6;
       evict7 <= evict6;
@@ -559,12 +558,10 @@ module rseq_slice
     if (!core_rst_n) begin
       valid8 <= 1'b0;
       produce8 <= 1'b0;
-      insert8 <= 1'b0;
       remove8 <= 1'b0;
     end else begin
       valid8 <= valid7;
       produce8 <= produce7;
-      insert8 <= insert7;
       remove8 <= remove7;
     end
   end
@@ -573,6 +570,7 @@ module rseq_slice
     if (produce7 || remove7) begin
       set8 <= set7;
       way8 <= way7;
+      sram8 <= way7 + set_rotation(set7);
     end
   end
 
@@ -756,11 +754,11 @@ module rseq_slice
     .lookup_valid4(valid4),
     .set4(set4),
     .set5(set5),
+    .rotation5(rotation5),
     .read_ways5(read_ways5),
     .in_flight_ways5(in_flight_ways5),
     .need_context5(need_context5),
     .way5(line_way5),
-    .buffer_ways5(buffer_ways5),
     .touch6(produce6),
     .set6(set6),
     .way6(way6),
@@ -769,6 +767,7 @@ module rseq_slice
     .remove8(remove8),
     .set8(set8),
     .way8(way8),
+    .sram8(sram8),
     .context8(context8),
     .buffer_used(buffer_used),
     .clear_busy(clear_busy),
@@ -801,6 +800,13 @@ module rseq_slice
       assert (!(valid5 && (op5 == OP_FILL || op5 == OP_FLUSH) && valid3));
       assert (!(high_pending && valid7));
       assert (!(valid3 && clear_busy));
+    end
+  end
+
+  // The hold bounds the room, so no new header is retried for it
+  always_ff @(posedge clk) begin
+    if (core_rst_n && checks_on && new5) begin
+      assert (!room_short);
     end
   end
 

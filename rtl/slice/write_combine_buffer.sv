@@ -7,7 +7,7 @@
 module write_combine_buffer
   import rseq_pkg::*;
 #(
-  parameter int ENTRIES = 8
+  parameter int ENTRIES = 12
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -36,6 +36,7 @@ module write_combine_buffer
   input  logic                remove,
   input  logic [SET_W-1:0]    line_set,
   input  logic [WAY_W-1:0]    line_way,
+  input  logic [WAY_W-1:0]    line_sram,
   input  logic [CTX_W-1:0]    line_context,
   output logic [3:0]          used
 );
@@ -50,13 +51,11 @@ module write_combine_buffer
   // Insert: the same line, else the lowest free entry. Only the valid bits
   // depend on whether the write went straight through, because the SRAM read
   // that decides it comes late in the cycle.
-  logic [WAY_W-1:0]   line_sram;
   logic               through;
   logic [ENTRIES-1:0] same_line;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] write_entry;
 
-  assign line_sram = line_way + line_set[WAY_W-1:0];
   assign through = insert && !sram_read[line_sram];
 
   always_comb begin

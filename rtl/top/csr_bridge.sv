@@ -95,10 +95,11 @@ module csr_bridge
   assign access_addr = request_addr;
   assign access_wdata = request_wdata;
 
+  // The acknowledge falls only after the request, also during a core reset.
+  // An access done just before the reset is then acknowledged once, and is
+  // not done again after it, so its read data stays put until it is taken.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      ack_level <= 1'b0;
-    end else begin
+    if (!request_seen || access) begin
       ack_level <= request_seen;
     end
   end

@@ -183,7 +183,8 @@ module csr_regs
 
   assign parked_field = (parked_headers > 9'd255) ? 8'd255 : parked_headers[7:0];
 
-  // Read data, held until the next access
+  // Read data, held until the next access. It has no reset, because the
+  // register side may still take it after a core reset has begun.
   logic [CSR_DATA_W-1:0] read_value;
 
   always_comb begin
@@ -205,8 +206,8 @@ module csr_regs
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || access) begin
-      access_rdata <= rst_n ? read_value : '0;
+    if (access) begin
+      access_rdata <= read_value;
     end
   end
 

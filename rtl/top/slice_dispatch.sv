@@ -217,10 +217,12 @@ module slice_dispatch
     end
   end
 
-  // One fill or flush operation a cycle, lowest slice first
+  // One fill or flush operation a cycle, lowest slice first. None goes while
+  // the slices clear their tag arrays, because an operation reads and writes
+  // the tag word that the clear has not reached yet.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      op_request[s] = (blank[s] == 2'd0) && ((fill_state[s] == FILL_OP) || flush_ready[s]);
+      op_request[s] = (blank[s] == 2'd0) && !clear_busy && ((fill_state[s] == FILL_OP) || flush_ready[s]);
     end
   end
 
@@ -557,8 +559,9 @@ module slice_dispatch
         end
         FLUSH_DRAIN: begin
           // The slices' idle flags arrive a few cycles late, so the unit must
-          // look quiet for 16 cycles in a row before the walk starts.
-          if (!quiet) begin
+          // look quiet for 16 cycles in a row before the walk starts. A flush
+          // written during the tag clear also waits here for the clear to end.
+          if (!quiet || clear_busy) begin
             drain_count <= '0;
           end else if (drain_count != 4'd15) begin
             drain_count <= drain_count + 1'b1;
