@@ -60,6 +60,13 @@ proc unlock_cells { block } {
 }
 
 lock_cells $block 1
+
+# Slew and load on the global route's wires
+# No step after placement repaired slew, and drt-7's sign-off found 842 data
+# pins over the limit at SS, on nets that placement's repeaters drive along
+# the spine. The margin covers the routed wires' load over this estimate.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_worst_slack -max
 repair_timing_helper -setup -skip_buffer_removal
 global_route -start_incremental
 detailed_placement
