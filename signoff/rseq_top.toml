@@ -1,5 +1,5 @@
 # Rosarno-SEQ top level
-include = "signoff/rseq_top.limits.toml"
+include = ["signoff/rseq_top.limits.toml", "signoff/rseq_top.sources.toml"]
 design = "designs/rseq_top.json"
 patience = 4
 
@@ -73,7 +73,9 @@ lef = "build/rseq_slice/results/asap7/rseq_slice/base/rseq_slice.lef"
 gds = "build/rseq_slice/results/asap7/rseq_slice/base/6_final.gds"
 lib = { slow = "build/rseq_slice/results/asap7/rseq_slice/base/rseq_slice_slow.lib", fast = "build/rseq_slice/results/asap7/rseq_slice/base/rseq_slice_fast.lib", typical = "build/rseq_slice/results/asap7/rseq_slice/base/rseq_slice_typical.lib" }
 
-# Power from the full-load phase of the workload run
+# Power from the full-load phase of the workload run. The IR run is fed on
+# the M9 straps under the bump pads (signoff/rseq_top.sources.toml), so the
+# drop along M9 between pads counts.
 [power]
 workload = "test=workload"
 from_ns = "full_load_start_ns"
@@ -121,11 +123,12 @@ scheme = "synchroniser"
 from = ["u_csr_bridge.ack_level", "u_csr_bridge.request_level"]
 reason = "the four-phase handshake's request and acknowledge levels, each through a two-flop synchronizer into the other domain"
 
-# The access (address, write flag, write data) and the read data are held
-# stable from before the level that announces them changes until the other
-# side's answer has come back, and are taken only once the synchronized level
-# has changed
+# The access (address, write flag, write data) and the read data are loaded
+# no later than the level that announces them rises, and stay unchanged until
+# the other side has seen that level fall. Neither has a reset, and the
+# acknowledge holds through a core reset, so this also holds across a reset
+# of either domain.
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr_bridge.access_addr", "u_csr_bridge.access_wdata", "u_csr_bridge.access_write", "u_csr_regs.access_rdata"]
-reason = "held data of the four-phase handshake, taken only after the synchronized request or acknowledge level has changed"
+reason = "held data of the four-phase handshake, unchanged from the rise of the level that announces it until the other side has seen that level fall, also across a reset of either domain, and taken only after the synchronized request or acknowledge level has risen"

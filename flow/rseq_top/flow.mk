@@ -22,7 +22,7 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-route: $(TOP_RESULTS)/5_route.odb
-top-final: $(TOP_RESULTS)/6_final.gds
+top-final: $(TOP_RESULTS)/6_final.gds signoff/rseq_top.sources.toml
 top-ir: $(TOP_REPORTS)/ir_estimate.txt
 
 TOP_SDC_PARTS = constraints/rseq_top.sdc constraints/rseq_top_scan.sdc flow/rseq_top/scan_free.sdc
@@ -105,6 +105,11 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(call stamp,top_final,fl
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ORFS) do-gds
+
+# Feed points of the top's own IR run, under the bump pads
+signoff/rseq_top.sources.toml: $(TOP_RESULTS)/2_floorplan.odb \
+    $(call stamp,top_sources,flow/rseq_top/ir_sources.py)
+	openroad -python -exit -no_splash flow/rseq_top/ir_sources.py $< $@
 
 $(TOP_REPORTS)/ir_estimate.txt: $(TOP_RESULTS)/3_place.odb $(call stamp,top_ir,scripts/ir_estimate.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/ir_estimate.tcl \
