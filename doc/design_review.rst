@@ -159,12 +159,16 @@ run (``+test=...``), model or flow step that must show the fault is gone.
        SRAM in every cycle. No buffered write can drain, the buffer
        overflows and updates are lost.
      - high
-     - Way w of set s lives in SRAM (w + s) mod 4, so lines that share a way
-       spread over the four SRAMs. ``resp_hold`` withholds new headers before
-       the buffer can overflow.
-     - ``+test=limits`` (a hit stream with every line in one context SRAM,
-       checking every result while the rate drops), ``+test=cases`` (64
-       peers of slice 0 sharing one context SRAM).
+     - Way w of set s lives in SRAM (w + r) mod 4, where r is the XOR of
+       the set's four bit pairs, so lines of one way in sets a power of two
+       apart spread over the four SRAMs. ``resp_hold`` withholds new headers
+       early enough that the 12-entry buffer never overflows and no new hit
+       is retried for room. Lines that still share one SRAM run at about one
+       hit every two cycles.
+     - ``+test=limits`` (hit streams on 32 lines in sets 4 and 8 apart at
+       full rate, and on 32 lines that share one SRAM, checking every result
+       and that nothing is retried), ``+test=cases`` (peers of slice 0
+       sharing one context SRAM), the RTL assertion on retries for room.
    * - Fill with no legal victim
      - All four ways of the fill's set belong to entries that are still
        replaying, so any victim would evict a context whose waiting headers

@@ -315,8 +315,8 @@ which covers three or four M9 straps of its rail wherever it sits.
      - Pad centres (um)
      - Pads
    * - VDD
-     - x = 12.5 + 50i, y = 12.5 + 50j, i = 0 to 17, j = 0 to 2
-     - 54
+     - x = 12.5 + 50i, y = 12.5 + 50j, i = 0 to 17, j = 0 to 3
+     - 72
    * - VSS
      - x = 37.5 + 50i, y = 37.5 + 50j, i = 0 to 17, j = 0 to 2
      - 54
@@ -326,7 +326,7 @@ times full-load power, so any drop in the package and bumps is the chip's.
 The drop scales with current, so that is 2.4% at full load, which the two
 levels share because their drops add.
 
-.. list-table:: IR drop at full load, per rail
+.. list-table:: IR drop at full load, per rail, from the last sign-off runs
    :header-rows: 1
    :widths: 14 14 16 14 14 28
 
@@ -339,31 +339,34 @@ levels share because their drops add.
    * - slice
      - 0.6%
      - 0.75%
-     - 0.445%
-     - 0.555%
-     - sign-off of slice drt-13
+     - 0.427%
+     - 0.531%
+     - sign-off of slice drt-22
    * - top
      - 1.8%
      - 2.25%
-     - 2.384%
-     - 2.286%
-     - sign-off of top drt-5
+     - 1.654%
+     - 1.868%
+     - sign-off of top drt-7, fed along the whole M9 straps
    * - unit
      - 2.4%
      - 3.0%
-     - 2.829%
-     - 2.841%
+     - 2.081%
+     - 2.399%
      - sum of the two runs
 
-The unit's sum is over its 2.4%, and the top alone is over its share at a
-victim-buffer register file. The slice's run is fed where the top's M8
-straps cross its M7 pins, at points 10 um apart along each pin. The present
-top grid crosses those pins every 5 um for each rail, so the slice's figure
-rests on fewer feed points than the top gives it. The top's sign-off
-configuration names no feed points, so its run feeds each rail along the
-whole length of its M9 straps. A run fed at the pads of the bump map alone
-would add the drop along M9 between pads. The project's IR estimate at the
-top's first placement is fed at those pads.
+Both runs are of the RTL before the present one. The slice's run is fed where
+the top's M8 straps cross its M7 pins, at points 10 um apart along each pin.
+The top's sign-off run is now fed at the pads of the bump map, at the points
+where the rail's M8 straps cross its M9 straps under each pad
+(``flow/rseq_top/ir_sources.py`` writes them from the floorplan into
+``signoff/rseq_top.sources.toml``), so the drop along M8 and M9 between pads
+counts. That run has not been made yet. In the placement estimate
+(``make top-ir``), feeding at the pads rather than along the whole straps
+raises the worst VSS drop, at the victim register files in the spine's south
+strip, by about 40%, because every VSS pad over the spine sits in the row at
+y = 37.5. The top's VSS figure above would then be about 2.6%, over its
+share.
 
 For IR each ``fakeram_256x128`` counts at 4.0 mW and each register file at
 1.5 mW, 93.5 mW for the unit's 29 SRAMs, which puts about 1 W/mm2 over each
@@ -403,8 +406,8 @@ one of two ways:
 The first keeps both units identical. The second saves 23.56 um of width and
 brings the two register ports together. A 900 um pitch would keep the phase
 in R0 too, but its 1.44 um channel cannot take the east and west pins. The
-top's sign-off IR has not been fed at the pads alone, so in any placement the
-chip's own IR run, fed at its pads, is the figure that counts.
+top's sign-off IR run is fed at the pads of this map, so in any other pad
+phase the chip's own IR run, fed at its pads, is the figure that counts.
 
 Both units draw from the same VDD and VSS bumps and the same supply. They
 need no isolation from each other.

@@ -54,10 +54,13 @@ array, which takes about 260 core cycles, and ``hdr_in_ready`` stays low
 until that is done. A testbench waits for ``hdr_in_ready`` rather than count
 these cycles.
 
-During a core reset the register port completes no access. A request that
-is pending at a core reset, or arrives during one, is performed once the
-reset ends and is then acknowledged. It may also have taken effect before the
-reset.
+During a core reset the register port performs no access. A request that
+arrives during a core reset, or that the core side has not performed when
+the reset begins, is performed once the reset ends and is then acknowledged.
+An access that the core side performed just before a core reset is
+acknowledged up to three register-clock cycles after it, which can be during
+the reset or just after a short one, with the value read before the reset.
+It is acknowledged once and is not performed again.
 
 A register reset alone resets only the register side of the register
 bridge. Configuration, status and counters live in the core domain and keep
@@ -649,7 +652,16 @@ depends on it.
 Performance
 -----------
 
-With all contexts cached the unit accepts one header per cycle. With 10% of
+With all contexts cached the unit accepts one header per cycle, with each
+result 10 cycles after its header, as long as the hits do not keep returning
+to lines that share one context SRAM. Each slice keeps its contexts in four
+single-port SRAMs, and way w of set s lives in SRAM (w + r) mod 4, where r is
+the XOR of the set's four bit pairs, so lines of one way in sets a power of
+two apart spread over the four. Hits that cycle through lines of one slice
+with equal way and equal r (for example 32 lines in way 0 of sets 1, 4, 11,
+14 and so on, all with r = 1) are taken at about one every two cycles, and
+their results then leave up to 44 cycles after their headers. Random keys
+over all slices lose a cycle to this only now and then. With 10% of
 headers missing, fetch latency of 1,000 cycles and write answers within 200
 cycles it sustains one header per cycle as long as the misses spread over
 the slices. Each slice holds 40 miss entries, so with a 1,000-cycle fetch a

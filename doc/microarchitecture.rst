@@ -241,24 +241,35 @@ was low, and the merge only looks at whether that register is empty, so
 Context SRAMs and the write-combining buffer
 --------------------------------------------
 
-Way w of set s lives in context SRAM (w + s) mod 4 at address s, so that
-lines of different sets that share a way spread over all four SRAMs. A hit
+Way w of set s lives in context SRAM (w + r) mod 4 at address s, where the
+rotation r is the XOR of the set's four bit pairs (s[1:0] ^ s[3:2] ^ s[5:4]
+^ s[7:6]). Lines of one way in sets a power of two apart, the usual stride of
+a key range, then spread over all four SRAMs. The rotation is registered
+from the set at cycle 4, so the read select at cycle 5 is no deeper than
+with the set's low bits. A hit
 addresses its line's SRAM at cycle 5 unless a newer copy is in flight or in the
 write-combining buffer, and every result enters the buffer at cycle 8. A
 result for a line that the buffer already holds replaces that entry. The
-buffer has 8 entries and writes one entry to each SRAM that has no read in
+buffer has 12 entries and writes one entry to each SRAM that has no read in
 that cycle. Reads win.
 
-The slice raises ``resp_hold`` while the buffer's entries plus the results
-still to enter it from stages 6 to 8 reach 7. A result that finds its SRAM
-free at cycle 8 is written straight to it and never enters the buffer. While it is raised the dispatch
-sends no new or retried header, so reads stop and the buffer drains. Headers
-that were already on their way when the hold rose are covered by a second
-bound: a new header that would need a ninth entry is answered with retry
-at cycle 5 and stops the slice like any other retry, until a header with
-``lookup_resume`` arrives. Replayed headers are never retried, and the top replays one list
-of a slice at a time, which keeps them within the last entry. A slice with
-every hit in one SRAM therefore slows down but never loses an update.
+The slice raises ``resp_hold`` while the buffer's entries plus one for every
+result in stages 6 to 8 reach 6. A result that finds its SRAM free at cycle 8
+is written straight to it and never enters the buffer. While the hold is
+raised the dispatch sends no new or retried header, so reads stop and the
+buffer drains. The hold reaches the dispatch two cycles later, so five more
+new headers can reach cycle 5 after the count first reaches 6: those in
+stages 4 and 3, the one in the slice's port register and the two that the
+dispatch sends before it sees the hold. The count rises by at most one a
+cycle, so the last of them finds at most 11. A new header that finds 12 would
+be answered with retry, and an assertion checks that none does. Replayed
+headers are never retried, and the top replays one list of a slice at a time.
+
+Lines that still share one SRAM (one way, equal rotation) and are hit in turn
+read that SRAM in every cycle. The hold then paces the slice at about one hit
+every two cycles, the rate of one single-port SRAM with a read and a write for
+each hit, without any retry, and every header that reaches the slice gets its
+result at the normal latency. Headers wait in the top's table meanwhile.
 
 Miss entries
 ------------

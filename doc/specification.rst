@@ -157,7 +157,8 @@ model for the register files, so we keep our own with the LEF's ports in
      - ``fakeram_256x128``
      - ``sram_256x128``
      - 4 per slice
-     - Way w of set s in SRAM (w + s) mod 4 at address s
+     - Way w of set s in SRAM (w + r) mod 4 at address s, r = s[1:0] ^
+       s[3:2] ^ s[5:4] ^ s[7:6]
    * - Early-header buffer
      - ``fakeregfile_128x64``
      - ``regfile_128x64``
@@ -241,8 +242,8 @@ The large items are these:
   the entries' tags, sets, heads and tails are read through 40-way AND-OR
   selects.
 * ``u_contexts`` is two parts. The write-combining buffer (``u_buffer``,
-  7,150 cells) holds 8 entries of a 128-bit context with its set and way
-  (1,145 flops), and its contexts leave through five 128-bit selects, one
+  7,150 cells) holds 12 entries of a 128-bit context with its set, way and
+  SRAM (1,717 flops), and its contexts leave through five 128-bit selects, one
   copy to the window check and one drain for each context SRAM. The rest
   (6,396 cells) is mostly the pseudo-LRU state, 256 sets of 3 bits in flops
   with its write decode and 256-way read, and the 128-bit select of the
@@ -543,7 +544,11 @@ Resets
 
 Both resets may be asserted at any time and pass a two-flop synchronizer in
 their own domain. Every other flop is reset synchronously, because no ASAP7
-scan flop has an asynchronous reset. Every clock-gate enable is ORed with its
+scan flop has an asynchronous reset. The register bridge's acknowledge level
+and the register read data are left out of the core reset. The acknowledge
+falls only when the synchronized request falls, and the read data change
+only with an access, so an access that the core performed just before a core
+reset is acknowledged once, with its own data. Every clock-gate enable is ORed with its
 domain's synchronized reset or with a flop that the reset sets, and
 ``gate_en`` is high during reset, so every flop sees clock edges while the
 reset lasts. Gates that stand high in the tree take the reset one cycle

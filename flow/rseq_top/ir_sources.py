@@ -5,12 +5,11 @@ import sys
 
 import odb
 
-# Bump map (integration notes, Supply and IR): each rail's pads on its own
-# 50 um grid, 18 columns by 3 rows, VSS 25 um off VDD in x and y
+# Bump map (integration notes, Supply and IR): each rail's pads on its own 50 um
+# grid, VSS 25 um off VDD in x and y. Every pad that lies wholly over the die
+# feeds it.
 PAD_SIDE = 16.0
 PAD_PITCH = 50.0
-PAD_COLUMNS = 18
-PAD_ROWS = 3
 FIRST_PAD = {"VDD": 12.5, "VSS": 37.5}
 
 # Points sit where the rail's M8 straps cross each M9 strap under the pad,
@@ -40,6 +39,7 @@ def straps(net, layer):
 
 
 points = {}
+pads = {}
 for name, first in FIRST_PAD.items():
     net = block.findNet(name)
     if net is None:
@@ -47,8 +47,11 @@ for name, first in FIRST_PAD.items():
     verticals = straps(net, STRAP_LAYER)
     horizontals = straps(net, CROSS_LAYER)
     found = []
-    for column in range(PAD_COLUMNS):
-        for row in range(PAD_ROWS):
+    pads[name] = 0
+    columns = int((die_width - first - PAD_SIDE / 2) // PAD_PITCH) + 1
+    rows = int((die_height - first - PAD_SIDE / 2) // PAD_PITCH) + 1
+    for column in range(columns):
+        for row in range(rows):
             pad_x, pad_y = first + PAD_PITCH * column, first + PAD_PITCH * row
             left, right = pad_x - PAD_SIDE / 2, pad_x + PAD_SIDE / 2
             low, high = pad_y - PAD_SIDE / 2, pad_y + PAD_SIDE / 2
@@ -72,6 +75,7 @@ for name, first in FIRST_PAD.items():
             if not pad_points:
                 raise SystemExit(f"ir_sources: {name} pad at ({pad_x}, {pad_y}) has no {CROSS_LAYER} strap crossing its {STRAP_LAYER} straps")
             found += sorted(pad_points)
+            pads[name] += 1
     points[name] = found
 
 with open(output, "w") as out:
@@ -84,4 +88,4 @@ with open(output, "w") as out:
         out.write("]\n")
 
 for name, found in points.items():
-    print(f"{name}: {len(found)} feed points on {STRAP_LAYER} under {PAD_COLUMNS * PAD_ROWS} pads")
+    print(f"{name}: {len(found)} feed points on {STRAP_LAYER} under {pads[name]} pads")
