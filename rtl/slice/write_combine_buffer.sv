@@ -119,9 +119,10 @@ module write_combine_buffer
 
   for (genvar s = 0; s < WAYS; s++) begin : g_drain
     logic [ENTRIES-1:0] waiting;
+    logic [ENTRIES-1:0] oldest;
     logic               direct;
-    logic [SET_W-1:0]   set_out;
-    logic [CTX_W-1:0]   context_out;
+    logic [SET_W-1:0]   picked_set;
+    logic [CTX_W-1:0]   picked_context;
 
     always_comb begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -129,22 +130,26 @@ module write_combine_buffer
       end
     end
 
-    // The data select ignores the late read, which only gates the write.
+    // The entry select starts from the entry flops alone, and the result at
+    // cycle 8 comes in at the last mux, so the wide select does not wait for
+    // the insert. The data select ignores the late read, which only gates
+    // the write.
+    assign oldest = waiting & ~(waiting - 1'b1);
     assign direct = insert && line_sram == WAY_W'(s);
-    assign drain_entry[s] = {ENTRIES{!direct}} & waiting & ~(waiting - 1'b1);
+    assign drain_entry[s] = {ENTRIES{!direct}} & oldest;
     assign drain[s] = (direct || |waiting) && !sram_read[s];
 
     always_comb begin
-      set_out = {SET_W{direct}} & line_set;
-      context_out = {CTX_W{direct}} & line_context;
+      picked_set = '0;
+      picked_context = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        set_out = set_out | ({SET_W{drain_entry[s][e]}} & entry_set[e]);
-        context_out = context_out | ({CTX_W{drain_entry[s][e]}} & entry_context[e]);
+        picked_set = picked_set | ({SET_W{oldest[e]}} & entry_set[e]);
+        picked_context = picked_context | ({CTX_W{oldest[e]}} & entry_context[e]);
       end
     end
 
-    assign drain_set[s] = set_out;
-    assign drain_context[s] = context_out;
+    assign drain_set[s] = direct ? line_set : picked_set;
+    assign drain_context[s] = direct ? line_context : picked_context;
   end
 
   always_comb begin
