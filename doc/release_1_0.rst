@@ -32,8 +32,9 @@ Signed off and met
      - slice drt-22, built again from synthesis with the same figures
    * - Hit throughput
      - one header a cycle
-     - 100.00%
-     - bench ``workload``
+     - 100.00% on random keys, and on lines of one slice in sets 4 and 8
+       apart; 49.85% on lines that share one context SRAM (open)
+     - bench ``workload`` and ``limits``
    * - Hit latency without contention
      - 12 cycles
      - 10 cycles

@@ -102,17 +102,28 @@ inside the top.
    * - ``flush``
      - A flush during a back-to-back stream of one peer, then a refetch and
        a retransmission. A flush with misses outstanding. A second write of
-       ``FLUSH`` during a flush.
+       ``FLUSH`` during a flush. ``FLUSH`` written in the first register
+       cycle after power-up, and written with 40 contexts cached while a
+       core reset of 16 to 25 cycles cuts the access, so that both flushes
+       run during the tag clear.
      - Every cached context is written back once. ``hdr_in_ready`` is low
        and ``FLUSH`` reads 1 until the last B response. The retransmitted
-       PSN is a duplicate.
+       PSN is a duplicate. A flush during the tag clear writes nothing back,
+       ends, and ``FLUSH`` then reads 0.
    * - ``limits``
      - New peers back to back until the miss entries, the free slots and the
-       victim entries run out in turn. A hit stream with every line in one
-       context SRAM. Five peers of one set missing at once.
-     - Retried headers keep their order and none is lost. The one-SRAM
-       stream slows down and loses no update. The refused fill is installed
-       later.
+       victim entries run out in turn. Hit streams of one header a cycle over
+       32 lines of slice 1 in sets 4 apart and 8 apart, and over 32 lines
+       that share one context SRAM. Five peers of one set missing at once.
+       New peers of slice 0 offered without a break with a 1,000-cycle fetch,
+       measured over two fetch latencies from one fetch latency after the
+       40th read.
+     - Retried headers keep their order and none is lost. The streams in
+       sets 4 and 8 apart take 999 of 999 headers with every result within
+       12 cycles. The shared-SRAM stream runs at 45% or more, retries
+       nothing and loses no update. The refused fill is installed later.
+       The sustained miss interval (``miss_sustained_interval_cycles``) is
+       at most 31 cycles.
    * - ``replay``
      - Peers whose headers keep arriving during their own replay, one of
        them in every cycle. A fill into a set whose victim peer has a header
@@ -142,7 +153,9 @@ inside the top.
        registers, ``ACK_INTERVAL`` of 0, 1, 16 and 255 and a change during
        traffic, ``BASE_HI`` and ``BASE_LO`` in the AXI addresses.
      - Reset values, access types and counters against the testbench's own
-       counts.
+       counts. Reads of ``ID`` and ``CONTROL`` cut by a core reset that
+       starts 0 to 59.5 ns after ``csr_req`` in 0.5 ns steps return
+       0x52530001, and 0x00003000 or 0x00001000.
 
 Review findings
 ---------------

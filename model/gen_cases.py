@@ -421,11 +421,16 @@ def same_set(case):
     case.round_robin(order)
 
 
+def sram_rotation(set_index):
+    return (set_index ^ set_index >> 2 ^ set_index >> 4 ^ set_index >> 6) & 3
+
+
 def one_sram(case):
     rng = case.random
 
-    # First peer of every set takes way 0, so sets 0, 4, .. 252 all use context SRAM 0
-    peers = [case.new_peer(slice_index=0, set_index=set_index) for set_index in range(0, model.SETS, 4)]
+    # First peer of every set takes way 0, so the 64 sets with rotation 0 all use context SRAM 0
+    sets = [set_index for set_index in range(model.SETS) if sram_rotation(set_index) == 0]
+    peers = [case.new_peer(slice_index=0, set_index=set_index) for set_index in sets]
     for peer in peers:
         peer.send_at(0)
     case.round_robin(peers)

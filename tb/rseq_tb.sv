@@ -818,6 +818,13 @@ module rseq_tb;
     if (res_out_valid && res_out_ready && writes.size() + write_addresses.size() + axi_bvalid >= VICTIMS) results_with_victims_full++;
   end
 
+  // Cycles with a write offered, for runs that expect none
+  longint unsigned write_offer_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && (axi_awvalid || axi_wvalid)) write_offer_cycles++;
+  end
+
   function automatic bit axi_idle();
     return reads.size() == 0 && writes.size() == 0 && write_addresses.size() == 0 && write_data.size() == 0 && !axi_rvalid && !axi_bvalid;
   endfunction
@@ -841,6 +848,10 @@ module rseq_tb;
   int core_release_edges = 0;
   bit core_waiting_ready = 0;
   bit expect_quiet = 0;
+
+  // A flush written after a reset, or pending at it, keeps hdr_in_ready low past the tag clear
+  bit flush_requested = 0;
+
   bit stall_checks_on = 0;
   logic prev_res_valid = '0;
   logic prev_res_ready = '0;
@@ -888,7 +899,8 @@ module rseq_tb;
           core_waiting_ready = 0;
           check(core_release_edges >= 256,
                 $sformatf("hdr_in_ready rose %0d cycles after the core reset, too early for the 260-cycle tag clear", core_release_edges));
-        end else if (core_release_edges == 1000) begin
+        end else if (core_release_edges >= 1000 && !flush_requested) begin
+          core_waiting_ready = 0;
           fail("hdr_in_ready still low 1000 cycles after the core reset");
         end
       end
@@ -997,6 +1009,7 @@ module rseq_tb;
     int waited = 0;
     done = 0;
     read_data = '0;
+    if (write && address[15:2] == CSR_CONTROL[15:2] && data[0]) flush_requested = 1;
     #1.0;
     csr_req = 1'b1;
     csr_write = write;
@@ -1018,6 +1031,7 @@ module rseq_tb;
       end
     end while (!csr_ack);
     read_data = csr_rdata;
+    if (!write && address[15:2] == CSR_CONTROL[15:2] && !read_data[0]) flush_requested = 0;
     if (write && address[15:2] == CSR_CONTROL[15:2] && data[0] && flush_watch_armed) begin
       flush_watch = 1;
       flush_watch_armed = 0;
@@ -1124,6 +1138,26 @@ module rseq_tb;
     wait_core_ready();
   endtask
 
+  // Power-up in which FLUSH is written in the first register cycle after the release, so
+  // that the write lands inside the tag clear
+  task automatic start_unit_with_flush();
+    int unsigned ticket;
+    core_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (16) @(posedge reg_clk);
+    #1.1;
+    reg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    unit_started = 1;
+    scoreboard_core_reset();
+    ticket = csr_start(1, CSR_CONTROL, 32'h0000_1001);
+    while (csr_completed < ticket) @(posedge reg_clk);
+    check(csr_finished[ticket], "FLUSH written at power-up was not acknowledged");
+    wait_flush_end("FLUSH written at power-up");
+    check(write_offer_cycles == 0, $sformatf("flush at power-up offered a write in %0d cycles with nothing cached", write_offer_cycles));
+    wait_core_ready();
+  endtask
+
   // Core reset alone, asserted and released between clock edges
   task automatic core_reset(int hold_cycles);
     @(posedge core_clk);
@@ -1203,6 +1237,20 @@ module rseq_tb;
       end
     end while (control[0]);
     check(control == {16'h0, ack_interval, 8'h00}, $sformatf("CONTROL reads %h after the flush", control));
+  endtask
+
+  task automatic wait_flush_end(string what);
+    logic [CSR_DATA_W-1:0] control;
+    int polls = 0;
+    do begin
+      csr_read(CSR_CONTROL, control);
+      polls++;
+      if (polls > 100) begin
+        fail($sformatf("%s: CONTROL.FLUSH still set after 100 polls", what));
+        return;
+      end
+    end while (control[0]);
+    check(control == {16'h0, ack_interval, 8'h00}, $sformatf("%s: CONTROL reads %h after the flush", what, control));
   endtask
 
   task automatic check_counters();
@@ -1760,6 +1808,71 @@ module rseq_tb;
     final_check();
   endtask
 
+  // New peers of one slice, offered back to back with a fixed fetch latency. The interval
+  // between read addresses is measured over two fetch latencies from the point at which
+  // every miss entry has been in use for one, so the first burst does not count. Sets from
+  // 160 up are left alone for the victim entries of the limits run.
+  task automatic measure_sustained_misses(int slice);
+    int jitter_before = read_jitter;
+    longint unsigned full_at;
+    longint unsigned measure_start;
+    longint unsigned measure_end;
+    longint unsigned first_read = 0;
+    longint unsigned last_read = 0;
+    int window_count = 0;
+    int idle_offers = 0;
+    int set = 0;
+    int waited = 0;
+    real interval;
+
+    read_jitter = 0;
+    read_times[slice].delete();
+    while (read_times[slice].size() < MISS_ENTRIES && waited < 4000) begin
+      while (send_queue.size() < 4) send_next(fresh_key(slice, set++ % 160));
+      @(posedge core_clk);
+      waited++;
+    end
+    if (read_times[slice].size() < MISS_ENTRIES) begin
+      fail($sformatf("only %0d misses of slice %0d reached AXI in %0d cycles", read_times[slice].size(), slice, waited));
+      read_jitter = jitter_before;
+      return;
+    end
+    full_at = read_times[slice][MISS_ENTRIES - 1];
+    check(full_at - read_times[slice][0] < read_latency,
+          $sformatf("slice %0d took %0d cycles to start its first %0d misses, so they were never all in use",
+                    slice, full_at - read_times[slice][0], MISS_ENTRIES));
+
+    measure_start = full_at + read_latency;
+    measure_end = measure_start + 2 * read_latency;
+    while (cycle < measure_end) begin
+      while (send_queue.size() < 4) send_next(fresh_key(slice, set++ % 160));
+      @(posedge core_clk);
+      if (cycle >= measure_start && !hdr_in_valid) idle_offers++;
+    end
+    send_queue.delete();
+    read_jitter = jitter_before;
+
+    foreach (read_times[slice][index]) begin
+      longint unsigned when = read_times[slice][index];
+      if (when >= measure_start && when < measure_end) begin
+        if (window_count == 0) first_read = when;
+        last_read = when;
+        window_count++;
+      end
+    end
+    check(idle_offers == 0, $sformatf("the bench left hdr_in_valid low in %0d cycles of the measured window", idle_offers));
+    if (window_count < 2) begin
+      fail($sformatf("%0d read addresses of slice %0d in the %0d cycles measured", window_count, slice, measure_end - measure_start));
+      return;
+    end
+    interval = real'(last_read - first_read) / (window_count - 1);
+    $display("FIGURE miss_sustained_interval_cycles %0.1f", interval);
+    $display("INFO sustained misses: %0d read addresses of slice %0d from cycle %0d to %0d, all entries busy since cycle %0d, %0d peers offered",
+             window_count, slice, first_read, last_read, full_at, set);
+    check(interval <= 31.0, $sformatf("slice %0d started a new miss every %0.1f cycles in steady state, the limit is 31", slice, interval));
+    wait_drained(6000);
+  endtask
+
   // Miss entries, early-header slots and victim entries filled in turn
   task automatic test_limits();
     logic [KEY_W-1:0] keys[$];
@@ -1767,20 +1880,16 @@ module rseq_tb;
     logic [CSR_DATA_W-1:0] data;
     int most_parked = 0;
     int sets[$];
-    real interval;
 
-    case_bound_retry();
+    // sets of slice 3 whose lines in way 0 share one context SRAM
+    rotation_sets(0, 32, sets);
+    case_bound_retry(sets);
+    sets.delete();
 
-    // miss entries: 72 new peers on slice 0, back to back
-    for (int index = 0; index < 72; index++) keys.push_back(fresh_key(0, index));
-    read_times[0].delete();
-    foreach (keys[index]) send_next(keys[index]);
-    wait_drained(6000);
-    interval = real'(read_times[0][64] - read_times[0][0]) / 64.0;
-    $display("FIGURE miss_saturated_interval_cycles %0.1f", interval);
-    check(interval <= 40.0, $sformatf("slice 0 started a miss every %0.1f cycles with all entries busy", interval));
+    // miss entries: new peers of slice 0 offered without a break
+    measure_sustained_misses(0);
     csr_read(CSR_RETRIES, data);
-    check(data > 0, "72 misses on one slice gave no retry");
+    check(data > 0, "a slice offered more misses than it has entries gave no retry");
 
     // early-header slots: 320 headers behind eight fetches
     keys.delete();
@@ -2108,6 +2217,208 @@ module rseq_tb;
     result_ready_pct = 100;
     axi_ready_pct = 100;
     final_check();
+  endtask
+
+  // FLUSH written just before a core reset, with 40 contexts cached. The reset drops them
+  // without a write-back, and the pending write then starts a flush inside the tag clear.
+  task automatic test_flush_clear();
+    int latency_before = read_latency;
+    logic [CSR_DATA_W-1:0] data;
+
+    read_latency = 40;
+    for (int hold = 16; hold <= 25; hold++) begin
+      logic [KEY_W-1:0] keys[$];
+      longint unsigned offers_before;
+      int unsigned ticket;
+      for (int index = 0; index < 40; index++) keys.push_back(fresh_key(index % SLICES, $urandom_range(SETS_LAST)));
+      warm(keys);
+      wait_axi_idle(1000);
+      wait_cycles(10);
+      offers_before = write_offer_cycles;
+
+      // The request is still on the register side when the reset reaches the core
+      ticket = csr_start(1, CSR_CONTROL, 32'h0000_1001);
+      wait (csr_req);
+      #(0.5 + 0.4 * (hold - 16));
+      core_rst_n = 1'b0;
+      repeat (hold) @(posedge core_clk);
+      #(core_high_ns * 0.7);
+      core_rst_n = 1'b1;
+      scoreboard_core_reset();
+      while (csr_completed < ticket) @(posedge reg_clk);
+      check(csr_finished[ticket], $sformatf("flush_clear hold %0d: FLUSH write pending at the core reset was not acknowledged", hold));
+      wait_flush_end($sformatf("flush_clear hold %0d", hold));
+      check(write_offer_cycles == offers_before,
+            $sformatf("flush_clear hold %0d: a write was offered in %0d cycles after the core reset emptied the cache",
+                      hold, write_offer_cycles - offers_before));
+      wait_core_ready();
+
+      // the contexts come back from host memory
+      foreach (keys[index]) send_next(keys[index]);
+      wait_drained(3000);
+      wait_axi_idle(1000);
+    end
+    csr_read(CSR_STATUS, data);
+    check(data == 32'h0, $sformatf("flush_clear: STATUS reads %h at the end", data));
+    read_latency = latency_before;
+  endtask
+
+  // A read of one register with a core reset asserted the given time after csr_req rises
+  task automatic read_across_core_reset(input logic [CSR_ADDR_W-1:0] address, input real delay_ns,
+                                        output logic [CSR_DATA_W-1:0] data, output bit acked, output bit acked_in_reset);
+    int waited = 0;
+    acked = 0;
+    acked_in_reset = 0;
+    data = '0;
+    @(posedge reg_clk);
+    #1.0;
+    csr_req = 1'b1;
+    csr_write = 1'b0;
+    csr_addr = address;
+    csr_wdata = '0;
+    #(delay_ns);
+    core_rst_n = 1'b0;
+    repeat (16) @(posedge core_clk);
+    acked_in_reset = csr_ack;
+    #(core_high_ns * 0.6);
+    core_rst_n = 1'b1;
+    scoreboard_core_reset();
+    do begin
+      @(posedge reg_clk);
+      waited++;
+    end while (!csr_ack && waited < 200);
+    acked = csr_ack;
+    data = csr_rdata;
+    #1.0;
+    csr_req = 1'b0;
+    waited = 0;
+    while (csr_ack && waited < 200) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    check(!csr_ack, $sformatf("csr_ack stays high after a read of %h across a core reset", address));
+  endtask
+
+  // ID and CONTROL read while a core reset arrives at every point of the access
+  task automatic test_csr_reset_read();
+    int reads = 0;
+    int wrong = 0;
+    int in_reset = 0;
+
+    for (int step = 0; step < 120; step++) begin
+      real delay_ns = 0.5 * step;
+      logic [CSR_DATA_W-1:0] data;
+      bit acked;
+      bit acked_in_reset;
+
+      read_across_core_reset(CSR_ID, delay_ns, data, acked, acked_in_reset);
+      reads++;
+      in_reset += acked_in_reset;
+      check(acked, $sformatf("read of ID with a core reset %0.1f ns after csr_req: no csr_ack after the reset", delay_ns));
+      if (acked && data != ID_VALUE) begin
+        wrong++;
+        fail($sformatf("read of ID with a core reset %0.1f ns after csr_req returned %h", delay_ns, data));
+      end
+      wait_core_ready();
+
+      csr_write_register(CSR_CONTROL, 32'h0000_3000);
+      read_across_core_reset(CSR_CONTROL, delay_ns, data, acked, acked_in_reset);
+      reads++;
+      in_reset += acked_in_reset;
+      check(acked, $sformatf("read of CONTROL with a core reset %0.1f ns after csr_req: no csr_ack after the reset", delay_ns));
+      if (acked && data != 32'h0000_3000 && data != {16'h0, ACK_INTERVAL_RESET, 8'h0}) begin
+        wrong++;
+        fail($sformatf("read of CONTROL with a core reset %0.1f ns after csr_req returned %h", delay_ns, data));
+      end
+      wait_core_ready();
+    end
+    $display("INFO csr_reset_read: %0d of %0d reads across a core reset returned a legal value, %0d acknowledged during the reset",
+             reads - wrong, reads, in_reset);
+    csr_expect(CSR_ID, ID_VALUE, "ID after the reset sweep");
+    csr_expect(CSR_CONTROL, {16'h0, ACK_INTERVAL_RESET, 8'h0}, "CONTROL after the reset sweep");
+  endtask
+
+  // A hit stream at one header per cycle over lines of the given sets of one slice, each
+  // cached in way 0 of a set that was empty. With full_rate, every header must be taken in
+  // its cycle and answered within the hit latency. Otherwise the lines share a context SRAM,
+  // whose single port allows one hit every two cycles, so at least 45% must be taken. Their
+  // results wait in the top's queue, so the latency is not checked there. No part may retry.
+  task automatic same_sram_stream(int slice, int sets[$], string label, bit full_rate);
+    logic [KEY_W-1:0] keys[$];
+    logic [HANDLE_W-1:0] first;
+    logic [CSR_DATA_W-1:0] retries_before;
+    logic [CSR_DATA_W-1:0] retries_after;
+    longint unsigned reads_before;
+    longint unsigned start;
+    longint unsigned latency;
+    longint unsigned latency_max = 0;
+    int count = 1000;
+    int taken = 0;
+    int on_time = 0;
+    int answered = 0;
+
+    core_reset(16);
+    wait_core_ready();
+    foreach (sets[index]) keys.push_back(fresh_key(slice, sets[index]));
+    warm(keys);
+    wait_axi_idle(1000);
+    wait_cycles(20);
+    csr_read(CSR_RETRIES, retries_before);
+    reads_before = total_reads;
+
+    first = next_handle;
+    for (int index = 0; index < count; index++) send_next(keys[index % keys.size()]);
+    wait_drained(20000);
+    csr_read(CSR_RETRIES, retries_after);
+
+    // headers taken in the cycles after the first one, and the latency of each
+    start = accepted_at[first];
+    for (int index = 0; index < count; index++) begin
+      logic [HANDLE_W-1:0] handle = first + HANDLE_W'(index);
+      if (!accepted_at.exists(handle) || !answered_at.exists(handle)) continue;
+      answered++;
+      if (index > 0 && accepted_at[handle] <= start + count - 1) taken++;
+      latency = answered_at[handle] - accepted_at[handle];
+      if (latency > latency_max) latency_max = latency;
+      if (latency == 10) on_time++;
+    end
+    $display("FIGURE same_sram_%s_taken_pct %0.2f", label, 100.0 * taken / (count - 1));
+    $display("FIGURE same_sram_%s_latency_max_cycles %0d", label, latency_max);
+    $display("FIGURE same_sram_%s_retries %0d", label, retries_after - retries_before);
+    $display("INFO same_sram %s: %0d of %0d headers taken in the %0d cycles after the first, %0d results 10 cycles after their header",
+             label, taken, count - 1, count - 1, on_time);
+    check(total_reads == reads_before, $sformatf("same_sram %s: %0d fetches in a stream of cached lines", label, total_reads - reads_before));
+    if (full_rate) begin
+      check(latency_max <= 12, $sformatf("same_sram %s: a result left %0d cycles after its header, the limit is 12", label, latency_max));
+      check(taken == count - 1, $sformatf("same_sram %s: %0d of %0d headers taken in the %0d cycles after the first",
+                                          label, taken, count - 1, count - 1));
+    end else begin
+      check(100 * taken >= 45 * (count - 1), $sformatf("same_sram %s: %0d of %0d headers taken in the %0d cycles after the first, below 45%%",
+                                                       label, taken, count - 1, count - 1));
+    end
+    check(answered == count, $sformatf("same_sram %s: %0d of %0d headers answered", label, answered, count));
+    check(retries_after == retries_before, $sformatf("same_sram %s: %0d retries", label, retries_after - retries_before));
+  endtask
+
+  // The first sets, from 0 up, whose context SRAM rotation is the given one
+  function automatic void rotation_sets(int rotation, int count, ref int sets[$]);
+    for (int set = 0; set <= SETS_LAST && sets.size() < count; set++) begin
+      logic [SET_W-1:0] bits = SET_W'(set);
+      if ((bits[1:0] ^ bits[3:2] ^ bits[5:4] ^ bits[7:6]) == 2'(rotation)) sets.push_back(set);
+    end
+  endfunction
+
+  // Lines four and eight sets apart, then lines with one rotation, all in way 0
+  task automatic test_same_sram();
+    int sets[$];
+    for (int index = 0; index < 32; index++) sets.push_back(1 + 4 * index);
+    same_sram_stream(1, sets, "step4", 1);
+    sets.delete();
+    for (int index = 0; index < 32; index++) sets.push_back(1 + 8 * index);
+    same_sram_stream(1, sets, "step8", 1);
+    sets.delete();
+    rotation_sets(1, 32, sets);
+    same_sram_stream(1, sets, "shared", 0);
   endtask
 
   // ------------------------------------------------------------------
@@ -2562,14 +2873,14 @@ module rseq_tb;
     end
   endtask
 
-  // Hits on 32 lines that share context SRAM 0 of slice 3, a quarter of them from one peer
-  task automatic case_bound_retry();
+  // Hits on 32 lines that share one context SRAM of slice 3, a quarter of them from one peer
+  task automatic case_bound_retry(int sets[$]);
     logic [KEY_W-1:0] keys[$];
     logic [CSR_DATA_W-1:0] retries_before;
     logic [CSR_DATA_W-1:0] retries_after;
     real rate;
 
-    for (int index = 0; index < 32; index++) keys.push_back(fresh_key(3, 4 * index));
+    foreach (sets[index]) keys.push_back(fresh_key(3, sets[index]));
     warm(keys);
     csr_read(CSR_RETRIES, retries_before);
     start_phase();
@@ -2588,6 +2899,8 @@ module rseq_tb;
     $display("INFO bound_retry: %0.2f headers per 100 cycles with every hit in one context SRAM, %0d retries",
              rate, retries_after - retries_before);
     check(rate < 90.0, $sformatf("bound_retry: %0.2f headers per 100 cycles, so the stream never reached the buffer bound", rate));
+    check(retries_after == retries_before, $sformatf("bound_retry: %0d retries, although the hold leaves the buffer room for every hit",
+                                                     retries_after - retries_before));
   endtask
 
   // A cached peer P of slice 0 is evicted and the B response of its write-back is held for
@@ -2946,7 +3259,11 @@ module rseq_tb;
     string test = "workload";
     longint unsigned watchdog_cycles;
     void'($value$plusargs("test=%s", test));
-    watchdog_cycles = test == "cases" ? 200000 : (test == "flush" ? 150000 : 100000);
+    case (test)
+      "cases", "csr", "csr_reset_read": watchdog_cycles = 200000;
+      "flush", "flush_clear": watchdog_cycles = 200000;
+      default: watchdog_cycles = 100000;
+    endcase
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     repeat (watchdog_cycles) @(posedge core_clk);
     fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
@@ -2963,7 +3280,10 @@ module rseq_tb;
     next_tag = TAG_W'($urandom());
     hot_age = read_latency + read_jitter + 300;
 
-    start_unit();
+    // The sign-off takes twelve runs at most, so the flush, limits and csr runs begin with
+    // flush_clear, same_sram and csr_reset_read, which can also run alone
+    if (test_name == "flush" || test_name == "flush_clear") start_unit_with_flush();
+    else start_unit();
     configure_base(64'h0000_0812_3450_0000);
     case (test_name)
       "workload": test_workload();
@@ -2972,10 +3292,31 @@ module rseq_tb;
       "cases": test_cases();
       "resets": test_resets();
       "axi": test_axi();
-      "flush": test_flush();
-      "limits": test_limits();
+      "flush": begin
+        test_flush_clear();
+        test_flush();
+      end
+      "flush_clear": begin
+        test_flush_clear();
+        final_check();
+      end
+      "limits": begin
+        test_same_sram();
+        test_limits();
+      end
+      "same_sram": begin
+        test_same_sram();
+        final_check();
+      end
       "replay": test_replay();
-      "csr": test_csr();
+      "csr": begin
+        test_csr_reset_read();
+        test_csr();
+      end
+      "csr_reset_read": begin
+        test_csr_reset_read();
+        final_check();
+      end
       "window": test_window();
       "stress": test_stress();
       default: fail($sformatf("unknown test %s", test_name));

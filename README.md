@@ -63,10 +63,10 @@ parasitics or on the SRAMs' typical-only views.
 | Top clock tree | balanced to the slices' views | drt-7 (tree of cts-18) at sign-off: port skew 109.4 ps at SS, 346 of 732 port registers more than 45.5 ps from the mean; clock-pin slew 154.5 ps at TT on 37 of 10,868 pins (open); cts-18, the tree's own reading at SS with placement's estimate: 7 of 733 port registers more than 45.5 ps from the mean (worst 75.2 ps), 4 of 11,226 clock sink pins over 60 ps (worst 77.3 ps), after far sinks got buffers of their own; drt-6 (tree of cts-15) at sign-off: 27 of 732 port registers more than 45.5 ps from the mean, worst 95.0 ps at SS; clock-pin slew 177.9 ps at TT on 112 of 10,868 pins (open); cts-13 on drt-22's views: each slice's flops within 1.8 to 12.0 ps of the top's mean (670.5 ps at SS), the top's flops spread 204.4 ps; cts-6 on the old floorplan: 195.5 ps spread | drt-7, cts-18 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), cts-13 ([record](runs/rseq_top/cts_root_gate.rst)), cts-6 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top global route | no overflow | grt-13 (on cts-18, with M2 to M5 giving up 35%, 30%, 10% and 5% of their tracks): 22 overflows after its five rounds, setup -161.0 ps and hold -21.0 ps after its repairs (open); grt-12 (on cts-17): 24 overflows, -147.4 ps and -14.3 ps; grt-11 (on cts-15): no overflow on any layer (M2 30.3%, M4 27.5%, M6 19.4% of the adjusted tracks used), hold +10.0 ps after its repair, setup -111.1 ps (open); grt-10 (on cts-13) -165.6 ps; on the 45 um spine grt-8 left 40 overflows | grt-13, grt-12 ([record](runs/rseq_top/route_drt7.rst)), grt-11 ([record](runs/rseq_top/cts_lockup.rst)), grt-10 ([record](runs/rseq_top/cts_root_gate.rst)), grt-8 ([record](runs/rseq_top/route_current_outline.rst)) |
 | Top detailed route | no violations | drt-7 (place-45, cts-18, grt-13): 76,437 violations after one pass on 14 threads (43 min, 33.7 GB), half of those listed within 80 um of the gap between slices 1 and 2 (open); drt-6 on the 59 um spine: 74,688 violations after the first pass and 26,606 after the second, on 12 threads (1 h 33 min, 37.2 GB); no later pass or reroute (open); drt-5 on the 45 um spine: 75,546 after one pass (2 h 11 min) | drt-7 ([record](runs/rseq_top/route_drt7.rst)); drt-6 ([record](runs/rseq_top/route_drt6.rst)), drt-5 ([record](runs/rseq_top/route_current_outline.rst)) |
-| Hit throughput | one header per cycle (100%) | 100.00% | bench `+test=workload` |
+| Hit throughput | one header per cycle (100%) | 100.00% on the workload's random keys (met); 999 of 999 on 32 lines of one slice in sets 4 and 8 apart, every result 10 cycles after its header (met); 49.85% on 32 lines that share one context SRAM (same way, same SRAM rotation), results up to 44 cycles after their headers, no retries (open, pending row) | bench `+test=workload`, `+test=limits` (same_sram) |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
-| Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 20.7 cycles saturated, 42.7 at full load (40 entries) | bench `+test=limits`, `+test=workload` |
+| Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 28.0 cycles sustained, measured once all 40 miss entries have been in use for a fetch latency (met); 42.7 at full load, where fewer misses are offered | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
 | Slice utilization | 56% | 56.88% routed, fill and decap left out (drt-22; drt-13: 56.19%) | drt-22, `make check-outline` |
 | Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-22, `make check-outline` |
