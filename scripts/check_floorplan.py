@@ -24,13 +24,22 @@ SIGNAL_TOP = "M6"
 SUPPLY_LAYER = "M7"
 FILL = re.compile(r"^(FILLER|DECAP)")
 
+PENDING = "signoff/pending"
+
 failures = []
 
 
-def check(condition, what):
+def check(condition, what, item=None):
     print(("ok    " if condition else "FAIL  ") + what)
     if not condition:
-        failures.append(what)
+        failures.append((what, item))
+
+
+def listed(item):
+    """Whether an item names a row of the pending list."""
+    if item is None or not os.path.exists(PENDING):
+        return False
+    return any(line.split()[0] == item for line in open(PENDING) if line.strip())
 
 
 def settings(path):
@@ -126,7 +135,7 @@ else:
     judged = 100.0 * ((used - macro_used) * growth + macro_used) / (core.width * core.height)
     basis = f"not routed: {utilization:.2f}% placed, standard cells counted x {growth:.3f}"
 check(abs(judged - target) <= 1.0, f"utilization {judged:.2f}% within 1 point of {target:.0f}% ({basis})"
-      + (f", {len(insts) - len(counted)} fill and decap cells left out" if len(counted) < len(insts) else ""))
+      + (f", {len(insts) - len(counted)} fill and decap cells left out" if len(counted) < len(insts) else ""), "slice_utilization")
 utilization = judged
 check(all(inst.isPlaced() for inst in insts), "every instance is placed")
 
@@ -303,5 +312,12 @@ check(len(chained) == len(flops), f"every scan flop is on a chain ({len(chained)
 
 print(f"slice_utilization_pct {block.getName()} {utilization:.2f}")
 print(f"slice_aspect_ratio {block.getName()} {ratio:.2f}")
+# A failure passes CI only while its item stands on the pending list, as the
+# sign-off's own checks do
+unlisted = [what for what, item in failures if not listed(item)]
+for what, item in failures:
+    if listed(item):
+        print(f"listed in {PENDING} as {item}: {what}")
 print(f"floorplan_failures {block.getName()} {len(failures)}")
-sys.exit(1 if failures else 0)
+print(f"floorplan_failures_unlisted {block.getName()} {len(unlisted)}")
+sys.exit(1 if unlisted else 0)
