@@ -10,8 +10,14 @@ specified in *Rosarno-SEQ interface*, and *Rosarno-SEQ integration notes*
 says how to place, clock, reset and supply the unit.
 
 Release 1.0 is not signed off and has not been released: no commit is
-tagged ``v1.0``. The slice passes its whole sign-off, and the top does not.
-The figures below come from the runs that they name. The release run
+tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
+during the tag clear, hits on lines that share one context SRAM, register
+reads cut by a core reset). The slice's whole sign-off passed on drt-22, of
+the RTL before the mend. The mended slice has been built through its global
+route only, and it misses its 56% utilization (58.68% counted at
+placement). The top has not been built on the mended RTL, and its last
+layout does not pass sign-off. The figures below come from the runs that
+they name. The release run
 (``make signoff`` from a clean checkout) and ``signoff run --release`` have
 not been made, and the last table is left to be filled from them.
 

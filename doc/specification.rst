@@ -241,9 +241,9 @@ The large items are these:
   lookup compares its 38-bit set and tag with all 40 entries at cycle 4, and
   the entries' tags, sets, heads and tails are read through 40-way AND-OR
   selects.
-* ``u_contexts`` is two parts. The write-combining buffer (``u_buffer``,
-  7,150 cells) holds 12 entries of a 128-bit context with its set, way and
-  SRAM (1,717 flops), and its contexts leave through five 128-bit selects, one
+* ``u_contexts`` is two parts. The write-combining buffer (``u_buffer``)
+  holds 12 entries of a 128-bit context with its set, way and SRAM (1,717
+  flops; at 021feaa it had 8 entries, 1,145 flops and 7,150 cells), and its contexts leave through five 128-bit selects, one
   copy to the window check and one drain for each context SRAM. The rest
   (6,396 cells) is mostly the pseudo-LRU state, 256 sets of 3 bits in flops
   with its write decode and 256-way read, and the 128-bit select of the

@@ -90,6 +90,9 @@ top grt-12      global route, both  -147.4   -6.42e3     -14.3    24          n/
 top cts-18      tree, repair        -96.3    -3.24e3     +9.8     n/a         n/a     n/a          rseq_top/route_drt7.rst (far clock sinks buffered)
 top grt-13      global route, both  -161.0   -1.02e4     -21.0    22          n/a     n/a          rseq_top/route_drt7.rst (on cts-18, new capacities)
 top drt-7       final, 1 pass       -234.0   -7.57e4     -34.4    22          76,437  70%          rseq_top/route_drt7.rst (on cts-18 and grt-13)
+slice cts-12    tree, stopped       -109.8   -5.45e3     n/a      n/a         n/a     n/a          design_faults.rst (mended RTL, first build)
+slice cts-13    clock tree          +5.1     0           +5.9     n/a         n/a     n/a          design_faults.rst (mended RTL, drain select after the insert)
+slice grt-12    global route        -37.1    -2.53e3     n/a      n/a         n/a     n/a          design_faults.rst (repair stopped at the session's end)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

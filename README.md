@@ -25,26 +25,28 @@ pass (drt-7 of the top, drawn by `flow/rseq_top/layout_image.tcl`): the four
 slices in dark red along the top, and the spine below them as a density map
 of its cells, with its register files as the upright boxes.
 
-**The design is not signed off.** This round changed the RTL of both
-levels after freeze (slice clock gates for the pseudo-LRU bits, the miss
-table and the response fields, the fetch's requeue of misses behind their
-own write-back, the AXI write order, a root clock gate for the top's spine,
-assertions that wait for the reset), rebuilt the slice on the outline fixed
-at freeze, and gave the top a new floorplan with a 59 um spine derived from
-measured wire demand. The slice rebuilt with that RTL signs off: drt-22's
-whole run is SIGNOFF PASS (setup +1.0 ps, hold +4.2 ps), and the
-slice built again from synthesis in this round gives the same figures. The top, built on drt-22's views, has been
-routed twice on the new floorplan. The latest, drt-7 (place-45, the tree of
-cts-18, grt-13, one detailed-route pass), left 76,437 router violations,
+**The design is not signed off.** This round mended three faults in the
+RTL (a `FLUSH` written during the tag clear, hits on lines that share one
+context SRAM, register reads cut by a core reset; see
+[the record](runs/design_faults.rst)), and the slice was built again from
+synthesis on the mended RTL: setup +5.1 ps and hold +5.9 ps after its clock
+tree (cts-13), and -37.1 ps after 1,790 iterations of the global route's
+setup repair (grt-12), which was still running when the session ended, so it has no detailed route or sign-off yet. The larger
+write-combining buffer takes it past its 56% utilization (58.68% counted at
+placement). The slice's sign-off figures below (drt-22) are of the RTL
+before the mend. The top was not built
+again on the mended RTL, so its layout figures below are of the RTL before
+the mend. Its latest layout, drt-7 (place-45, the tree of cts-18, grt-13,
+one detailed-route pass on drt-22's views), left 76,437 router violations,
 half of those listed within 80 um of the gap between slices 1 and 2, where
-the spine's cells gather. Its sign-off run (SIGNOFF FAIL with 14 checks passed; `rtl`, `equiv`,
-`gatesim`, the bench and `record` left out) now passes `crossings` and
-`macros`, and fails slack (setup -234.0 ps, hold -53.7 ps at FF),
-electrical (slew on 842 data-net pins, no repair after placement), LVS
-(the router's shorts), IR (VSS 1.868% against 1.8%), clocks (port
-skew 109.4 ps, 346 port registers over) and tap distance.
-drt-6 before it (two passes, 26,606 violations) ended its whole run SIGNOFF
-FAIL with 20 checks passed.
+the spine's cells gather. Its sign-off run (SIGNOFF FAIL with 14 checks
+passed; `rtl`, `equiv`, `gatesim`, the bench and `record` left out) failed
+slack (setup -234.0 ps, hold -53.7 ps at FF), electrical (slew on 842
+data-net pins, for which the global route now repairs slew and load), LVS
+(the router's shorts), IR (VSS 1.868% against 1.8%, fed along the whole M9
+straps), clocks (port skew 109.4 ps, 346 port registers over) and tap
+distance. The top's IR run is now fed at the bump pads, which the placement
+estimate says will raise the top's VSS drop to about 2.6%.
 Every miss stands in `signoff/pending`.
 
 ## Targets and results
@@ -68,7 +70,7 @@ parasitics or on the SRAMs' typical-only views.
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 28.0 cycles sustained, measured once all 40 miss entries have been in use for a fetch latency (met); 42.7 at full load, where fewer misses are offered | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 56.88% routed, fill and decap left out (drt-22; drt-13: 56.19%) | drt-22, `make check-outline` |
+| Slice utilization | 56% | 57.33% placed, 58.68% counted with the floorplan's 5% growth (mended RTL, open, pending row); before the mend 56.88% routed, fill and decap left out (drt-22) | `scripts/check_floorplan.py` on the placement of commit 951c1a9; drt-22, `make check-outline` |
 | Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-22, `make check-outline` |
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-6 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 7.81% (drt-22), top 0% (drt-6) on the final netlists | `make check-vt_share` |
@@ -131,7 +133,7 @@ models need rumur (Debian package `rumur`), outside CI.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | CI: installs pytest, then `make ci` |
-| `make ci` | model tests, bench with coverage and mutants at both levels, slice flow through global placement, floorplan check, early sign-off runs of both levels |
+| `make ci` | model tests, bench with coverage and mutants at both levels, slice flow through global placement, floorplan check, early sign-off runs of both levels; the floorplan check prints every miss and fails CI on any that does not stand in `signoff/pending` (the slice's utilization stands there now), as the sign-off's OPEN verdict does for its own checks |
 | `make model` | the Murphi protocol models (about 8 minutes, outside CI) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-final`, `slice-views` | the slice flow by stage, databases under `build/rseq_slice`; `slice-place-views` and `slice-cts-views` write views of the unrouted slice for the top |
