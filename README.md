@@ -78,7 +78,7 @@ parasitics or on the SRAMs' typical-only views.
 | Idle power | at most 15% of full load | 8.32% on drt-7 with drt-22 (met); 7.35% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (met); 12.16% on those of the frozen RTL | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 of the top with the slice's drt-22 ([record](runs/rseq_top/route_drt6.rst)); on drt-5 with drt-12 ([record](runs/power_by_unit.rst)) |
 | One header per four cycles | at most 40% of full load | 41.69% on drt-7 with drt-22 (open); 40.84% on drt-6 with drt-22, the routed netlists of this round's RTL with their SPEF (open); 46.17% on those of the frozen RTL; the estimate without parasitics on cts-13 with drt-22 had given 42.85% | `make check-power_ratios` on drt-7 with drt-22 ([record](runs/rseq_top/route_drt7.rst)); on drt-6 with drt-22 ([record](runs/rseq_top/route_drt6.rst)); cts-13 ([record](runs/rseq_top/cts_root_gate.rst)); [the record of RTL changes](runs/rtl_freeze.rst) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | routed netlists with SPEF (drt-7 with drt-22): func setup -234.0 ps at SS, func hold -34.4 ps at SS and -57.0 ps at FF, shift hold -15.4 ps at FF (open); drt-6 with drt-22: func setup -169.2 ps at SS, hold -3.2 ps at SS and -30.5 ps at FF, shift hold -27.9 ps at FF (open); drt-5 with drt-12: -356.3 ps, -99.0 ps, -82.1 ps | `make check-flat_timing` on drt-7 ([record](runs/rseq_top/route_drt7.rst)) and drt-6 ([record](runs/rseq_top/route_drt6.rst)) |
-| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | top VSS 1.868% (13.1 mV) at the victim register file u_victims.g_low[0] on drt-7, VDD within its share (open); sums per rail with drt-22 2.081% and 2.399% against 2.4% (met); slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-7 sign-off run ([record](runs/rseq_top/route_drt7.rst)); drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | the top's ir check is now fed at the bump pads and has not been run so (open, pending row top_ir_at_bumps; the placement estimate puts the pad-fed VSS drop about 40% above the strap-fed one); fed along the whole M9 straps, top VSS 1.868% (13.1 mV) at the victim register file u_victims.g_low[0] on drt-7, VDD within its share (open); sums per rail with drt-22 2.081% and 2.399% against 2.4%, strap-fed (met on that feed only); slice VDD 0.427%, VSS 0.531% at sign-off (drt-22); top VDD 1.653%, VSS 1.868% at a victim register file (drt-6; VSS over the top's share, open); sums per rail 2.080% and 2.399% against 2.4% (met); drt-5 of the top: 2.38% and 2.29%, sums 2.829% and 2.841% | drt-7 sign-off run ([record](runs/rseq_top/route_drt7.rst)); drt-22 and drt-6 sign-off runs, `make check-ir_drop` ([record](runs/rseq_top/route_drt6.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains, 6,825 of 6,825 scan flops shift on its final netlist; whole unit on the routed netlists: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced | `make check-scan_shift` on drt-5 of the top with drt-12 slices |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | pass at both levels; top 28 of 30 and 18 of 20 (survivors listed as equivalent in the verification plan), slice 27 of 30 and 18 of 20 (the same) | `make bench-slice`, `make bench-top` |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 37,025 (drt-9); top 46,821, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | flow synthesis (place-21 for the top) |
