@@ -132,7 +132,11 @@ run (``+test=...``), model or flow step that must show the fault is gone.
      - Each rail has its own 50 um bump grid, the two offset by 25 um, and
        each bump feeds the M9 straps under its 16 um pad. The top's IR is
        estimated on the first floorplan.
-     - IR estimate at the top's first placement, ir check at both levels.
+     - IR estimate at the top's first placement (fed at the pads), ir
+       check at both levels, the top's fed at the points where each pad's
+       M8 straps cross the M9 straps of its rail. The top's pad-fed ir check
+       has not yet been run on a routed top, and the estimate expects it to
+       miss the 1.8% share on VSS.
    * - Cell ceilings twice the estimates
      - The limits set 44,000 and 34,000 cells, so synthesis may reach 66,000
        and 51,000 before the size check fails.
