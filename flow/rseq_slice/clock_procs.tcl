@@ -163,3 +163,144 @@ proc clock_balance_leaf_slew { stronger slew_target } {
     }
   }
 }
+
+# SRAM clock feeds
+# Each SRAM clock pin has a buffer of its own beside it (cts_post.tcl). The
+# buffer joins the tree net whose driver arrival, plus feed delay, is
+# nearest to the wanted arrival, and a second pass corrects each choice by
+# the error measured after the first.
+
+# The midpoint of a clock pin's early and late arrival, as sign-off's port
+# skew reads it
+proc clock_arrival_at { pin corner } {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $times core_clk $corner] } {
+    return ""
+  }
+  return [dict get $times core_clk $corner]
+}
+
+# Buffer outputs of the ungated part of the tree
+# The SRAMs must see every edge that the root gate passes, so only nets
+# between the root gate and the stage gates are candidates.
+proc clock_sram_candidates { root_net } {
+  set candidates {}
+  set pending [list $root_net]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend candidates $net
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match sram_clock_buffer_* [$inst getName]] } {
+        continue
+      }
+      if { [string match BUF* [[$inst getMaster] getName]] } {
+        set output [$inst findITerm Y]
+        if { [$output getNet] ne "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $candidates
+}
+
+proc clock_sram_distance { driver x y } {
+  set box [$driver getBBox]
+  set dx [expr { abs(($x - ([$box xMin] + [$box xMax]) / 2) / 1000.0) }]
+  set dy [expr { abs(($y - ([$box yMin] + [$box yMax]) / 2) / 1000.0) }]
+  return [expr { $dx + $dy }]
+}
+
+# Wire and buffer delay (s) for a wire of the given length (um) on M5 into
+# the buffer beside the pin
+proc clock_sram_feed_delay { length } {
+  set buffer 22e-12
+  return [expr { $buffer + 1.7e-15 * $length * $length + 0.05e-12 * $length }]
+}
+
+proc clock_sram_choose { buffer x y target candidates corner } {
+  set best ""
+  foreach net $candidates {
+    set driver [clock_balance_driver $net]
+    if { $driver eq "" || [$driver getInst] eq $buffer } {
+      continue
+    }
+    set driver_arrival [clock_arrival_at [clock_balance_sta_pin $driver] $corner]
+    if { $driver_arrival eq "" } {
+      continue
+    }
+    set guess [expr { $driver_arrival + [clock_sram_feed_delay [clock_sram_distance $driver $x $y]] }]
+    set error [expr { abs($guess - $target) }]
+    if { $best eq "" || $error < [lindex $best 0] } {
+      set best [list $error $net]
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Feeds are {buffer x y iterm} lists, x and y the SRAM pin's centre, and
+# each SRAM is wanted lead (s) ahead of the mean register arrival. With
+# routed set, each reconnection is routed incrementally and timed on the
+# global route's wires, else on the placement estimate. A feed whose second
+# choice came out further from the target than its first goes back to the
+# first, since the feed delay guess is coarse on routed wires.
+proc clock_sram_hang { feeds candidates mean lead corner routed } {
+  set target [expr { $mean - $lead }]
+  set corrections [lrepeat [llength $feeds] 0.0]
+  set best [lrepeat [llength $feeds] {}]
+  foreach pass {1 2 3} {
+    set choices {}
+    foreach feed $feeds correction $corrections kept $best {
+      lassign $feed buffer x y iterm
+      if { $pass == 3 } {
+        lappend choices [lindex $kept 1]
+      } else {
+        lappend choices [clock_sram_choose $buffer $x $y [expr { $target - $correction }] $candidates $corner]
+      }
+    }
+    if { $pass == 3 && $choices eq $previous } {
+      break
+    }
+    if { $routed } {
+      global_route -start_incremental
+    }
+    foreach feed $feeds net $choices {
+      lassign $feed buffer x y iterm
+      set input [$buffer findITerm A]
+      if { [$input getNet] ne "NULL" } {
+        $input disconnect
+      }
+      $input connect $net
+    }
+    if { $routed } {
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+    } else {
+      estimate_parasitics -placement
+    }
+    set updated {}
+    set kept_list {}
+    foreach feed $feeds correction $corrections net $choices kept $best {
+      lassign $feed buffer x y iterm
+      set pin [clock_balance_sta_pin $iterm]
+      set arrival [clock_arrival_at $pin $corner]
+      set error [expr { $arrival - $target }]
+      lappend updated [expr { $correction + $error }]
+      if { $kept eq "" || abs($error) < [lindex $kept 0] } {
+        set kept [list [expr { abs($error) }] $net]
+      }
+      lappend kept_list $kept
+      utl::info FLW 943 [format "Pass %d: %s fed from %s, %.1f ps ahead of the register mean" \
+        $pass [get_full_name $pin] [$net getName] [expr { ($mean - $arrival) * 1e12 }]]
+    }
+    set corrections $updated
+    set best $kept_list
+    set previous $choices
+  }
+}

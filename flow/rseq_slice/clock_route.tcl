@@ -321,6 +321,40 @@ for { set round 1 } { 1 } { incr round } {
   clock_route_early_buffers $early_pins $round
 }
 
+# SRAM clocks hung again
+# A delay stage taken out above the port registers also moves every SRAM
+# hung below it. On cts-13 the SRAMs came out 54 to 104 ps ahead of the mean
+# register arrival instead of SRAM_CLOCK_LEAD, and global route read the
+# cycle-5 paths into the context SRAMs' enables, addresses and write data at
+# -64.8 ps, while their read paths kept over 200 ps. They are hung again on
+# the route's wires.
+set block [ord::get_db_block]
+lassign [::clock_arrival::measure core_clk] clock_name register_pins means
+set mean [dict get $means slow]
+set feeds {}
+foreach buffer [$block getInsts] {
+  if { ![string match sram_clock_buffer_* [$buffer getName]] } {
+    continue
+  }
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm getInst] ne $buffer } {
+      set box [$iterm getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+      set arrival [clock_arrival_at [clock_balance_sta_pin $iterm] slow]
+      utl::info FLW 946 [format "%s/%s: %.1f ps ahead of the register mean before" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr { ($mean - $arrival) * 1e12 }]]
+      lappend feeds [list $buffer $x $y $iterm]
+    }
+  }
+}
+if { [llength $feeds] != 5 } {
+  utl::error FLW 947 "expected five SRAM clock buffers, found [llength $feeds]"
+}
+set root_net [[[$block findInst u_root_gate.u_icg] findITerm GCLK] getNet]
+clock_sram_hang $feeds [clock_sram_candidates $root_net] $mean \
+  [expr { $::env(SRAM_CLOCK_LEAD) * 1e-12 }] slow 1
+
 # Port budgets follow the mended tree
 source $::env(SLICE_SDC)
 set_propagated_clock [all_clocks]

@@ -26,17 +26,6 @@ set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# The midpoint of a clock pin's early and late arrival, as sign-off's port
-# skew reads it
-proc arrival_at { pin corner } {
-  sta::worst_slack_cmd max
-  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  if { ![dict exists $times core_clk $corner] } {
-    return ""
-  }
-  return [dict get $times core_clk $corner]
-}
-
 proc register_mean { corner } {
   lassign [::clock_arrival::measure core_clk] clock_name register_pins means
   return [dict get $means $corner]
@@ -130,7 +119,7 @@ proc candidate_drivers { candidates corner } {
     lassign $driver pin inst x y
     set arrival 0.0
     if { $pin ne "" } {
-      set arrival [arrival_at $pin $corner]
+      set arrival [clock_arrival_at $pin $corner]
     }
     if { $arrival ne "" } {
       lappend found [list $net $inst $arrival $x $y]
@@ -197,7 +186,7 @@ proc place_feed_groups { groups target_of corner } {
       set next {}
       foreach feed $feeds {
         lassign $feed buffer x y correction pins
-        set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
+        set error [expr { [clock_arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
         set net [[$buffer findITerm A] getNet]
         if { ![info exists best($buffer)] || abs($error) < abs([lindex $best($buffer) 0]) } {
           set best($buffer) [list $error $net]
@@ -224,7 +213,7 @@ proc place_feed_groups { groups target_of corner } {
   foreach group $groups {
     foreach feed [lindex $group 0] {
       lassign $feed buffer x y correction pins
-      set error [expr { [arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
+      set error [expr { [clock_arrival_at [sta_pin [lindex $pins 0]] $corner] - [{*}$target_of $buffer] }]
       utl::info FLW 963 [format "%s fed from %s, %.1f ps from its target" \
         [[[lindex $pins 0] getInst] getName] [[[$buffer findITerm A] getNet] getName] [expr { $error * 1e12 }]]
     }
@@ -445,7 +434,7 @@ estimate_parasitics -placement
 
 proc slice_flops { iterm corner } {
   global view_latency
-  return [expr { [arrival_at [sta_pin $iterm] $corner] + $view_latency($corner) }]
+  return [expr { [clock_arrival_at [sta_pin $iterm] $corner] + $view_latency($corner) }]
 }
 
 proc group_arrival { name corner } {
@@ -705,7 +694,7 @@ proc port_feed_rounds { rounds } {
            || [string match ICG* [[$inst getMaster] getName]] } {
         continue
       }
-      set arrival [arrival_at [sta_pin $clock_iterm] $corner]
+      set arrival [clock_arrival_at [sta_pin $clock_iterm] $corner]
       if { $arrival eq "" || abs($arrival - $mean) <= $port_target } {
         continue
       }
@@ -918,7 +907,7 @@ foreach slice [lsort [get_cells -filter "ref_name == rseq_slice" *]] {
   set pin [get_pins [get_full_name $slice]/core_clk]
   set line [format "%-10s" [get_full_name $slice]]
   foreach name {slow fast} {
-    set arrival [arrival_at $pin $name]
+    set arrival [clock_arrival_at $pin $name]
     append line [format "  %s pin %6.1f, flops %6.1f ps (%+5.1f)" $name [expr { $arrival * 1e12 }] \
       [expr { ($arrival + $view_latency($name)) * 1e12 }] \
       [expr { ($arrival + $view_latency($name) - $means(core_clk,$name)) * 1e12 }]]
@@ -931,7 +920,7 @@ foreach entry $::regfile_clock_pins {
   set pin [sta_pin [[$block findInst $inst_name] findITerm $pin_name]]
   set line [format "%-40s" [get_full_name $pin]]
   foreach name {slow fast} {
-    set arrival [arrival_at $pin $name]
+    set arrival [clock_arrival_at $pin $name]
     append line [format "  %s %6.1f ps, %5.1f ahead" $name [expr { $arrival * 1e12 }] \
       [expr { ($means(core_clk,$name) - $arrival) * 1e12 }]]
   }
