@@ -73,7 +73,8 @@ SIZE_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nl
   $(foreach name,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46, \
     $(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 # The slice's own area comes from any of its timing views
-SIZE_SLICE_LIB = $(firstword $(wildcard $(SLICE_RESULTS)/rseq_slice_slow.lib $(SLICE_WORK)/place_views/rseq_slice_slow.lib))
+SIZE_SLICE_LIB = $(firstword $(wildcard $(SLICE_RESULTS)/rseq_slice_slow.lib $(SLICE_WORK)/cts_views/rseq_slice_slow.lib \
+  $(SLICE_WORK)/place_views/rseq_slice_slow.lib))
 
 .PHONY: size-table
 size-table: $(SLICE_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.odb

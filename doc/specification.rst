@@ -196,27 +196,27 @@ keeps every module (``flow/common/unit_netlist.tcl``, run by ``make size-table``
 ``scripts/unit_size.py`` adds up each unit's cells by instance path, with the
 standard-cell areas of the SS Liberty views. SRAMs and slices are counted
 apart, as macros. The script stops on a cell whose unit or area it cannot
-tell, and on a total that differs from the synthesis report. All figures are
-from the RTL of commit 021feaa, counted at synthesis, before scan, the clock
-tree and repair add their cells.
+tell, and on a total that differs from the synthesis report. The tables are
+of the RTL of commit 57ccdb0, counted at synthesis, before scan, the clock
+tree and repair add their cells. The cell figures in the notes under them
+are of commit 021feaa, except where a note says otherwise.
 
 ================  =======  =======  ============  ============
 Level             Plan     Flat     Modules kept  Flops (flat)
 ================  =======  =======  ============  ============
-``rseq_slice``    22,000   37,025   37,164        6,825
-``rseq_top``      17,000   49,116   53,157        10,826
-Unit              105,000  197,216  201,813       38,126
+``rseq_slice``    22,000   40,904   41,181        7,401
+``rseq_top``      17,000   49,183   54,099        10,836
+Unit              105,000  212,799  218,823       40,440
 ================  =======  =======  ============  ============
 
 The flat netlist is the one that is placed, and the unit's total counts each
-slice four times. A slice is 1.7 times its plan and the top 2.9 times, and
+slice four times. A slice is 1.9 times its plan and the top 2.9 times, and
 the in-flight table alone is 39% of the top. The synthesis that keeps the
-modules maps 139 more cells in the slice and 4,041 more in the top. At the
-top it has 4,347 more inverters (8,339 against 3,992) and about 300 fewer
-other cells. The flops agree in the slice. The flat top has 6 fewer,
-because it drops two address bits of the register bridge that nothing reads
-and merges the victim buffer's four reservation flags with the dispatch's
-copy of them.
+modules maps 277 more cells in the slice and 4,916 more in the top. The flat
+top has 6 fewer flops, because it drops two address bits of the register
+bridge that nothing reads and merges the victim buffer's four reservation
+flags with the dispatch's copy of them. The flat slice has one flop fewer,
+which we have not traced.
 
 Slice
 ~~~~~
@@ -224,14 +224,14 @@ Slice
 ================  ======  =====  ==========  ======
 Unit               Cells  Flops  Area (um2)  Macros
 ================  ======  =====  ==========  ======
-``u_misses``      14,014  3,249     2,097.1
-``u_contexts``    13,546  1,917     1,762.5       4
-``u_window``       5,560    385       635.7
-``u_tags``         1,084    137       135.0       1
+``u_contexts``    17,547  2,489     2,243.1       4
+``u_misses``      13,942  3,252     2,102.8
+``u_window``       5,647    385       642.2
+``u_tags``         1,003    137       128.7       1
 ``u_slots``          250     74        38.9
 ``u_root_gate``        1      0         0.3
-cells of no unit   2,709  1,063       425.4
-Total             37,164  6,825     5,094.8       5
+cells of no unit   2,791  1,065       432.7
+Total             41,181  7,402     5,588.7       5
 ================  ======  =====  ==========  ======
 
 The large items are these:
@@ -268,20 +268,21 @@ Top
 ========================  ======  ======  ==========  ======
 Unit                       Cells   Flops  Area (um2)  Macros
 ========================  ======  ======  ==========  ======
-``u_inflight``            20,918   3,349     2,702.4
-``u_merge``                8,308   1,826     1,123.6
-``u_fetch``                6,374   1,741       973.3
-``u_dispatch``             6,440   1,245       837.9
-``u_early_headers``        5,011   1,064       640.8       5
-``u_victims``              3,584   1,026       590.9       4
-``u_csr_regs``             1,782     353       239.9
-``u_ingress``                489     135        80.9
-``u_csr_bridge``             226      88        34.5
+``u_inflight``            20,927   3,349     2,701.7
+``u_fetch``                8,203   1,745     1,122.6
+``u_merge``                7,946   1,826     1,090.8
+``u_dispatch``             5,953   1,246       793.8
+``u_early_headers``        4,992   1,064       640.1       5
+``u_victims``              3,485   1,026       580.0       4
+``u_csr_regs``             1,819     353       246.3
+``u_ingress``                493     135        81.9
+``u_csr_bridge``             226      88        34.6
 ``u_core_reset``               7       2         1.0
 ``u_reg_reset``                7       2         1.0
+``u_top_gate``                 1       0         0.3
 ``u_slice0 to u_slice3``       0       0         0.0       4
-cells of no unit              11       1         1.4
-Total                     53,157  10,832     7,227.6      13
+cells of no unit              40       6         4.5
+Total                     54,099  10,842     7,298.5      13
 ========================  ======  ======  ==========  ======
 
 The large items are these:
