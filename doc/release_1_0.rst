@@ -13,10 +13,12 @@ Release 1.0 is not signed off and has not been released: no commit is
 tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
 during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice's whole sign-off passed on drt-22, of
-the RTL before the mend. The mended slice has been built through its global
-route only, and it misses its 56% utilization (58.68% counted at
-placement). The top has not been built on the mended RTL, and its last
-layout does not pass sign-off. The figures below come from the runs that
+the RTL before the mend. The mended slice is routed (drt-23), and its whole
+sign-off fails on setup (-32.9 ps), hold (-21.3 ps), port skew and
+clock-pin slew. It also misses its 56% utilization (58.68% counted at
+placement). The top was built on the mended RTL through its global route
+only (grt-14, setup -255.5 ps), and its last routed layout, of the RTL
+before the mend, does not pass sign-off. The figures below come from the runs that
 they name. The release run
 (``make signoff`` from a clean checkout) and ``signoff run --release`` have
 not been made, and the last table is left to be filled from them.
@@ -34,7 +36,8 @@ Signed off and met
      - Run
    * - Slice, whole sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks (setup +1.0 ps at SS, hold +4.2 ps at FF)
+     - SIGNOFF PASS, 29 checks (setup +1.0 ps at SS, hold +4.2 ps at FF),
+       on the RTL before the mend; the mended slice's run (drt-23) fails
      - slice drt-22, built again from synthesis with the same figures
    * - Hit throughput
      - one header a cycle
@@ -155,9 +158,10 @@ What integration must know
   do not overlap.
 * The integration notes give two side-by-side placements that keep the pad
   phase that the unit's grid was planned with.
-* The top's sign-off feeds its IR run along the whole M9 straps rather than
-  at the pads, so the drop with the chip's pads alone will be at least as
-  high as the figure above, and the chip's own IR run decides.
+* The top's IR figure above was fed along the whole M9 straps. The top's
+  sign-off now feeds its IR run at the bump pads, which has not been run on
+  a routed top, and the placement estimate puts the pad-fed VSS drop about
+  40% higher.
 * The SRAM and register-file views are typical only, so each timing and
   power figure that involves an SRAM is an estimate. The GDS holds the SRAMs
   and register files as empty cells.

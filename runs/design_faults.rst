@@ -1,5 +1,5 @@
-Three design faults mended, slice built again (cts-12, cts-13, grt-12)
-======================================================================
+Three design faults mended, slice routed and top built to global route (cts-12 to drt-23, place-46 to grt-14)
+=============================================================================================================
 
 Three faults were shown at the unit's ports on the RTL of commit ab2153f.
 Each is mended at its cause in the RTL, with a bench test that fails on the
@@ -125,6 +125,113 @@ The floorplan check reads 57.33% placed and 58.68% with the 5% growth it
 allows for the tree and repair, against 56% within one point on the outline
 fixed at freeze (pending row ``slice_utilization``).
 
-Not run in this round: the slice's detailed route and sign-off, and any
-build of the top on the mended RTL, so no top layout, sign-off, flat timing,
-power ratio or IR figure is of this RTL.
+SRAM clocks after the trial global route (cts-14)
+-------------------------------------------------
+
+The paths that grt-12 could not mend all end at the context SRAMs' enables,
+addresses and write data at cycle 5, and the SRAMs' clocks turned out to be
+far earlier than planned. ``cts_post.tcl`` hangs each SRAM clock 50 ps
+(``SRAM_CLOCK_LEAD``) ahead of the mean register arrival, but
+``clock_route.tcl`` then takes delay stages out above late port registers,
+and an SRAM hung below such a stage moves with it. On cts-13's tree, timed on
+the trial route's wires, the five SRAM clocks stood 53.7 to 103.6 ps ahead of
+the mean, and the placement estimate on that database read -59.0 ps into
+``u_contexts.g_sram[2]`` (``tag5`` through the tag compare and the read
+select to ``ce_in``). The read paths out of the same SRAMs kept 208 ps or
+more, so the lead buys nothing there.
+
+The SRAM feeds are now chosen once more at the end of ``clock_route.tcl``,
+on the route's wires, by the procedure of ``cts_post.tcl`` (moved to
+``clock_procs.tcl``), with a third pass that keeps whichever choice came
+nearer. cts-14 is that step run again on cts-13's tree (``4_1_cts.odb``, the
+same step that ``make`` runs, here started by hand on 6 threads):
+
+=========================  ================  ===============
+SRAM clock ahead of mean   cts-13            cts-14
+=========================  ================  ===============
+``g_sram[0]``              90.9 ps           47.7 ps
+``g_sram[1]``              71.5 ps           59.6 ps
+``g_sram[2]``              86.2 ps           47.5 ps
+``g_sram[3]``              53.7 ps           32.9 ps
+tag SRAM                   103.6 ps          22.4 ps
+=========================  ================  ===============
+
+The first trial of the step hung the tag SRAM on another SRAM's feed buffer
+(the search walked into the new feed buffers' nets), and its second pass
+missed by up to 62 ps. Both were mended before cts-14.
+
+Global route, detailed route and ECO (grt-13, drt-23)
+-----------------------------------------------------
+
+grt-13's setup repair started at -245.1 ps after the slew repair and reached
+its 15 ps margin in 1,200 iterations, where grt-12's had stalled at -37.1 ps.
+Its hold repair then found 1,296 endpoints, the worst -111.1 ps at FF into
+``fill_context`` from ``fill_buffer``, whose clock gates sit 94 ps apart at
+FF in this tree (77 ps on cts-13; cts-14 hung ``g_sram[0]`` on the net of
+the delay stage above ``fill_context``'s gate, which made it 14 ps later).
+The hold repair left -25.8 ps and put hold buffers on setup-critical paths,
+among them four on ``fill_data`` into ``fill_beat_data`` and three on the
+tag compare into ``tag5``, so global route's final report read setup
+-85.3 ps. The slice was routed anyway, to get a sign-off reading of the
+mended RTL and views for the top.
+
+drt-23's five passes left 22 violations. The ECO stopped once on a pin
+without an access point (``u_misses.entry_tag[239]``) and ran again with
+that net, and its reroute left 13 violations after two rounds. Its 1,384
+threshold swaps on extracted wires ended at setup -7.7 ps and hold -21.3 ps.
+
+=======  ===============================  =======  =======  ======  =====
+run      stage                            WNS      TNS      hold    DRC
+=======  ===============================  =======  =======  ======  =====
+cts-14   SRAM clocks hung again           n/a      n/a      n/a     n/a
+grt-13   global route, both repairs       -85.3    n/a      -25.8   n/a
+drt-23   ECO, extracted wires             -7.7     n/a      -21.3   13
+=======  ===============================  =======  =======  ======  =====
+
+The whole sign-off run on drt-23 (``signoff run signoff/rseq_slice.toml -j
+6``) ended SIGNOFF FAIL with 26 checks passed, among them routing, DRC, LVS,
+IR (VDD 0.428%, VSS 0.538%), bench, gate-level simulation, coverage and
+mutants. It failed three::
+
+  fail setup/func/SS: -0.032908 ns (at least 0), core_rst_n to
+    u_misses.replay_pick[25]$_DFFE_PP_/D; 108 of 15701 endpoints miss
+  fail hold/func/FF: -0.021331 ns (at least 0), u_misses.entry_tag[273]$_DFFE_PP_/QN
+    to u_misses.match5[9]$_DFFE_PP_/D; 13 of 15701 endpoints miss
+  fail port_skew/func/SS/core_clk: 0.065539 ns (at most 0.04545); 137 of 772
+    port registers over
+  fail slew/func/TT: 109.62 ps (at most 60), u_contexts.lru_way5[1]$_DFFE_PP_/CLK;
+    25 of 7401 pins over
+  fail listed: 10 figures are not in runs/signoff.csv (record)
+
+The record failure is of ``runs/signoff.csv``, which held drt-22's figures;
+a second whole run with ``--record`` (8 threads) wrote drt-23's and failed
+only slack and clocks, with the same figures. The port skew and the
+clock-pin slew come from the same tree as the hold misses. The worst setup
+path runs from the core reset port into the miss entries, which placement
+had also read as its worst (-9.1 ps).
+
+Top (place-46, cts-19, grt-14)
+------------------------------
+
+The top was built again from synthesis on the mended RTL, against views of
+the slice written after cts-13's tree (``make slice-cts-views``), 8 threads.
+Placement's own repair ends at functional WNS 0.0 ps with 69.2% of the core
+used. After the tree and its repairs (cts-19) setup reads -220.3 ps at the
+root gate's enables (``u_top_gate.u_icg_5/ENA``, from the core reset's
+synchronizer) and hold -126.5 ps on a scan hop into ``u_ingress``, against
+-96.3 ps and +9.8 ps on cts-18. grt-14 left 42 overflows, all on
+horizontal layers, and its setup repair ended at -255.5 ps with 463 endpoints
+missing. Its hold repair brought hold to +7.6 ps, after which setup read
+-255.5 ps and TNS -17.1 ns. With timing that far off and overflow left, the top was not
+detailed-routed, so there is no top sign-off, flat timing, power ratio or
+IR run of the mended RTL.
+
+The placement IR estimate (``make top-ir``, fed at the 72 VDD and 54 VSS
+pads) on place-46 gives VSS 3.9 mV (0.62%, 0.78% at 1.25 times the load) at
+``u_victims.g_low[0]`` and 7.3 mV at slice 3's pins, and VDD 3.0 mV. These
+are close to its reading on the RTL before the mend (VSS 4.06 mV at the same
+register file). The top's ``ir`` check, fed at the pads, was not run.
+
+Not run in this round: the top's detailed route and sign-off, and any slice
+build with a clock tree that brings ``fill_buffer`` and ``fill_context``
+closer.

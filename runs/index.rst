@@ -93,6 +93,12 @@ top drt-7       final, 1 pass       -234.0   -7.57e4     -34.4    22          76
 slice cts-12    tree, stopped       -109.8   -5.45e3     n/a      n/a         n/a     n/a          design_faults.rst (mended RTL, first build)
 slice cts-13    clock tree          +5.1     0           +5.9     n/a         n/a     n/a          design_faults.rst (mended RTL, drain select after the insert)
 slice grt-12    global route        -37.1    -2.53e3     n/a      n/a         n/a     n/a          design_faults.rst (repair stopped at the session's end)
+slice cts-14    SRAM clocks again   n/a      n/a         n/a      n/a         n/a     n/a          design_faults.rst (clock_route.tcl on cts-13's tree)
+slice grt-13    global route, both  -85.3    n/a         -25.8    0           n/a     n/a          design_faults.rst (hold buffers on setup paths)
+slice drt-23    final, ECO          -7.7     n/a         -21.3    0           13      60%          design_faults.rst (sign-off -32.9 and -21.3)
+top place-46    placement, repair   0.0      0           n/a      n/a         n/a     69.2%        design_faults.rst (functional, mended RTL, slice cts-13 views)
+top cts-19      tree, repair        -220.3   -4.88e3     -126.5   n/a         n/a     n/a          design_faults.rst (root gate enables; shift hold)
+top grt-14      global route, both  -255.5   -1.71e4     +7.6     42          n/a     n/a          design_faults.rst (not detailed-routed)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -11,26 +11,35 @@ rseq_slice,bench_hit_throughput_pct,100
 rseq_slice,bench_idle_end_ns,5467.2
 rseq_slice,bench_idle_start_ns,1831.2
 rseq_slice,bench_miss_interval_cycles,41.1
-rseq_slice,bench_miss_saturated_interval_cycles,20.8
+rseq_slice,bench_miss_sustained_interval_cycles,28
 rseq_slice,bench_quarter_end_ns,9857.7
 rseq_slice,bench_quarter_rate_pct,25
 rseq_slice,bench_quarter_start_ns,6221.7
 rseq_slice,bench_quarter_writebacks,92
 rseq_slice,bench_replay_recovered_rate_pct,100
+rseq_slice,bench_same_sram_shared_latency_max_cycles,44
+rseq_slice,bench_same_sram_shared_retries,0
+rseq_slice,bench_same_sram_shared_taken_pct,49.85
+rseq_slice,bench_same_sram_step4_latency_max_cycles,10
+rseq_slice,bench_same_sram_step4_retries,0
+rseq_slice,bench_same_sram_step4_taken_pct,100
+rseq_slice,bench_same_sram_step8_latency_max_cycles,10
+rseq_slice,bench_same_sram_step8_retries,0
+rseq_slice,bench_same_sram_step8_taken_pct,100
 rseq_slice,bench_victim_writes_peak,32
-rseq_slice,cell_area_um2,6051.68
+rseq_slice,cell_area_um2,6804.79
 rseq_slice,core_area_um2,23165
 rseq_slice,die_area_um2,23866.8
 rseq_slice,excepted_endpoints,2
 rseq_slice,exceptions,6
-rseq_slice,hold_slack_ns,0.004179
+rseq_slice,hold_slack_ns,-0.021331
 rseq_slice,multicycles,3
 rseq_slice,period_ns,0.909
-rseq_slice,power_mw,40.3731
-rseq_slice,setup_slack_ns,0.000981
-rseq_slice,synth_cells,37004
-rseq_slice,timed_endpoints,29512
-rseq_slice,wire_length_um,433831
+rseq_slice,power_mw,41.5163
+rseq_slice,setup_slack_ns,-0.032908
+rseq_slice,synth_cells,40899
+rseq_slice,timed_endpoints,31812
+rseq_slice,wire_length_um,503706
 rseq_top,bench_cycles,20603
 rseq_top,bench_full_load_end_ns,13091
 rseq_top,bench_full_load_fetches,488
