@@ -301,3 +301,27 @@ Closure round: the reset at the AXI read port
   mutants in one run, with the same two survivors as before, and the same
   figures at seed 1, full-load rate 98.34%). The crossing check itself needs
   a netlist, so it is judged at the next top build's sign-off.
+
+Closure round: three design faults and their builds
+---------------------------------------------------
+
+The three fault mends and their bench tests are described in the record of
+the design faults (runs/design_faults.rst). The changes that the builds of
+the mended RTL then asked for are these.
+
+* ``write_combine_buffer``: the drain's entry select starts from the entry
+  flops alone, and the cycle-8 result joins at the last mux. Reason: the
+  first slice build of the mended RTL stopped in the clock tree's repair at
+  -109.8 ps on the insert's gating of a 12-way select into the context
+  SRAM's write data.
+* ``rseq_top``: a register request wakes the spine's root gate as the
+  bridge's pending request, without the core reset. Reason: the core reset
+  brought the reset synchronizer's buffer tree into the gate's enable
+  (cts-19, -220.3 ps at the root gate's enables).
+* ``rseq_slice``: the multi-bit response fields are cleared by the late
+  reset alone, while ``resp_valid`` and the one-bit flags keep the port's
+  reset. Reason: on drt-25, 62 of the 83 setup misses at SS ran from
+  ``core_rst_n`` into ``resp_data`` (-53.0 ps). The fields can load one
+  more value in the first cycle of a reset, with ``resp_valid`` low, and
+  are zero from the second. ``make bench-slice`` and ``make bench-top`` pass
+  with the change.

@@ -617,8 +617,15 @@ module rseq_slice
   // reset lasts at least 16 cycles, so the fields still see 15 edges in it,
   // and they load zeros in the one cycle after release that the late reset
   // keeps the gates open.
+  // The multi-bit fields are cleared by the late reset alone, which also
+  // starts at a register: through the reset port, the 64 data bits' clear
+  // missed setup by up to 53 ps at SS (drt-25). resp_valid and the one-bit
+  // flags keep the port's reset, so the fields may load one more value in
+  // the first cycle of a reset, while resp_valid is already low, and are
+  // zero from the second.
   logic late_reset;
   logic active;
+  logic clear_n;
   logic load_kind;
   logic load_data;
 
@@ -627,34 +634,35 @@ module rseq_slice
   end
 
   assign active = core_rst_n && !late_reset;
+  assign clear_n = !late_reset;
   assign load_kind = valid7 || high_pending;
   assign load_data = high_pending || evict7 || resp_result7;
 
   always_ff @(posedge clk) begin
     resp_valid <= active && (valid7 || high_pending);
     if (late_reset || load_kind) begin
-      resp_kind <= {KIND_W{active}} & (high_pending ? KIND_EVICT_HIGH : kind7);
+      resp_kind <= {KIND_W{clear_n}} & (high_pending ? KIND_EVICT_HIGH : kind7);
       resp_evict <= active && evict7;
     end
     if (late_reset || resp_header7) begin
-      resp_id <= {ID_W{active}} & id7;
+      resp_id <= {ID_W{clear_n}} & id7;
     end
     if (late_reset || resp_result7) begin
-      resp_status <= {2{active && !error7}} & status7;
+      resp_status <= {2{clear_n && !error7}} & status7;
       resp_ack <= active && ack7 && !error7;
       resp_error <= active && error7;
     end
     if (late_reset || load_data) begin
-      resp_data <= {64{active}} & (({64{take_result7}} & result_data7) | ({64{!take_result7}} & other_data7));
+      resp_data <= {64{clear_n}} & (({64{take_result7}} & result_data7) | ({64{!take_result7}} & other_data7));
     end
     if (late_reset || evict7) begin
-      resp_set <= {SET_W{active}} & set7;
-      resp_tag <= {TAG_W{active}} & victim_tag7;
+      resp_set <= {SET_W{clear_n}} & set7;
+      resp_tag <= {TAG_W{clear_n}} & victim_tag7;
     end
     if (late_reset || resp_park7) begin
-      resp_slot <= {SLOT_W{active}} & slot7;
+      resp_slot <= {SLOT_W{clear_n}} & slot7;
       resp_link_valid <= active && link_valid7;
-      resp_link <= {SLOT_W{active}} & link7;
+      resp_link <= {SLOT_W{clear_n}} & link7;
     end
   end
 
