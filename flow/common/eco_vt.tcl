@@ -81,15 +81,32 @@ proc vt_read_parasitics {} {
   }
 }
 
-proc vt_cell_setup_slack {cell} {
+# Worst slack at a cell's outputs, slack_max for setup or slack_min for hold
+proc vt_cell_slack {cell property} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
-    set slack [get_property $pin slack_max]
+    set slack [get_property $pin $property]
     if { $slack ne "" && $slack < $worst } {
       set worst $slack
     }
   }
   return $worst
+}
+
+# Swapped cells whose own slack fell under the margin go back to the
+# master they had; returns how many
+proc vt_take_back {trial property margin} {
+  set undone 0
+  dict for {cell master} $trial {
+    if { [vt_cell_slack $cell $property] < $margin } {
+      vt_swap $cell $master
+      incr undone
+    }
+  }
+  if { $undone > 0 } {
+    vt_read_parasitics
+  }
+  return $undone
 }
 
 # Extraction, one SPEF read for each corner as in the final report
@@ -172,23 +189,72 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
   vt_read_parasitics
-  set undone 0
-  dict for {cell master} $trial {
+  foreach cell [dict keys $trial] {
     dict set vt_tried $cell 1
-    if { [vt_cell_setup_slack $cell] < $vt_setup_margin } {
-      vt_swap $cell $master
-      incr undone
-    }
   }
-  if { $undone > 0 } {
-    vt_read_parasitics
-  }
+  set undone [vt_take_back $trial slack_max $vt_setup_margin]
   set changed [expr { [dict size $trial] - $undone }]
   utl::info FLW 971 "hold round $round: [llength $failing] endpoints under the margin, [dict size $trial] cells swapped, $undone of them back"
   incr swapped $changed
   if { $changed == 0 } {
     break
   }
+}
+
+# Slew
+# The slew repair before the reroute works on the global route's wires. On
+# drt-25 the sign-off's extraction read 9 data pins at 320.7 to 337.8 ps
+# against the cells' 320 ps limit, at SS and FF, on nets that that repair
+# had left alone: place7604 (BUFx3, LVT) into one pin 338 ps, and
+# place8184 (BUFx6f, SLVT) into 19 pins 322 ps. Where ECO_VT_SLEW_LIMIT (ps,
+# SS) is given, the driver of each signal net with a pin over it on the
+# extraction goes one flavour faster, up to twice, which needs no new
+# routing either. A swapped cell whose own hold slack falls under the hold
+# margin goes back.
+proc vt_slew_drivers {limit} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" || $slew <= $limit } {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set cell [get_full_name [get_cells -of_objects $driver]]
+      if { [lsearch -exact $drivers $cell] < 0 } {
+        lappend drivers $cell
+      }
+    }
+  }
+  return $drivers
+}
+
+if { [env_var_exists_and_non_empty ECO_VT_SLEW_LIMIT] } {
+  for {set round 1} {$round <= 2} {incr round} {
+    set drivers [vt_slew_drivers $::env(ECO_VT_SLEW_LIMIT)]
+    set trial [dict create]
+    foreach cell $drivers {
+      set master [get_property [get_cells $cell] ref_name]
+      set faster [vt_flavour $master 1]
+      if { $faster ne "" } {
+        dict set trial $cell $master
+        vt_swap $cell $faster
+      }
+    }
+    if { [dict size $trial] == 0 } {
+      utl::info FLW 998 "slew round $round: [llength $drivers] drivers over $::env(ECO_VT_SLEW_LIMIT) ps, none with a faster flavour"
+      break
+    }
+    vt_read_parasitics
+    set undone [vt_take_back $trial slack_min $vt_hold_margin]
+    utl::info FLW 998 "slew round $round: [llength $drivers] drivers over $::env(ECO_VT_SLEW_LIMIT) ps, [dict size $trial] swapped, $undone of them back"
+    incr swapped [expr { [dict size $trial] - $undone }]
+  }
+  set drivers [vt_slew_drivers $::env(ECO_VT_SLEW_LIMIT)]
+  utl::info FLW 999 "after the slew swaps, [llength $drivers] drivers have a pin over $::env(ECO_VT_SLEW_LIMIT) ps"
 }
 
 utl::info FLW 972 "$swapped threshold swaps"

@@ -320,7 +320,7 @@ proc clock_sram_hang { feeds candidates mean lead corner routed } {
       $input connect $net
     }
     if { $routed } {
-      global_route -end_incremental
+      global_route -end_incremental -allow_congestion
       estimate_parasitics -global_routing
     } else {
       estimate_parasitics -placement

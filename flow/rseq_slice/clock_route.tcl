@@ -18,8 +18,9 @@
 # estimate had both well inside.
 #
 # So a trial global route is made first, with the stage's own settings
-# (grt_pre.tcl); leaf buffers that stand far from their sinks move to them,
-# and on the route's wires:
+# (grt_pre.tcl); clock pins far from the rest of their leaf get a buffer of
+# their own, leaf buffers that stand far from their sinks move to them, and
+# on the route's wires:
 # 1. each buffer whose register clock pins see more than
 #    CLOCK_ROUTE_SLEW_TARGET (ps, SS) is split in two, each half of its
 #    sinks (cut across the longer side of their box) getting a buffer of the
@@ -106,6 +107,25 @@ proc clock_route_centre { iterms } {
   return [list [expr { int($x / $count) }] [expr { int($y / $count) }]]
 }
 
+# A buffer beside a leaf buffer, fed from the same net, that takes over the
+# given clock pins and stands at their centre
+proc clock_route_branch { inst master name net_name members } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  set output [odb::dbNet_create $block $net_name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [clock_route_centre $members] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return [list $x $y]
+}
+
 # Splits a leaf: the sinks beyond the median across the longer side of
 # their box go to a new buffer of the driver's size
 proc clock_route_split { net } {
@@ -133,18 +153,7 @@ proc clock_route_split { net } {
     incr suffix
     set name [$inst getName]_split$suffix
   }
-  set buffer [odb::dbInst_create $block [$inst getMaster] $name]
-  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-  set output [odb::dbNet_create $block [$net getName]_split$suffix]
-  $output setSigType CLOCK
-  [$buffer findITerm Y] connect $output
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $output
-  }
-  lassign [clock_route_centre $second] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  clock_route_branch $inst [$inst getMaster] $name [$net getName]_split$suffix $second
   lassign [clock_route_centre $first] x y
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -165,6 +174,73 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
 set block [ord::get_db_block]
+
+# Step 0a: sinks far from the rest of their leaf
+# On drt-25 the leaf clkbuf_leaf_7__38489_ (a BUFx12f at (120.6, 34.0) um)
+# drove 27 flops around it and three, u_window.other7[13], [35] and [39],
+# 32 to 35 um west of it. The trial route read the slice's worst clock pin
+# at 66.3 ps at SS, but the sign-off read 148.7 ps at TT at other7[39]
+# (23 pins over the 60 ps limit) and a hold miss of -52.7 ps at FF on the
+# scan hop into other7[35]. Moving the buffer (step 0)
+# cannot serve both sides of such a leaf. So the clock pins of a leaf that
+# lie further than CLOCK_ROUTE_FAR_REACH (um) from the median of its pins
+# go to a buffer of their own, fed from the leaf buffer's input net and
+# placed at their centre; pins in one bin of that size share a buffer.
+proc clock_route_far_groups { sinks reach } {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr { [llength $sinks] / 2 }]
+  set centre_x [lindex [lsort -integer $xs] $middle]
+  set centre_y [lindex [lsort -integer $ys] $middle]
+  set groups [dict create]
+  foreach iterm $sinks x $xs y $ys {
+    if { abs($x - $centre_x) + abs($y - $centre_y) > $reach } {
+      dict lappend groups "[expr { ($x - $centre_x) / $reach }] [expr { ($y - $centre_y) / $reach }]" $iterm
+    }
+  }
+  return $groups
+}
+
+set far_reach [ord::microns_to_dbu $::env(CLOCK_ROUTE_FAR_REACH)]
+set far_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set far_splits {}
+foreach leaf [clock_route_leaves] {
+  lassign $leaf net driver sinks
+  if { [llength $sinks] != [llength [$net getITerms]] - 1 } {
+    continue
+  }
+  set groups [clock_route_far_groups $sinks $far_reach]
+  set far_count [llength [concat {*}[dict values $groups]]]
+  if { $far_count == 0 || [llength $sinks] - $far_count < 2 } {
+    continue
+  }
+  lappend far_splits [list $net $driver $groups]
+}
+if { [llength $far_splits] } {
+  global_route -start_incremental
+  foreach split $far_splits {
+    lassign $split net driver groups
+    set inst [$driver getInst]
+    set index 0
+    dict for {key members} $groups {
+      incr index
+      set name [$inst getName]_far$index
+      lassign [clock_route_branch $inst $far_master $name [$net getName]_far$index $members] x y
+      utl::info FLW 948 [format "%s: %d clock pins about (%.1f, %.1f) um, over %s um from the leaf's median, moved to %s" \
+        [$net getName] [llength $members] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+        $::env(CLOCK_ROUTE_FAR_REACH) $name]
+    }
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+utl::info FLW 949 "[llength $far_splits] leaves gave their far clock pins buffers of their own"
 
 # Step 0: leaf buffers far from their sinks
 # On drt-13 one leaf, clkbuf_2_3__f__34591_, stood at (99, 41) um with its
@@ -199,7 +275,7 @@ if { [llength $moves] } {
     $inst setPlacementStatus PLACED
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 utl::info FLW 988 "[llength $moves] leaf buffers moved to the centre of their sinks"
@@ -235,7 +311,7 @@ foreach round {1 2} {
     utl::info FLW 982 [format "%s (%d clock pins, %.1f ps): split, new buffer %s" $net_name $count $worst $name]
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 lassign [clock_route_worst_slew] worst worst_pin
@@ -313,7 +389,7 @@ proc clock_route_hang_srams { feeds } {
       $inst swapMaster [[ord::get_db] findMaster $master]
     }
     detailed_placement
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
   }
 }
@@ -353,7 +429,7 @@ proc clock_route_early_buffers { early_pins round } {
       $pin_name $offset $count]
   }
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
 
@@ -372,7 +448,7 @@ for { set round 1 } { 1 } { incr round } {
     }
     global_route -start_incremental
     set stage_name [clock_balance_remove_stage $stage]
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
     utl::info FLW 986 "Delay stage $stage_name taken out above $late_pin"
     continue

@@ -63,3 +63,9 @@ export CLOCK_STAGE_DELAY = 18
 # Leaf buffers further than this (um) from the centre of their sinks move
 # to it before the trial route's checks (clock_route.tcl)
 export CLOCK_ROUTE_LEAF_REACH = 15
+# Clock pins further than this (um) from the median of their leaf's pins
+# get a buffer of their own (clock_route.tcl, step 0a). On cts-16, the tree
+# under drt-25, the three far pins of clkbuf_leaf_7__38489_ lay 30 to 38 um
+# from the median of its 30 pins; 96 pins of 63 leaves lay over 30 um, 219
+# of 105 leaves over 25 um.
+export CLOCK_ROUTE_FAR_REACH = 30

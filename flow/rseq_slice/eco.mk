@@ -36,9 +36,13 @@ SLICE_ECO_REROUTE_END_ITERATION ?= 8
 # tree, as sign-off does: drt-23's swaps, timed on the global route's
 # constraints, read setup -7.7 ps where sign-off read -32.9 ps.
 SLICE_ECO_VT_SDC = $(SLICE_WORK)/rseq_slice_flow.sdc
+# Drivers of data pins over this slew (ps) on the extraction go one flavour
+# faster (flow/common/eco_vt.tcl), 20 ps inside the cells' 320 ps limit.
+SLICE_ECO_VT_SLEW_LIMIT ?= 300
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
   ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) ECO_REROUTE_ROUNDS=$(SLICE_ECO_REROUTE_ROUNDS) \
   ECO_REROUTE_END_ITERATION=$(SLICE_ECO_REROUTE_END_ITERATION) \
   ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
-  ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl ECO_VT_SDC=$(SLICE_ECO_VT_SDC)
+  ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl ECO_VT_SDC=$(SLICE_ECO_VT_SDC) \
+  ECO_VT_SLEW_LIMIT=$(SLICE_ECO_VT_SLEW_LIMIT)

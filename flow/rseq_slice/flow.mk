@@ -115,9 +115,10 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_2_route_drt.odb $(call stamp,sl
 # Trial of a second ECO (flow/rseq_slice/close.mk), outside the build: clock
 # and timing edits of flow/rseq_slice/eco_close.tcl on an extraction of the
 # first ECO's result, a reroute and threshold swaps, written as
-# 5_2_route_close1.odb, which no later stage reads. Its trials on drt-23
-# left the slice further from sign-off than the first ECO alone (see the
-# slice's record of drt-24).
+# 5_2_route_close1.odb, which no later stage reads. Its three trials on
+# drt-23 left the slice further from sign-off than the first ECO alone, and
+# its clock-slew step alone on drt-25 left the worst leaf as it was (see the
+# slice's record of the second ECO).
 .PHONY: slice-close-trial
 slice-close-trial: $(SLICE_RESULTS)/5_route.odb
 	rm -f $(SLICE_CLOSE_ACCESS_NETS)
