@@ -13,16 +13,19 @@ Release 1.0 is not signed off and has not been released: no commit is
 tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
 during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice's whole sign-off passed on drt-22, of
-the RTL before the mend. The mended slice is routed (drt-25). Its port skew
-passes, but the sign-off's slack, clocks and electrical checks, run alone,
-fail on setup (-53.0 ps), hold (-52.7 ps), clock-pin slew and the slew of
-nine data pins; the whole run of the previous route (drt-23) failed on
-setup, hold, port skew and clock-pin slew. It also misses its 56% utilization (58.68% counted at
-placement). The top of the mended RTL was routed once (drt-8, on its global
-route grt-14) to measure it; it is far from closure (setup -359.9 ps in the
-flow's final report, 69,502 router violations); of the sign-off only its
-IR check was run on it. The top was built again to global route (grt-15,
-setup -190.2 ps after its repair) and not routed. The figures below come from the runs that they name. The release run
+the RTL before the mend. The mended slice was last routed as drt-25. Its
+port skew passes, but the sign-off's slack, clocks and electrical checks,
+run alone, fail on setup (-53.0 ps), hold (-52.7 ps), clock-pin slew and
+the slew of nine data pins. The slice's response fields now take a
+registered reset, aimed at drt-25's setup misses from the reset port; the slice built
+on that RTL has not been routed (its global route stopped at 86 overflowing
+tiles below the tag SRAM). It also misses its 56% utilization (58.68%
+counted at placement). The top of the mended RTL was routed once (drt-8)
+to measure it. It is far from closure (setup -359.9 ps in the flow's final
+report, 69,502 router violations), and of the sign-off only its IR check
+was run on it. The top was built again to global route on the register
+files' own grid (grt-16, setup -188.0 ps after its repair) and not routed.
+The figures below come from the runs that they name. The release run
 (``make signoff`` from a clean checkout) and ``signoff run --release`` have
 not been made, and the last table is left to be filled from them.
 
@@ -54,8 +57,8 @@ Signed off and met
      - bench ``workload``
    * - Coverage and mutants
      - 90% of lines and branches, 85% and 70% of mutants
-     - pass at both levels (top 28 of 30 and 18 of 20, slice 27 of 30 and
-       18 of 20)
+     - pass at both levels (top 29 of 30 and 20 of 20, slice 28 of 30 and
+       19 of 20)
      - ``make bench-top``, ``make bench-slice``
    * - SRAM accesses per hit header
      - at most 3
@@ -134,9 +137,10 @@ otherwise.
    * - Static IR drop of the top (``top_ir_at_bumps``)
      - fed at the bump pads on drt-8: VSS 2.581% and VDD 1.95% against the
        top's 1.8% share; with the slice's drt-23 VSS 3.119% and VDD 2.378%
-       against 2.4%; with the register files' own straps (not yet built
-       by the flow), the same check on drt-8's grid rebuilt reads 1.3956%
-       and 1.026%, with the slices' power left out
+       against 2.4%; with the register files' own straps (built by the
+       flow to global route, not routed), the same check on drt-8's grid
+       rebuilt reads VSS 1.4729% and VDD 1.0266% with each slice at
+       drt-23's 41.5 mW, 2.011% and 1.455% with the slice's own drop
      - The top's worst drop was at a victim-buffer register file in the
        spine, on M6 between the spine's M7 straps and on M8 and M9 out to
        the pads.

@@ -1,4 +1,4 @@
-Three design faults mended, both levels built again (slice cts-12 to drt-25, top place-46 to grt-15)
+Three design faults mended, both levels built again (slice cts-12 to grt-15, top place-46 to grt-16)
 ====================================================================================================
 
 Three faults were shown at the unit's ports on the RTL of commit ab2153f.
@@ -438,3 +438,127 @@ the drop by 0.004 mV against drt-8's own run, but the drop at the slices'
 pins was not read this way. With the slice's 0.538% the VSS sum would be
 1.93%. The grid change has not been built by the flow from floorplan on,
 routed, or checked for DRC, so place-47 to grt-15 still carry the old grid.
+
+Slice rebuilt with the response fields cleared by the late reset (cts-17, grt-15)
+---------------------------------------------------------------------------------
+
+A listing of drt-25's setup misses at SS (a probe with the committed
+constraints on the sign-off's extraction) put 62 of the 83 on
+``resp_data``, the worst of them from ``core_rst_n``. The slice masked every response
+field with ``active``, the port's reset and the late reset together, so the
+reset port's buffer tree reached all 64 data flops (380 ps from the port
+to ``resp_data[42]``'s D pin at SS). The multi-bit fields
+(``resp_kind``, ``resp_id``, ``resp_status``, ``resp_data``,
+``resp_set``, ``resp_tag``, ``resp_slot``, ``resp_link``) are now cleared by
+the late reset alone, which starts at a flop. ``resp_valid`` and the
+one-bit flags keep the port's reset, so in the first cycle of a reset the
+fields can still load one value while ``resp_valid`` is low, and they are
+zero from the second. ``make bench-slice`` and ``make bench-top`` pass on
+the change (15 of 15 and 16 of 16, coverage and mutants pass).
+
+The other two misses got flow changes, which have not yet been through a
+route:
+
+* The tree step gives clock pins that lie more than 30 um from the median of
+  their leaf's pins a BUFx4 of their own, fed from the leaf buffer's input
+  net. On drt-25 one leaf drove three flops of ``u_window.other7`` 32 to
+  35 um from it, which gave the clock-slew and hold misses. On the new tree
+  the step moved 76 groups of pins of 58 leaves.
+* The ECO's threshold swaps now also take the driver of any data pin over
+  300 ps of slew on its extraction one flavour faster. A probe of this step
+  on drt-25's extraction found three such drivers, among them ``place7604``
+  (338 ps) and ``place8184`` (322 ps).
+
+The slice was built again from synthesis on this RTL, 8 threads. Placement
+reads 57% utilization, as before. After the tree and its repairs cts-17
+reads setup +4.9 ps and hold +6.0 ps. The tree step's trial route then left
+33 tiles one track over after 30 rounds (M2 5, M4 10, M5 14, M6 4) and
+stopped the step (GRT-0116). With M4 and M5 derated by 5% instead of 10%
+and 15% the same route left 232, so the settings were put back, and the
+slice's global routes now go on with overflow, as the top's do. The step
+then ran on cts-17's database:
+
+==================================  ==================  ==================
+trial route, SS                     cts-16 (drt-25)     cts-17
+==================================  ==================  ==================
+leaves with far pins split off      (no such step)      58, 76 buffers
+worst clock pin at the end          66.3 ps             65.9 ps
+port registers about the mean       -25.0 to +20.8 ps   -26.3 to +36.3 ps
+==================================  ==================  ==================
+
+The port balance used all 12 of its rounds and left
+``u_contexts.u_buffer.entry_context[644]`` 36.3 ps after the mean, against
+a target of 25 ps. Global route (grt-15) left 86 tiles over after its first
+route, all horizontal and all in one column of tiles at x 114.6 to
+115.1 um, y 1 to 24 um, in the channel below the tag SRAM's east half,
+where the east-west nets cross below the SRAM. Of the nets named in
+those tiles, 57 are clock nets. The incremental reroute after the slew
+repair then ran for 83 minutes on one thread in FastRoute's maze routing
+(seen in a stack trace) without a line of output, and it was stopped, so
+grt-15 has no timing and the slice was not routed on this RTL. The build's
+routed slice is still drt-25, of the RTL before this change.
+
+A probe on cts-17's database with the top's 5 rounds instead of 30 routed
+in 67 s and left 176 tiles over, spread over the whole width of the tag
+SRAM (x 100 to 117 um) and up to y 103 um, that is over the SRAM on M6 as
+well as below it. Slew repair then took 63 s and its incremental reroute
+2 s, against 83 minutes, unfinished, after the route with 30 rounds. On
+this placement the slice's east-west traffic across the tag SRAM's width,
+below it and over it on M6, is at the limit of its tracks.
+
+Top rebuilt on the register-file grid (place-48, cts-21, grt-16)
+----------------------------------------------------------------
+
+The top was built again from its floorplan with the register files' own
+grid (``pdn.tcl``), on views of the slice's drt-25 written for this build,
+one corner a session, 8 threads. The slice's abstract is the same as
+before, so the synthesized netlist is unchanged. Placement's repair ends
+at functional WNS -10.4 ps (place-47: +0.2 ps). After the tree and its repairs cts-21
+reads setup -123.7 ps, TNS -2.99 ns and hold +8.6 ps (cts-20: -153.1 ps,
+-31.0 ns, +10.0 ps). The reset flops of slices 1 to 3 were fed within
+2.5 ps of their targets and slice 0's 30.9 ps from it (cts-20: 43.4 ps).
+Global route (grt-16) left 30 overflows (grt-15: 32) and read setup
+-196.2 ps before its repair (grt-15: -256.6 ps). The setup repair ran
+43 minutes and ended at -184.5 ps at the victim file's write data
+(``u_victims.g_low[1]``, ``wdata_in[18]``) with 1,679 endpoints missing,
+and the flow read -188.0 ps, TNS -59.4 ns after it. The hold repair then
+inserted 282 buffers and ended at -32.2 ps at ``u_merge.data_q[124]``
+(RSZ-0064, not all hold checks repaired), and the flow's last reading is
+setup -188.0 ps (TNS -59.9 ns) and hold -31.0 ps. grt-16 was not
+detailed-routed.
+
+A probe on grt-15's setup-repaired database (global route's wires, SS)
+traced its worst path, -190.1 ps into ``u_merge.direct[1]``:
+
+====================================  ===========  ==========================
+part of the path                      delay (ps)   note
+====================================  ===========  ==========================
+slice clock pin to ``resp_id[1]``      713.2       the slice's view
+``u_slice3`` pin to the merge          406.2       seven buffers, the first
+                                                   95 um east of the pin
+merge logic to the D pin               352.4       eight cells, an OR5 90 ps
+====================================  ===========  ==========================
+
+The repeater chain runs from the pin at x 678 um east to 773 um and then
+back west to the merge at about 430 um, so about 190 um of its wire is a
+detour. The merge logic is the replayed-flag lookup by ``resp_id`` and the
+choice among the four slices' answers.
+
+The top's ``ir`` check, fed at the bump pads, was run once more on drt-8
+with its grid rebuilt by ``pdn.tcl`` (as in the section above), now with
+each slice given 41.5163 mW, the power of the slice's whole run on drt-23
+(``macro_mw`` in a scratch copy of the configuration, ``signoff run --only
+ir``, 1,289 s):
+
+======  ==================================  ==================================
+rail    slices at 0                         slices at 41.5163 mW each
+======  ==================================  ==================================
+VSS     1.3956% (9.77 mV), g_high[1]        1.4729% (10.3 mV), ``u_slice3``
+VDD     1.026% (7.18 mV), g_low[1]          1.0266% (7.19 mV), g_low[1]
+======  ==================================  ==================================
+
+Both rails are within the top's 1.8% share, and with drt-23's own drop
+(VSS 0.538%, VDD 0.428%) the sums are 2.011% and 1.455% against 2.4%. The
+figures rest on drt-8's cells and wires with a grid rebuilt by script, and
+on drt-23's slice power. The flow's own build of the grid (place-48 on) has
+not been routed.

@@ -110,6 +110,11 @@ slice drt-25    final, ECO          -49.6    n/a         -52.7    0           3 
 top place-47    placement, repair   +0.2     n/a         n/a      n/a         n/a     n/a          design_faults.rst (gate's wake mended)
 top cts-20      tree, repair        -153.1   -3.10e4     +10.0    n/a         n/a     n/a          design_faults.rst (far buffers and reset feeds)
 top grt-15      global route        -190.2   -3.07e4     n/a      32          n/a     n/a          design_faults.rst (setup repair's end; hold repair not finished when recorded)
+slice cts-17    clock tree, port    +4.9     0           +6.0     n/a         n/a     57%          design_faults.rst (registered reset of the response fields, far clock pins on own buffers; trial route 33 over)
+slice grt-15    global route        n/a      n/a         n/a      86          n/a     n/a          design_faults.rst (stopped in the incremental reroute after repair)
+top place-48    placement, repair   -10.4    n/a         n/a      n/a         n/a     69%          design_faults.rst (register-file grid, slice drt-25 views)
+top cts-21      tree, repair        -123.7   -2.99e3     +8.6     n/a         n/a     n/a          design_faults.rst
+top grt-16      global route        -188.0   -5.99e4     -31.0    30          n/a     n/a          design_faults.rst (register-file grid; not detailed-routed)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column
