@@ -19,7 +19,7 @@ run alone, fail on setup (-53.0 ps), hold (-52.7 ps), clock-pin slew and
 the slew of nine data pins. The slice's response fields now take a
 registered reset, aimed at drt-25's setup misses from the reset port; the slice built
 on that RTL has not been routed (its global route stopped at 86 overflowing
-tiles below the tag SRAM). It also misses its 56% utilization (58.68%
+tiles below the tag SRAM). It also misses its 56% utilization (58.82%
 counted at placement). The top of the mended RTL was routed once (drt-8)
 to measure it. It is far from closure (setup -359.9 ps in the flow's final
 report, 69,502 router violations), and of the sign-off only its IR check

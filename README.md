@@ -49,7 +49,7 @@ database is drt-8 (69,502 router violations, setup -359.9 ps). The top's
 `ir` check on drt-8 with the new grid rebuilt and each slice at drt-23's
 41.5 mW reads VSS 1.4729% and VDD 1.0266%, within the top's 1.8% share.
 The larger write-combining buffer takes the slice past its 56% utilization
-(58.68% counted at placement), quarter-load power is 40.33% of full load
+(58.82% counted at placement), quarter-load power is 40.33% of full load
 against 40% (drt-8), and no whole sign-off of the top was run. The top's
 figures below that name drt-7 or drt-6 are of the RTL before the mend, as
 are the slice's that name drt-22 or earlier. Every miss stands in
@@ -76,7 +76,7 @@ parasitics or on the SRAMs' typical-only views.
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed, 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95% (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` on the committed RTL |
 | Sustained miss interval per slice | one new miss per 31 cycles (32 entries) | 28.0 cycles sustained, measured once all 40 miss entries have been in use for a fetch latency (met); 42.7 at full load, where fewer misses are offered | bench `+test=limits`, `+test=workload` |
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
-| Slice utilization | 56% | 57.33% placed, 58.68% counted with the floorplan's 5% growth (mended RTL, open, pending row); before the mend 56.88% routed, fill and decap left out (drt-22) | `scripts/check_floorplan.py` on the placement of commit 951c1a9; drt-22, `make check-outline` |
+| Slice utilization | 56% | 57.46% placed, 58.82% counted with the floorplan's 5% growth (mended RTL with the response fields on the registered reset, open, pending row); 57.33% and 58.68% before that change; before the mend 56.88% routed, fill and decap left out (drt-22) | `scripts/check_floorplan.py` on the placement of commit 3e9050f (CI) and of 57ccdb0; drt-22, `make check-outline` |
 | Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-22, `make check-outline` |
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top | drt-6 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 7.81% (drt-22), top 0% (drt-6) on the final netlists | `make check-vt_share` |
