@@ -82,8 +82,8 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(call stamp,slice_cts,
 
 # Global route with its repairs, then detailed route and fill cells
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb $(call stamp,slice_grt, \
-    flow/rseq_slice/route.mk flow/rseq_slice/grt_pre.tcl)
-	$(SLICE_ORFS) do-5_1_grt
+    flow/rseq_slice/route.mk flow/rseq_slice/grt_pre.tcl flow/rseq_slice/global_route.tcl)
+	$(SLICE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_slice/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
 # The router's own result and report are kept beside the reroute's. A
 # reroute that stops on pins without an access point names their nets in

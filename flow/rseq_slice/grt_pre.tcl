@@ -5,12 +5,17 @@
 # there stayed over capacity on the east-west layers. M4 and M6 get more of
 # their tracks for that. M2 and M3 carry the cell pins, and the detailed
 # router failed there when they were derated by only 20%, so they keep more
-# room than the platform leaves.
+# room than the platform leaves. Over the SRAMs M6 is the only east-west
+# layer, and there it has no pins to reach, so it keeps all of its tracks:
+# on cts-17's tree 1,378 nets cross the tag SRAM's column, and with M6
+# derated by 10% the trial route ended its 30 rounds with 33 tiles over
+# (grt-15, after repair: 86); with M6 whole the same tree routed without
+# overflow in 12 rounds.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M6 0.0
 
 # Slew and load repair after global route works to 25% under the limits.
 # On drt-9 the extracted wires gave 17 pins up to 394 ps of slew against the
