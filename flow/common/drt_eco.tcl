@@ -96,13 +96,15 @@ if { $eco_slew || $eco_hold || $eco_edit } {
   utl::info FLW 966 "repair on the global route's wires changed [dict size $changed] nets"
 }
 
-# Violations and the nets named in a router's violation report
+# Violations, the nets named in a router's violation report and the
+# violations' boxes (um)
 proc eco_report_nets { report } {
   if { ![file exists $report] } {
     utl::error FLW 960 "no violation report of the detailed route at $report"
   }
   set violations 0
   set named [dict create]
+  set boxes {}
   set source [open $report]
   foreach line [split [read $source] "\n"] {
     set text [string trim $line]
@@ -114,12 +116,48 @@ proc eco_report_nets { report } {
           dict set named [string range $item 4 end] 1
         }
       }
-    } elseif { $text ne "" && ![string match "bbox*" $text] && ![string match "comment:*" $text] } {
+    } elseif { [regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text \
+                  -> x1 y1 x2 y2] } {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    } elseif { $text ne "" && ![string match "comment:*" $text] } {
       utl::error FLW 961 "unexpected line in $report: $text"
     }
   }
   close $source
-  return [list $violations [dict keys $named]]
+  if { [llength $boxes] != $violations } {
+    utl::error FLW 963 "$report: [llength $boxes] boxes read for $violations violations"
+  }
+  return [list $violations [dict keys $named] $boxes]
+}
+
+# Signal nets of the cells that lie within reach (um) of any of the boxes.
+# Clock nets are left out, so that the reroute keeps the tree's wires.
+proc eco_nets_near { boxes reach } {
+  set block [ord::get_db_block]
+  set grown {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend grown [list [ord::microns_to_dbu [expr { $x1 - $reach }]] \
+      [ord::microns_to_dbu [expr { $y1 - $reach }]] [ord::microns_to_dbu [expr { $x2 + $reach }]] \
+      [ord::microns_to_dbu [expr { $y2 + $reach }]]]
+  }
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    foreach box $grown {
+      lassign $box gx1 gy1 gx2 gy2
+      if { [$ibox xMax] >= $gx1 && [$ibox xMin] <= $gx2 && [$ibox yMax] >= $gy1 && [$ibox yMin] <= $gy2 } {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" } {
+            dict set names [$net getName] 1
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict keys $names]
 }
 
 # Rip-up: supply nets keep their wiring; every other net named loses its
@@ -251,6 +289,13 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
   # reroute). On drt-11 the reroute left one spacing violation between a
   # wire and a supply via, which the same five passes left again each time;
   # the router's later passes (stubborn tiles) work on what is left.
+  # With ECO_REROUTE_REACH (um) a round also rips up the signal nets of the
+  # cells within that reach of each violation, so that the router can move
+  # the neighbours as well (slice eco.mk).
+  set reach 0
+  if { [env_var_exists_and_non_empty ECO_REROUTE_REACH] } {
+    set reach $::env(ECO_REROUTE_REACH)
+  }
   set rounds 0
   if { [env_var_exists_and_non_empty ECO_REROUTE_ROUNDS] } {
     set rounds $::env(ECO_REROUTE_ROUNDS)
@@ -260,9 +305,12 @@ if { [env_var_exists_and_non_empty ECO_DRT_END_ITERATION] } {
     set round_end $::env(ECO_REROUTE_END_ITERATION)
   }
   for { set round 1 } { $round <= $rounds && $ripped > 0 } { incr round } {
-    lassign [eco_report_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations named
+    lassign [eco_report_nets $::env(REPORTS_DIR)/5_route_drc.rpt] violations named boxes
     if { $violations == 0 } {
       break
+    }
+    if { $reach > 0 } {
+      lappend named {*}[eco_nets_near $boxes $reach]
     }
     set ripped [eco_rip_up $named]
     utl::info FLW 968 "reroute round $round: $violations violations left, $ripped nets ripped up"

@@ -32,6 +32,13 @@ SLICE_ECO_DRT_END_ITERATION ?= 4
 # it in its fifth (a stubborn-tiles pass, on 3 threads).
 SLICE_ECO_REROUTE_ROUNDS ?= 2
 SLICE_ECO_REROUTE_END_ITERATION ?= 8
+# Each such round also rips up the signal nets of the cells within this
+# reach (um) of each violation (flow/common/drt_eco.tcl). drt-26's two
+# rounds left the same 7 violations with only the 4 nets named ripped up,
+# 6 of them on one net at x 115 um, y 4 to 7 um, among the port registers
+# below the tag SRAM; with 598 nets ripped up in each round they were
+# again the same 7.
+SLICE_ECO_REROUTE_REACH ?= 3
 # The swaps time the committed constraints read again against the routed
 # tree, as sign-off does: drt-23's swaps, timed on the global route's
 # constraints, read setup -7.7 ps where sign-off read -32.9 ps.
@@ -42,7 +49,7 @@ SLICE_ECO_VT_SLEW_LIMIT ?= 300
 SLICE_ECO_ARGS = NUM_CORES=$(SLICE_DRT_CORES) ECO_HOLD_MARGIN=$(SLICE_ECO_HOLD_MARGIN) \
   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
   ECO_DRT_END_ITERATION=$(SLICE_ECO_DRT_END_ITERATION) ECO_REROUTE_ROUNDS=$(SLICE_ECO_REROUTE_ROUNDS) \
-  ECO_REROUTE_END_ITERATION=$(SLICE_ECO_REROUTE_END_ITERATION) \
+  ECO_REROUTE_END_ITERATION=$(SLICE_ECO_REROUTE_END_ITERATION) ECO_REROUTE_REACH=$(SLICE_ECO_REROUTE_REACH) \
   ECO_VT_SETUP_MARGIN=$(SLICE_ECO_VT_SETUP_MARGIN) ECO_VT_HOLD_MARGIN=$(SLICE_ECO_VT_HOLD_MARGIN) \
   ECO_VT_SCRIPT=$(CURDIR)/flow/common/eco_vt.tcl ECO_VT_SDC=$(SLICE_ECO_VT_SDC) \
   ECO_VT_SLEW_LIMIT=$(SLICE_ECO_VT_SLEW_LIMIT)
