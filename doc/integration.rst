@@ -339,34 +339,32 @@ levels share because their drops add.
    * - slice
      - 0.6%
      - 0.75%
-     - 0.427%
-     - 0.531%
-     - sign-off of slice drt-22
+     - 0.444%
+     - 0.554%
+     - sign-off of slice drt-26
    * - top
      - 1.8%
      - 2.25%
-     - 1.654%
-     - 1.868%
-     - sign-off of top drt-7, fed along the whole M9 straps
+     - 1.027%
+     - 1.473%
+     - estimate: ``ir`` check of top drt-8 with the register files' grid
+       rebuilt by script, fed at the bump pads, each slice at 41.5 mW
    * - unit
      - 2.4%
      - 3.0%
-     - 2.081%
-     - 2.399%
-     - sum of the two runs
+     - 1.471%
+     - 2.027%
+     - sum of the two
 
-Both runs are of the RTL before the present one. The slice's run is fed where
-the top's M8 straps cross its M7 pins, at points 10 um apart along each pin.
-The top's sign-off run is now fed at the pads of the bump map, at the points
-where the rail's M8 straps cross its M9 straps under each pad
-(``flow/rseq_top/ir_sources.py`` writes them from the floorplan into
-``signoff/rseq_top.sources.toml``), so the drop along M8 and M9 between pads
-counts. That run has not been made yet. In the placement estimate
-(``make top-ir``), feeding at the pads rather than along the whole straps
-raises the worst VSS drop, at the victim register files in the spine's south
-strip, by about 40%, because every VSS pad over the spine sits in the row at
-y = 37.5. The top's VSS figure above would then be about 2.6%, over its
-share.
+The slice's run is of the present RTL; it is fed where the top's M8 straps
+cross its M7 pins, at points 10 um apart along each pin. The top's figure
+is an estimate: its routed database of the present RTL does not exist yet,
+so its ``ir`` check ran on drt-8 (the RTL before the top's last change)
+with the register files' own straps rebuilt by ``flow/rseq_top/pdn.tcl``.
+The top is fed at the pads of the bump map, at the points where the rail's
+M8 straps cross its M9 straps under each pad (``flow/rseq_top/ir_sources.py``
+writes them from the floorplan into ``signoff/rseq_top.sources.toml``), so
+the drop along M8 and M9 between pads counts.
 
 For IR each ``fakeram_256x128`` counts at 4.0 mW and each register file at
 1.5 mW, 93.5 mW for the unit's 29 SRAMs, which puts about 1 W/mm2 over each

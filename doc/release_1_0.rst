@@ -12,22 +12,15 @@ says how to place, clock, reset and supply the unit.
 Release 1.0 is not signed off and has not been released: no commit is
 tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
 during the tag clear, hits on lines that share one context SRAM, register
-reads cut by a core reset). The slice's whole sign-off passed on drt-22, of
-the RTL before the mend. The mended slice was last routed as drt-25. Its
-port skew passes, but the sign-off's slack, clocks and electrical checks,
-run alone, fail on setup (-53.0 ps), hold (-52.7 ps), clock-pin slew and
-the slew of nine data pins. The slice's response fields now take a
-registered reset, aimed at drt-25's setup misses from the reset port; the slice built
-on that RTL has not been routed (its global route stopped at 86 overflowing
-tiles below the tag SRAM). It also misses its 56% utilization (58.82%
-counted at placement). The top of the mended RTL was routed once (drt-8)
-to measure it. It is far from closure (setup -359.9 ps in the flow's final
-report, 69,502 router violations), and of the sign-off only its IR check
-was run on it. The top was built again to global route on the register
-files' own grid (grt-16, setup -188.0 ps after its repair) and not routed.
-The figures below come from the runs that they name. The release run
-(``make signoff`` from a clean checkout) and ``signoff run --release`` have
-not been made, and the last table is left to be filled from them.
+reads cut by a core reset). The slice of the present RTL passes its whole
+sign-off on drt-26, but misses its 56% utilization (59.44% routed). The top
+of the present RTL has reached its clock tree, far from closure
+(setup -125.9 ps after the tree, -219.1 ps on the global route's wires before repair), and has not been detailed-routed or
+signed off; its last detailed route (drt-8, of the RTL before the top's
+last change) left 69,502 router violations. The figures below come from
+the runs that they name. The release run (``make signoff`` from a clean
+checkout) and ``signoff run --release`` have not been made, and the last
+table is left to be filled from them.
 
 Signed off and met
 ------------------
@@ -42,10 +35,9 @@ Signed off and met
      - Run
    * - Slice, whole sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 29 checks (setup +1.0 ps at SS, hold +4.2 ps at FF),
-       on the RTL before the mend; the mended slice fails (drt-23's whole
-       run, drt-25's run of four checks)
-     - slice drt-22, built again from synthesis with the same figures
+     - SIGNOFF PASS, 28 checks (setup +13.3 ps at SS, hold +5.4 ps at FF,
+       port skew 25.8 ps, clock-pin slew 52.0 ps), on the present RTL
+     - slice drt-26
    * - Hit throughput
      - one header a cycle
      - 100.00% on random keys, and on lines of one slice in sets 4 and 8
@@ -70,24 +62,24 @@ Signed off and met
      - top drt-6, slice drt-22
    * - SLVT cells
      - at most 28% a level
-     - slice 7.81%, top 0%
-     - top drt-6, slice drt-22
+     - slice 9.10%, top 0%
+     - top drt-6, slice drt-26
    * - Idle standard-cell power
      - 15% of full load
      - 8.32%
      - top drt-7, slice drt-22
-   * - Slice outline and utilization
-     - 56%, about 2:1
-     - 56.88%, 217.19 x 109.89 um
-     - slice drt-22
+   * - Slice outline
+     - about 2:1
+     - 217.19 x 109.89 um (1.98:1)
+     - slice drt-26
    * - Channels between slices
      - at most 10 um
      - 7.98 to 8.03 um
      - top drt-6
    * - Slice static IR drop
      - 0.6% a rail
-     - VDD 0.427%, VSS 0.531%
-     - sign-off of slice drt-22
+     - VDD 0.444%, VSS 0.554%
+     - sign-off of slice drt-26
    * - Control outputs after reset, four-state
      - no unknown
      - pass
@@ -97,11 +89,11 @@ Open
 ----
 
 Items with a key in brackets stand in ``signoff/pending`` under that key,
-with the same figure. The top's latest routed database is drt-8 of the
-mended RTL (place-46, the tree of cts-19, the global route grt-14 and one
-detailed-route pass); the project checks that need both levels' routed
-netlists were run on it with the slice's drt-23 unless a row says
-otherwise.
+with the same figure. The top's latest routed database is drt-8, of the RTL
+before the top's last change (place-46, the tree of cts-19, the global
+route grt-14 and one detailed-route pass); the project checks that need
+both levels' routed netlists were run on it with the slice's drt-23 unless
+a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -144,6 +136,17 @@ otherwise.
      - The top's worst drop was at a victim-buffer register file in the
        spine, on M6 between the spine's M7 straps and on M8 and M9 out to
        the pads.
+   * - Slice utilization (``slice_utilization``)
+     - 59.44% routed (drt-26, fill and decap left out), against 56% within
+       one point on the outline fixed at freeze
+     - The write-combining buffer grew from 8 to 12 entries so that hits on
+       lines that share one context SRAM are never retried.
+   * - Hits on lines that share one context SRAM
+       (``hit_throughput_shared_sram``)
+     - 49.85% of offered headers, results up to 44 cycles after their
+       headers, against one a cycle and 12 cycles
+     - Each hit reads and writes its line's single-port SRAM; no mend fits
+       the single-port SRAMs within the fixed outline.
    * - Full-load rate (``full_load_rate``)
      - 94.20% to 98.54% of offered headers over seeds 1 to 10, against the
        bench's 95% (seeds 2 and 9 under)

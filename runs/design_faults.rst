@@ -562,3 +562,135 @@ Both rails are within the top's 1.8% share, and with drt-23's own drop
 figures rest on drt-8's cells and wires with a grid rebuilt by script, and
 on drt-23's slice power. The flow's own build of the grid (place-48 on) has
 not been routed.
+
+Slice of the present RTL laid out and signed off (cts-18, grt-16, drt-26)
+-------------------------------------------------------------------------
+
+The slice of commit 0a9d3e8 was built from synthesis again, on a new build
+machine with an empty build folder, 8 threads. Synthesis, placement and
+the tree are those of cts-17 (same RTL and flow): 40,921 cells at
+placement, 57.46% utilization, and after the tree and its repairs setup
++4.9 ps and hold +6.0 ps.
+
+Congestion. A global route of the placement alone (no tree, 30 rounds)
+ended without overflow. On the tree's database, a route with 5 rounds left
+263 overflows in 249 tiles (M2 9, M4 198, M6 56), nearly all within the
+tag SRAM's column (x 100 to 118 um): over the SRAM, where M6 is the only
+east-west layer and each tile had 7 or 8 tracks, and in the channel below
+it. A count on that database found 1,378 nets that cross the column (1,263
+signal nets, 115 clock nets). Over the SRAMs M6 has no pins to reach, so
+its 10% derating there only removes tracks. Two probes of the trial route
+on the tree's database, 30 rounds each:
+
+================================  ====================  ====================
+trial route on the tree           M6 derated by 10%     M6 whole
+================================  ====================  ====================
+overflow at the end               33 (M2 5, M4 10,      0, after 12 rounds
+                                  M5 14, M6 4)
+run time                          620 s, 8 threads      134 s, 4 threads
+================================  ====================  ====================
+
+A third probe with the clock nets held to M4 to M6 gave the same figures as
+M6 whole alone. ``grt_pre.tcl`` now leaves M6 whole. The tree step was run
+again on the tree's database with it (the same script that make runs; the
+build's stamp was then written). It split off 76 groups of far clock pins,
+as on cts-17, brought the port registers within -23.3 to +23.5 ps of the
+mean register arrival in 9 rounds (cts-17: +36.3 ps after 12) and ended
+with the worst clock pin at 67.6 ps at SS.
+
+The global route step is now ``global_route.tcl``, the platform's steps
+written out, so that each incremental route after a repair runs 5 rounds
+of its own: with the default 50, the one after grt-15's slew repair ran 83
+minutes without ending, and a probe with 3 rounds over 342 overflows took
+2 s. Global route grt-16 then had no overflow after its first route or
+after either repair. Slew repair inserted 55 buffers on 33 nets; setup and
+hold repair (7 min) found 355 setup and 938 hold endpoints under their
+margins, inserted 1,158 hold buffers, and ended at setup +15.4 ps and hold
++12.8 ps on the global route's wires.
+
+Detailed route drt-26: five passes went 18,060, 3,283, 2,521, 62 and 8
+violations (18 min, 8 threads). The ECO's repair on the global route's
+wires changed no net. Its reroute left 7 violations, and both of its
+rounds left the same 7: six on ``_02393_`` (the QN of ``resp_data[3]``, to
+its output inverter at x 116 um, y 1.6 um and to the scan input of
+``resp_data[44]``), whose M4 wire on the rail's track at y 7.02 um crosses
+the VSS via stack under the M5 strap pair at x 114.7 to 115.0 um, and one
+M3 spacing between VSS and a clock delay net at x 87.8 um. A second ECO run
+with the signal nets of every cell within 3 um of each violation ripped up
+as well (598 nets a round) left the same 7. The threshold swaps on the
+extraction took setup from -37.5 ps to +13.3 ps and hold to +5.4 ps (639
+swaps); no driver was left over 300 ps of slew. The flow's final report,
+on the flow's constraints, reads setup -6.0 ps (``u_misses.holding[36]``)
+and hold +5.4 ps, and 59% utilization.
+
+Whole sign-off (``signoff run signoff/rseq_slice.toml -j 8 --record`` on
+the final database, the ECO's result with fill): **SIGNOFF PASS**, 28
+checks passed, 13 minutes.
+
+=====================================  ==========================================
+figure                                 drt-26
+=====================================  ==========================================
+setup, func, SS                        +13.3 ps (``u_window.other7[76]`` to
+                                       ``u_window.context8[42]``)
+hold, func, FF                         +5.4 ps
+port skew about the mean, SS           25.8 ps (limit 45.5 ps), 0 of 776 over
+clock-pin slew, TT                     52.0 ps (limit 60 ps), 0 of 7,401 over
+router violations, DRC, LVS            0 in the sign-off's routing check; DRC
+                                       and LVS pass
+static IR drop                         VDD 0.444%, VSS 0.554% (limit 0.6%), at
+                                       ``sram_clock_buffer_0``
+power                                  41.64 mW
+placed cells, utilization              45,010; 59.44% (fill and decap left
+                                       out, ``make check-outline``)
+SLVT cells                             9.10% (``make check-vt_share``)
+=====================================  ==========================================
+
+The sign-off's routing check finds none of the router's 7 violations, and
+its LVS finds no short on ``_02393_``; the router's report was not
+otherwise checked. The slice's utilization stays over its 56% (pending
+row ``slice_utilization``).
+
+Hits on lines that share one context SRAM: no mend within the outline
+---------------------------------------------------------------------
+
+This is reasoning from the RTL's structure and the kit's macros; no run was
+made for it. Every hit reads its line's context SRAM and writes the line
+back, two accesses of a single-port SRAM, so lines that all live in one
+SRAM can be served at most every second cycle unless the second access goes
+elsewhere. Under the rotation, SRAM k holds the lines (w, s) with
+r(s) = k - w (mod 4): 64 sets for each of the 4 ways, 256 lines of 128 bits
+that one header stream can address in turn. Keeping the write-back out of
+that SRAM for such a stream needs a write-combining buffer as large as the
+set of lines in turn, up to 256 entries of flops, where the 12 entries of
+today already take the slice past its 56% utilization. Two-port memories
+in place of the context SRAMs are not among the kit's 256 x 128 macros
+(fakeram_256x128 is single-port; the register files are 128 x 64 and
+smaller), and they would change the SRAM count of the specification. No
+mend fits the single-port SRAMs within the fixed outline, so the miss stays
+listed (pending row ``hit_throughput_shared_sram``, 49.85%).
+
+Top of the present RTL on the slice's tree views (place-49, cts-22, grt-17)
+---------------------------------------------------------------------------
+
+The top of the present RTL was synthesized and built on the same machine
+with views of the slice's cts-18 (written one corner a session), 6
+threads: first to placement on the views of the placed slice, then again
+from its netlist on cts-18's views, since the build stamps the slice's
+abstract by the path of its views as well as their content (the abstract
+itself is the same). Placement's repair ended at functional WNS -3.7 ps,
+TNS -8.3 ps (place-49). After the tree and its repairs (53 min), cts-22
+reads setup -125.9 ps (TNS -2.13 ns, worst at ``u_merge.direct[1]``) and
+hold +10.0 ps. The tree's own reading at SS on placement's estimate: 93 of
+733 port registers more than 45.5 ps from the mean register arrival (worst
+64.3 ps), clock-pin slew 64.5 ps with 1 of 11,225 sink pins over 60 ps, and
+the reset flops of slices 0 and 3 fed 64.6 and 86.0 ps from their targets
+(slices 1 and 2 within 5 ps).
+
+Global route grt-17 left 36 overflows after its five rounds (M2 3, M4 21,
+M5 1, M6 11) and read setup -219.1 ps (TNS -87.3 ns) and hold -101.1 ps
+before its repairs. Slew repair inserted 124 buffers on 73 nets; the setup
+repair, on 2,099 endpoints, had reached -168.9 ps at
+``u_merge.lane_select[7]`` when the run was stopped, so that the top could
+be built on the views of the routed slice (drt-26) instead. The two sets
+of views differ in the slice's timing, among it the clock latency that the
+top's tree balances against.

@@ -115,6 +115,12 @@ slice grt-15    global route        n/a      n/a         n/a      86          n/
 top place-48    placement, repair   -10.4    n/a         n/a      n/a         n/a     69%          design_faults.rst (register-file grid, slice drt-25 views)
 top cts-21      tree, repair        -123.7   -2.99e3     +8.6     n/a         n/a     n/a          design_faults.rst
 top grt-16      global route        -188.0   -5.99e4     -31.0    30          n/a     n/a          design_faults.rst (register-file grid; not detailed-routed)
+slice cts-18    clock tree, port    +4.9     0           +6.0     0           n/a     57%          design_faults.rst (cts-17 built again; trial route with M6 whole)
+slice grt-16    global route, both  +15.4    0           +12.8    0           n/a     n/a          design_faults.rst (incremental routes of 5 rounds)
+slice drt-26    final, ECO          -6.0     -14.2       +5.4     0           7       59%          design_faults.rst (whole sign-off PASS: +13.3 and +5.4)
+top place-49    placement, repair   -3.7     -8.3        n/a      n/a         n/a     n/a          design_faults.rst (functional, slice cts-18 views)
+top cts-22      tree, repair        -125.9   -2.13e3     +10.0    n/a         n/a     n/a          design_faults.rst (slice cts-18 views)
+top grt-17      global route        -219.1   -8.73e4     -101.1   36          n/a     n/a          design_faults.rst (before repair; stopped in setup repair)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -27,19 +27,19 @@ rseq_slice,bench_same_sram_step8_latency_max_cycles,10
 rseq_slice,bench_same_sram_step8_retries,0
 rseq_slice,bench_same_sram_step8_taken_pct,100
 rseq_slice,bench_victim_writes_peak,32
-rseq_slice,cell_area_um2,6804.79
+rseq_slice,cell_area_um2,6644.11
 rseq_slice,core_area_um2,23165
 rseq_slice,die_area_um2,23866.8
 rseq_slice,excepted_endpoints,2
 rseq_slice,exceptions,6
-rseq_slice,hold_slack_ns,-0.021331
+rseq_slice,hold_slack_ns,0.005402
 rseq_slice,multicycles,3
 rseq_slice,period_ns,0.909
-rseq_slice,power_mw,41.5163
-rseq_slice,setup_slack_ns,-0.032908
-rseq_slice,synth_cells,40899
+rseq_slice,power_mw,41.6351
+rseq_slice,setup_slack_ns,0.01332
+rseq_slice,synth_cells,40953
 rseq_slice,timed_endpoints,31812
-rseq_slice,wire_length_um,503706
+rseq_slice,wire_length_um,475970
 rseq_top,bench_cycles,20603
 rseq_top,bench_full_load_end_ns,13091
 rseq_top,bench_full_load_fetches,488
