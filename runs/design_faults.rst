@@ -694,3 +694,35 @@ repair, on 2,099 endpoints, had reached -168.9 ps at
 be built on the views of the routed slice (drt-26) instead. The two sets
 of views differ in the slice's timing, among it the clock latency that the
 top's tree balances against.
+
+Top of the present RTL on the routed slice's views (place-50, cts-23, grt-18)
+-----------------------------------------------------------------------------
+
+The top was built again from its netlist on drt-26's views, the flow's own
+default, 8 threads. Placement's repair ended at functional WNS -0.2 ps
+(place-50). After the tree and its repairs (about 45 min) cts-23 reads
+setup -68.2 ps (TNS -2.59 ns) and hold +10.0 ps, against -125.9 ps on
+cts-18's views. The tree's own reading at SS on placement's estimate: 53
+of 733 port registers more than 45.5 ps from the mean register arrival
+(worst 52.7 ps), clock-pin slew 61.2 ps with 1 of 11,225 sink pins over
+60 ps, and the reset flops of the slices fed 54.7, 0.8, -1.3 and 12.9 ps
+from their targets.
+
+The sign-off's crossing check was run on place-50's database alone
+(``signoff run --only crossings`` with a scratch copy of the top's
+configuration whose database is that placement; the committed
+configuration names the final database, which does not exist yet): PASS,
+5 of 5 items: no unlisted crossing, the core reset's synchronizer, the
+bridge's acknowledge synchronizer (``u_csr_bridge.ack_level``) and 819
+crossings qualified by ``u_csr_bridge.access_addr``. The check judges the
+structure only.
+
+Global route grt-18 left 28 overflows after its five rounds (M2 5, M4 16,
+M6 7) and read setup -228.9 ps (TNS -128.7 ns) and hold -61.3 ps before its
+repairs. Slew repair inserted 264 buffers on 159 nets. The setup repair
+(27 min, 2,771 endpoints) inserted 388 buffers and resized 3,143 cells,
+stayed at -204.4 ps on ``u_merge.lane_select[3]`` through its iterations
+and ended with the flow reading -199.1 ps, TNS -24.9 ns (RSZ-0062, not all
+repaired). The hold repair then found 836 endpoints; it stood at -39.7 ps
+on ``u_dispatch.lookup_entry[18]`` after 720 iterations when these figures
+were recorded, and had not ended. grt-18 has not been detailed-routed.

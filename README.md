@@ -38,12 +38,13 @@ change with its reason.
 | Level | Stage reached on the present RTL | Last finished layout |
 |---|---|---|
 | Slice | whole sign-off, **SIGNOFF PASS** (28 checks): drt-26, built with the flow of commit bd661b0 | drt-26 of the present RTL (flow of commit bd661b0, record at the commit that adds it to [runs/design_faults.rst](runs/design_faults.rst)) |
-| Top | clock tree, on the slice's cts-18 views (place-49, cts-22); its global route (grt-17) was stopped in its setup repair; not detailed-routed, no sign-off run | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
+| Top | global route, on drt-26's views (place-50, cts-23, grt-18); not detailed-routed, no sign-off run; its crossing check passes on place-50 | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
 
 Every miss stands in `signoff/pending` with its figure. Open: the top's
-timing (setup -125.9 ps after the tree, -219.1 ps on the global route's wires before repair), its global-route
-overflow, detailed route and whole sign-off, with the crossing check of the
-mended register bridge; flat timing, the power ratios and the IR sum on the
+timing (setup -68.2 ps after the tree, -199.1 ps after global route's setup repair), its global-route
+overflow, detailed route and whole sign-off (its crossing check, which
+covers the mended register bridge, passes on place-50's database alone);
+flat timing, the power ratios and the IR sum on the
 routed netlists of the present RTL (the last figures are of the top's drt-8
 with the slice's drt-23, both of earlier RTL); the slice's utilization
 (59.44% against 56%); hits on lines that share one context SRAM (49.85%);
@@ -79,9 +80,9 @@ the SRAMs' typical-only views.
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | setup +13.3 ps at SS, hold +5.4 ps at FF (met); the flow's readings: +4.9 ps and +6.0 ps after the tree, +15.4 ps and +12.8 ps on the global route's wires | sign-off of drt-26; cts-18, grt-16 ([record](runs/design_faults.rst)) |
 | Slice clock tree | port skew 45.5 ps about the mean; clock-pin slew 60 ps at TT | port skew 25.8 ps at SS, 0 of 776 port registers over; clock-pin slew 52.0 ps, 0 of 7,401 pins over (met) | sign-off of drt-26 |
 | Slice detailed route | no violations | none in the sign-off's routing check, DRC and LVS pass (met); the router's own report keeps 7 (8 after five passes, 7 after the ECO's reroute) | drt-26 ([record](runs/design_faults.rst)) |
-| Core clock, top, SS | 909 ps | on the slice's cts-18 views: placed -3.7 ps, TNS -8.3 ps (place-49); after the tree and its repairs -125.9 ps, TNS -2.13 ns, hold +10.0 ps (cts-22); on the global route's wires -219.1 ps and hold -101.1 ps before repair, and the setup repair stopped at -168.9 ps (grt-17) (open) | place-49, cts-22, grt-17 ([record](runs/design_faults.rst)) |
-| Top clock tree | balanced to the slices' views | cts-22, at SS on placement's estimate: 93 of 733 port registers more than 45.5 ps from the mean (worst 64.3 ps), clock-pin slew 64.5 ps with 1 of 11,225 sink pins over 60 ps (open) | cts-22 ([record](runs/design_faults.rst)) |
-| Top global route | no overflow | 36 overflows after its five rounds (grt-17, open) | grt-17 ([record](runs/design_faults.rst)) |
+| Core clock, top, SS | 909 ps | on drt-26's views: placed -0.2 ps (place-50); after the tree and its repairs -68.2 ps, TNS -2.59 ns, hold +10.0 ps (cts-23); on the global route's wires -228.9 ps before repair, -199.1 ps (TNS -24.9 ns) after its setup repair, whose hold repair stood at -39.7 ps when recorded (grt-18) (open); on cts-18's views the tree read -125.9 ps (cts-22) | place-50, cts-23, grt-18; cts-22 ([record](runs/design_faults.rst)) |
+| Top clock tree | balanced to the slices' views | cts-23, at SS on placement's estimate: 53 of 733 port registers more than 45.5 ps from the mean (worst 52.7 ps), clock-pin slew 61.2 ps with 1 of 11,225 sink pins over 60 ps (open) | cts-23 ([record](runs/design_faults.rst)) |
+| Top global route | no overflow | 28 overflows after its five rounds (grt-18, open) | grt-18 ([record](runs/design_faults.rst)) |
 | Top detailed route | no violations | not run on the present RTL (open); drt-8 (the RTL before 3faaa1d): 69,502 violations after one pass on 8 threads (2 h 34 min) | drt-8 ([record](runs/design_faults.rst)) |
 | Hit throughput | one header per cycle (100%) | 100.00% on the workload's random keys, and 999 of 999 on 32 lines of one slice in sets 4 and 8 apart with every result 10 cycles after its header (met); 49.85% on 32 lines that share one context SRAM, results up to 44 cycles after their headers, no retries (open, pending row) | bench `+test=workload`, `+test=limits` in the sign-off of drt-26 |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` in the sign-off of drt-26 |
@@ -92,14 +93,14 @@ the SRAMs' typical-only views.
 | Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-26, `make check-outline` |
 | Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top; the floorplan is unchanged since | drt-6 of the top, `make check-outline` |
 | SLVT cells per level | at most 28% | slice 9.10% (drt-26); top 0% (drt-6, earlier RTL) | `make check-vt_share` |
-| Flops behind clock gates | at least 90% | 99.92% of the unit (top 10,804 of 10,836, each slice 6,828 of 6,828), on the final netlists of earlier RTL | drt-22, drt-6 of the top, `make check-gated_flops` |
+| Flops behind clock gates | at least 90% | slice: 7,401 of 7,401 (drt-26); the unit on the final netlists of earlier RTL: 99.92% (top 10,804 of 10,836, each slice 6,828 of 6,828) | `scripts/gated_flops.py` on drt-26's netlist; drt-22 with drt-6 of the top, `make check-gated_flops` |
 | Idle power | at most 15% of full load | 7.17% (met) on the routed netlists of the top's drt-8 and the slice's drt-23, both of earlier RTL | `make check-power_ratios` ([record](runs/design_faults.rst)) |
 | One header per four cycles | at most 40% of full load | 40.33% (open) on the same netlists | `make check-power_ratios` ([record](runs/design_faults.rst)) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | on the routed netlists of the top's drt-8 and the slice's drt-23 (earlier RTL): func setup -359.9 ps at SS, func hold -2.4 ps at SS and -42.7 ps at FF, shift met (open) | `make check-flat_timing` ([record](runs/design_faults.rst)) |
 | Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice: VDD 0.444%, VSS 0.554% (met); top, estimate: its `ir` check on drt-8 with the register files' grid rebuilt by script and each slice at 41.5163 mW reads VSS 1.4729% and VDD 1.0266%, so the sums with drt-26 are 2.027% and 1.471% (open until the top is routed; fed at the bump pads, drt-8 with its own grid read VSS 2.581%) | sign-off of drt-26; drt-8, `signoff run --only ir` ([record](runs/design_faults.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains shift as traced, 7,401 of 7,401 scan flops on them (drt-26); whole unit on routed netlists of earlier RTL: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced (drt-5 of the top with drt-12) | `make check-scan_shift` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice: lines and branches 100%, mutants 93.3% and 95.0% of control mutants (sign-off of drt-26); top: 29 of 30 and 20 of 20; the survivors are listed as equivalent in the verification plan | sign-off of drt-26; `make bench-top` on commit 0a9d3e8 |
-| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 40,953 (sign-off of drt-26); top 49,783 in this build's synthesis, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | drt-26; top synthesis of place-49 |
+| Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 40,953 (sign-off of drt-26); top 49,783 in this build's synthesis, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | drt-26; top synthesis of place-50 |
 | Sign-off | `signoff` PASS at every level | slice: SIGNOFF PASS on drt-26, 28 checks passed (met); top: no run on the present RTL (open) | sign-off of drt-26 ([record](runs/design_faults.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
