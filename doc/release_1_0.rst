@@ -15,7 +15,7 @@ during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice of the present RTL passes its whole
 sign-off on drt-26, but misses its 56% utilization (59.44% routed). The top
 of the present RTL has reached global route, far from closure
-(setup -199.1 ps after global route's setup repair), and has not been detailed-routed or
+(setup -199.1 ps and hold -11.3 ps after global route's repairs), and has not been detailed-routed or
 signed off; its last detailed route (drt-8, of the RTL before the top's
 last change) left 69,502 router violations. The figures below come from
 the runs that they name. The release run (``make signoff`` from a clean

@@ -723,6 +723,8 @@ repairs. Slew repair inserted 264 buffers on 159 nets. The setup repair
 (27 min, 2,771 endpoints) inserted 388 buffers and resized 3,143 cells,
 stayed at -204.4 ps on ``u_merge.lane_select[3]`` through its iterations
 and ended with the flow reading -199.1 ps, TNS -24.9 ns (RSZ-0062, not all
-repaired). The hold repair then found 836 endpoints; it stood at -39.7 ps
-on ``u_dispatch.lookup_entry[18]`` after 720 iterations when these figures
-were recorded, and had not ended. grt-18 has not been detailed-routed.
+repaired). The hold repair then found 836 endpoints, stayed at -39.7 ps
+on ``u_dispatch.lookup_entry[18]`` through its iterations and ended with 2
+hold buffers inserted (RSZ-0064, not all repaired). The flow's last reading
+is setup -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (TNS -26.4 ps). The
+step took 65 minutes. grt-18 has not been detailed-routed.

@@ -123,7 +123,7 @@ top cts-22      tree, repair        -125.9   -2.13e3     +10.0    n/a         n/
 top grt-17      global route        -219.1   -8.73e4     -101.1   36          n/a     n/a          design_faults.rst (before repair; stopped in setup repair)
 top place-50    placement, repair   -0.2     -0.2        n/a      n/a         n/a     n/a          design_faults.rst (functional, slice drt-26 views)
 top cts-23      tree, repair        -68.2    -2.59e3     +10.0    n/a         n/a     n/a          design_faults.rst (slice drt-26 views)
-top grt-18      global route        -199.1   -2.49e4     -39.7    28          n/a     n/a          design_faults.rst (after setup repair; hold repair not ended when recorded)
+top grt-18      global route, both  -199.1   -2.84e4     -11.3    28          n/a     n/a          design_faults.rst (slice drt-26 views; not detailed-routed)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

@@ -41,7 +41,7 @@ change with its reason.
 | Top | global route, on drt-26's views (place-50, cts-23, grt-18); not detailed-routed, no sign-off run; its crossing check passes on place-50 | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
 
 Every miss stands in `signoff/pending` with its figure. Open: the top's
-timing (setup -68.2 ps after the tree, -199.1 ps after global route's setup repair), its global-route
+timing (setup -68.2 ps after the tree, -199.1 ps and hold -11.3 ps after global route's repairs), its global-route
 overflow, detailed route and whole sign-off (its crossing check, which
 covers the mended register bridge, passes on place-50's database alone);
 flat timing, the power ratios and the IR sum on the
@@ -80,7 +80,7 @@ the SRAMs' typical-only views.
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | setup +13.3 ps at SS, hold +5.4 ps at FF (met); the flow's readings: +4.9 ps and +6.0 ps after the tree, +15.4 ps and +12.8 ps on the global route's wires | sign-off of drt-26; cts-18, grt-16 ([record](runs/design_faults.rst)) |
 | Slice clock tree | port skew 45.5 ps about the mean; clock-pin slew 60 ps at TT | port skew 25.8 ps at SS, 0 of 776 port registers over; clock-pin slew 52.0 ps, 0 of 7,401 pins over (met) | sign-off of drt-26 |
 | Slice detailed route | no violations | none in the sign-off's routing check, DRC and LVS pass (met); the router's own report keeps 7 (8 after five passes, 7 after the ECO's reroute) | drt-26 ([record](runs/design_faults.rst)) |
-| Core clock, top, SS | 909 ps | on drt-26's views: placed -0.2 ps (place-50); after the tree and its repairs -68.2 ps, TNS -2.59 ns, hold +10.0 ps (cts-23); on the global route's wires -228.9 ps before repair, -199.1 ps (TNS -24.9 ns) after its setup repair, whose hold repair stood at -39.7 ps when recorded (grt-18) (open); on cts-18's views the tree read -125.9 ps (cts-22) | place-50, cts-23, grt-18; cts-22 ([record](runs/design_faults.rst)) |
+| Core clock, top, SS | 909 ps | on drt-26's views: placed -0.2 ps (place-50); after the tree and its repairs -68.2 ps, TNS -2.59 ns, hold +10.0 ps (cts-23); on the global route's wires -228.9 ps before repair, -199.1 ps (TNS -24.9 ns) after its setup repair, and after its hold repair setup -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (grt-18) (open); on cts-18's views the tree read -125.9 ps (cts-22) | place-50, cts-23, grt-18; cts-22 ([record](runs/design_faults.rst)) |
 | Top clock tree | balanced to the slices' views | cts-23, at SS on placement's estimate: 53 of 733 port registers more than 45.5 ps from the mean (worst 52.7 ps), clock-pin slew 61.2 ps with 1 of 11,225 sink pins over 60 ps (open) | cts-23 ([record](runs/design_faults.rst)) |
 | Top global route | no overflow | 28 overflows after its five rounds (grt-18, open) | grt-18 ([record](runs/design_faults.rst)) |
 | Top detailed route | no violations | not run on the present RTL (open); drt-8 (the RTL before 3faaa1d): 69,502 violations after one pass on 8 threads (2 h 34 min) | drt-8 ([record](runs/design_faults.rst)) |
