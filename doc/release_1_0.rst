@@ -13,14 +13,15 @@ Release 1.0 is not signed off and has not been released: no commit is
 tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
 during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice of the present RTL passes its whole
-sign-off on drt-26, but misses its 56% utilization (59.44% routed). The top
-of the present RTL has reached global route, far from closure
-(setup -199.1 ps and hold -11.3 ps after global route's repairs), and has not been detailed-routed or
-signed off; its last detailed route (drt-8, of the RTL before the top's
-last change) left 69,502 router violations. The figures below come from
-the runs that they name. The release run (``make signoff`` from a clean
-checkout) and ``signoff run --release`` have not been made, and the last
-table is left to be filled from them.
+sign-off on drt-26, but misses its 56% utilization (59.44% routed). ``make signoff``
+from a clean checkout of commit 2c2b1ca builds the top of the present RTL
+to GDS, and the top's whole sign-off in it ends SIGNOFF FAIL on its slack
+(setup -284.2 ps at SS), clocks, electrical, routing, DRC, LVS (1,536
+shorts) and record checks, as the table below gives from that run's
+printout (its report was not read). The figures below come from the runs
+that they name. Commit 2c2b1ca is no release commit, ``signoff run
+--release`` has not been made, and the last table is left to be filled
+from the release run.
 
 Signed off and met
 ------------------
@@ -89,11 +90,12 @@ Open
 ----
 
 Items with a key in brackets stand in ``signoff/pending`` under that key,
-with the same figure. The top's latest routed database is drt-8, of the RTL
-before the top's last change (place-46, the tree of cts-19, the global
-route grt-14 and one detailed-route pass); the project checks that need
-both levels' routed netlists were run on it with the slice's drt-23 unless
-a row says otherwise.
+with the same figure. The top's figures come from its whole sign-off in
+``make signoff`` on a clean checkout of commit 2c2b1ca, as that run printed
+them (three items of each check; its report was not read). The project
+checks that need both levels' routed netlists were last read on the top's
+drt-8, of the RTL before the top's last change, with the slice's drt-23,
+unless a row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -102,21 +104,30 @@ a row says otherwise.
    * - Item
      - Figure
      - Cause
-   * - Top routing (``top_routing``)
-     - 69,502 violations after one detailed-route pass (drt-8, 2 h 34 min on
-       8 threads, on a global route with 42 overflows); drt-7 of the RTL
-       before the mend left 76,437
-     - Half of the listed violations lie within 80 um of the gap between
-       slices 1 and 2, where the spine's cells gather; later passes and a
-       placement that spreads the centre were not run.
-   * - Top sign-off (``top_signoff``)
-     - no whole run on the mended RTL; on drt-8 only the IR check (below);
-       the RTL before the mend: drt-7 without the RTL, equivalence,
-       gate-level and bench checks failed slack (setup -234.0 ps), clocks,
-       tap distance, LVS (1,708 shorts) and IR
-     - The top's timing (root gates ahead of the flops that feed their
-       enables, register-file feeds, the slices' reset pins) and the
-       unfinished route.
+   * - Top routing (``top_routing``, ``rseq_top:routing``, ``rseq_top:drc``,
+       ``rseq_top:lvs``)
+     - 41 rule items of the routing check fail (corner spacing on M2 11, M3
+       14 and M4 24 among them), 21 DRC rules (M2.S.6 8, M3.S.6 10, M3.W.1
+       16 among them) and 1,536 LVS shorts, some of them VDD to VSS
+     - The top gets one detailed-route pass, and the flow routes none of
+       its leftovers again; its global route on 8 threads left 28 overflows
+       (grt-18).
+   * - Top timing (``rseq_top:slack``, ``rseq_top:clocks``)
+     - setup -284.2 ps at SS (2,725 of 23,462 endpoints, -110.8 ns in all),
+       output setup -59.0 ps at SS, setup -74.0 ps at TT; port registers
+       69.7 ps from their mean at SS (246 of 732 over 45.45 ps); clock-pin
+       slew 120.95 ps at TT (61 pins over 60 ps)
+     - The worst path runs from a slice's response into the merge's lane
+       select, as at global route on 8 threads (grt-18, -199.1 ps).
+   * - Top slew on the routed wires (``rseq_top:electrical``)
+     - 460 pins over 0.32 ns at SS (0.4049 ns at a scan flop's enable), 125
+       at TT and 114 at FF
+     - The top's ECO on the routed database repairs no slew.
+   * - Top record (``rseq_top:record``)
+     - cell area 9,962.3 um2, excepted endpoints 3,083 and power 252.23 mW
+       against drt-6's 9,617.5, 3,191 and 245.91 in ``runs/signoff.csv``
+     - No whole run of the top of the present RTL has been made with
+       ``--record``.
    * - Flat timing of the unit (``flat_timing``)
      - func setup -359.9 ps at SS, func hold -2.4 ps at SS and -42.7 ps at
        FF, shift met (top drt-8, slice drt-23)

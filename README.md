@@ -38,12 +38,17 @@ change with its reason.
 | Level | Stage reached on the present RTL | Last finished layout |
 |---|---|---|
 | Slice | whole sign-off, **SIGNOFF PASS** (28 checks): drt-26, built with the flow of commit bd661b0 | drt-26 of the present RTL (flow of commit bd661b0, record at the commit that adds it to [runs/design_faults.rst](runs/design_faults.rst)) |
-| Top | global route, on drt-26's views (place-50, cts-23, grt-18); not detailed-routed, no sign-off run; its crossing check passes on place-50 | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
+| Top | whole sign-off, **SIGNOFF FAIL**: `make signoff` on a clean checkout of commit 2c2b1ca builds the top to GDS and fails its slack, clocks, electrical, routing, DRC, LVS and record checks, each a row of `signoff/pending` with the figures that the run printed (its report was not read); on 8 threads the flow's stages were read to global route (place-50, cts-23, grt-18), and the crossing check passes on place-50 | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
 
 Every miss stands in `signoff/pending` with its figure. Open: the top's
-timing (setup -68.2 ps after the tree, -199.1 ps and hold -11.3 ps after global route's repairs), its global-route
-overflow, detailed route and whole sign-off (its crossing check, which
-covers the mended register bridge, passes on place-50's database alone);
+timing (in `make signoff` on 2c2b1ca setup -284.2 ps at SS and port
+registers 69.7 ps from their mean; on 8 threads -199.1 ps and hold
+-11.3 ps after global route's repairs, grt-18), its electrical slew on the
+routed wires, its global-route overflow, the leftovers of its one
+detailed-route pass (routing, DRC and 1,536 LVS shorts) and its whole
+sign-off, whose figures in `runs/signoff.csv` are still drt-6's (its crossing
+check, which covers the mended register bridge, passes on place-50's
+database alone);
 flat timing, the power ratios and the IR sum on the
 routed netlists of the present RTL (the last figures are of the top's drt-8
 with the slice's drt-23, both of earlier RTL); the slice's utilization
@@ -61,9 +66,9 @@ its generated cases, the Murphi models, the RTL of every unit, the
 self-checking testbench (twelve runs, all passing, with coverage and
 mutants at both levels), constraints by mode for both levels, the slice
 flow to a signed-off routed database, GDS and views, the top flow to
-global route, the project's own checks with their make targets, the
-hand-off scripts (`make handoff`; run on a routed slice, not yet on a
-routed top), and the measurement of every clock gate's open share
+GDS (not closed), the project's own checks with their make targets, the
+hand-off scripts (`make handoff`; read on a routed slice; `make signoff`
+runs it on the routed top as well, and that result was not read), and the measurement of every clock gate's open share
 (`scripts/gate_activity.py`, [runs/power_by_unit.rst](runs/power_by_unit.rst)).
 
 ## Targets and results
@@ -83,7 +88,7 @@ the SRAMs' typical-only views.
 | Core clock, top, SS | 909 ps | on drt-26's views: placed -0.2 ps (place-50); after the tree and its repairs -68.2 ps, TNS -2.59 ns, hold +10.0 ps (cts-23); on the global route's wires -228.9 ps before repair, -199.1 ps (TNS -24.9 ns) after its setup repair, and after its hold repair setup -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (grt-18) (open); on cts-18's views the tree read -125.9 ps (cts-22) | place-50, cts-23, grt-18; cts-22 ([record](runs/design_faults.rst)) |
 | Top clock tree | balanced to the slices' views | cts-23, at SS on placement's estimate: 53 of 733 port registers more than 45.5 ps from the mean (worst 52.7 ps), clock-pin slew 61.2 ps with 1 of 11,225 sink pins over 60 ps (open) | cts-23 ([record](runs/design_faults.rst)) |
 | Top global route | no overflow | 28 overflows after its five rounds (grt-18, open) | grt-18 ([record](runs/design_faults.rst)) |
-| Top detailed route | no violations | not run on the present RTL (open); drt-8 (the RTL before 3faaa1d): 69,502 violations after one pass on 8 threads (2 h 34 min) | drt-8 ([record](runs/design_faults.rst)) |
+| Top detailed route | no violations | in the top's sign-off in `make signoff` on 2c2b1ca: 41 rule items of the routing check fail (corner spacing on M2 11, M3 14, M4 24 among them), 21 DRC rules and 1,536 LVS shorts (open) | `make signoff` on 2c2b1ca (pending rows) |
 | Hit throughput | one header per cycle (100%) | 100.00% on the workload's random keys, and 999 of 999 on 32 lines of one slice in sets 4 and 8 apart with every result 10 cycles after its header (met); 49.85% on 32 lines that share one context SRAM, results up to 44 cycles after their headers, no retries (open, pending row) | bench `+test=workload`, `+test=limits` in the sign-off of drt-26 |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` in the sign-off of drt-26 |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed (sign-off of drt-26); 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95%, a sweep last run before commit 0a9d3e8 (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` |
@@ -97,11 +102,11 @@ the SRAMs' typical-only views.
 | Idle power | at most 15% of full load | 7.17% (met) on the routed netlists of the top's drt-8 and the slice's drt-23, both of earlier RTL | `make check-power_ratios` ([record](runs/design_faults.rst)) |
 | One header per four cycles | at most 40% of full load | 40.33% (open) on the same netlists | `make check-power_ratios` ([record](runs/design_faults.rst)) |
 | Flat timing of the unit | no negative slack in either mode at SS and FF | on the routed netlists of the top's drt-8 and the slice's drt-23 (earlier RTL): func setup -359.9 ps at SS, func hold -2.4 ps at SS and -42.7 ps at FF, shift met (open) | `make check-flat_timing` ([record](runs/design_faults.rst)) |
-| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice: VDD 0.444%, VSS 0.554% (met); top, estimate: its `ir` check on drt-8 with the register files' grid rebuilt by script and each slice at 41.5163 mW reads VSS 1.4729% and VDD 1.0266%, so the sums with drt-26 are 2.027% and 1.471% (open until the top is routed; fed at the bump pads, drt-8 with its own grid read VSS 2.581%) | sign-off of drt-26; drt-8, `signoff run --only ir` ([record](runs/design_faults.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice: VDD 0.444%, VSS 0.554% (met); top, estimate: its `ir` check on drt-8 with the register files' grid rebuilt by script and each slice at 41.5163 mW reads VSS 1.4729% and VDD 1.0266%, so the sums with drt-26 are 2.027% and 1.471% (open: the top's `ir` check is not among the failing checks that `make signoff` on 2c2b1ca printed, and its figures were not read; fed at the bump pads, drt-8 with its own grid read VSS 2.581%) | sign-off of drt-26; drt-8, `signoff run --only ir` ([record](runs/design_faults.rst)) |
 | Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains shift as traced, 7,401 of 7,401 scan flops on them (drt-26); whole unit on routed netlists of earlier RTL: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced (drt-5 of the top with drt-12) | `make check-scan_shift` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice: lines and branches 100%, mutants 93.3% and 95.0% of control mutants (sign-off of drt-26); top: 29 of 30 and 20 of 20; the survivors are listed as equivalent in the verification plan | sign-off of drt-26; `make bench-top` on commit 0a9d3e8 |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 40,953 (sign-off of drt-26); top 49,783 in this build's synthesis, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | drt-26; top synthesis of place-50 |
-| Sign-off | `signoff` PASS at every level | slice: SIGNOFF PASS on drt-26, 28 checks passed (met); top: no run on the present RTL (open) | sign-off of drt-26 ([record](runs/design_faults.rst)) |
+| Sign-off | `signoff` PASS at every level | slice: SIGNOFF PASS on drt-26, 28 checks passed (met); top: SIGNOFF FAIL on slack, clocks, electrical, routing, drc, lvs and record (open, each a pending row) | sign-off of drt-26 ([record](runs/design_faults.rst)); `make signoff` on 2c2b1ca |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. Its core
