@@ -192,13 +192,13 @@ signoff-slice:
 	mkdir -p build/signoff
 	set -o pipefail; $(SIGNOFF) run signoff/rseq_slice.toml -j $(SIGNOFF_CORES) --out $(SLICE_SIGNOFF) 2>&1 \
 	  | tee $(SLICE_SIGNOFF).log
-	tail -n 1 $(SLICE_SIGNOFF).log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(SLICE_SIGNOFF).log | grep -Eq '^SIGNOFF PASS( |$$)'
 
 signoff-top:
 	mkdir -p build/signoff
 	set -o pipefail; $(SIGNOFF) run signoff/rseq_top.toml -j $(SIGNOFF_CORES) --out $(TOP_SIGNOFF) 2>&1 \
 	  | tee $(TOP_SIGNOFF).log
-	tail -n 1 $(TOP_SIGNOFF).log | grep -qx 'SIGNOFF PASS'
+	tail -n 1 $(TOP_SIGNOFF).log | grep -Eq '^SIGNOFF PASS( |$$)'
 
 # Every level to GDS, the top against the routed slice's views, then both
 # runs, the checks and the hand-off, each whatever the one before gave
