@@ -64,7 +64,11 @@ def write_netlist(sources, models, work, top):
     others = [path for path in sources if not path.endswith("_pkg.sv")]
     lines = [
         "read_verilog -lib " + " ".join(models),
-        f"read_slang --top {top} " + " ".join(packages + others),
+        # The flow's synthesis reads the RTL with slang's --compat=vcs (the
+        # flow's synth_preamble.tcl), which lets a module use a signal that it
+        # declares further down, as context_fetch does; the check reads it
+        # the same way.
+        f"read_slang --compat=vcs --top {top} " + " ".join(packages + others),
         f"hierarchy -check -top {top}",
         "proc",
         "flatten",
