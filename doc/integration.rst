@@ -346,21 +346,19 @@ levels share because their drops add.
      - 1.8%
      - 2.25%
      - 1.027%
-     - 1.473%
-     - estimate: ``ir`` check of top drt-8 with the register files' grid
-       rebuilt by script, fed at the bump pads, each slice at 41.5 mW
+     - 1.477%
+     - sign-off of top drt-9, fed at the bump pads
    * - unit
      - 2.4%
      - 3.0%
      - 1.471%
-     - 2.027%
-     - sum of the two
+     - 2.031%
+     - sum of the two (``make check-ir_drop``)
 
-The slice's run is of the present RTL; it is fed where the top's M8 straps
-cross its M7 pins, at points 10 um apart along each pin. The top's figure
-is an estimate: its routed database of the present RTL does not exist yet,
-so its ``ir`` check ran on drt-8 (the RTL before the top's last change)
-with the register files' own straps rebuilt by ``flow/rseq_top/pdn.tcl``.
+Both runs are of the present RTL. The slice is fed where the top's M8
+straps cross its M7 pins, at points 10 um apart along each pin; the top's
+worst VSS drop is at slice 3's pins and its worst VDD drop at a victim
+register file (``u_victims.g_low[1]``), at 252.2 mW for the unit at TT.
 The top is fed at the pads of the bump map, at the points where the rail's
 M8 straps cross its M9 straps under each pad (``flow/rseq_top/ir_sources.py``
 writes them from the floorplan into ``signoff/rseq_top.sources.toml``), so

@@ -13,15 +13,14 @@ Release 1.0 is not signed off and has not been released: no commit is
 tagged ``v1.0``. The present RTL mends three faults (a ``FLUSH`` written
 during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice of the present RTL passes its whole
-sign-off on drt-26, but misses its 56% utilization (59.44% routed). ``make signoff``
-from a clean checkout of commit 2c2b1ca builds the top of the present RTL
-to GDS, and the top's whole sign-off in it ends SIGNOFF FAIL on its slack
-(setup -284.2 ps at SS), clocks, electrical, routing, DRC, LVS (1,536
-shorts) and record checks, as the table below gives from that run's
-printout (its report was not read). The figures below come from the runs
-that they name. Commit 2c2b1ca is no release commit, ``signoff run
---release`` has not been made, and the last table is left to be filled
-from the release run.
+sign-off on drt-26, but misses its 56% utilization (59.44% routed). The top
+of the present RTL is routed (drt-9, one detailed-route pass, built from an
+empty build folder as ``make signoff`` builds it), and its whole sign-off
+ends SIGNOFF OPEN, not signed off, with 24 checks passed: its slack (setup -284.2 ps at SS),
+clocks, electrical, routing, DRC and LVS (1,536 shorts) checks fail, as the
+table below gives. The figures below come from the runs that they name.
+No release commit has been chosen, ``signoff run --release`` has not been
+made, and the last table is left to be filled from the release run.
 
 Signed off and met
 ------------------
@@ -36,7 +35,7 @@ Signed off and met
      - Run
    * - Slice, whole sign-off
      - SIGNOFF PASS
-     - SIGNOFF PASS, 28 checks (setup +13.3 ps at SS, hold +5.4 ps at FF,
+     - SIGNOFF PASS, 29 checks (setup +13.3 ps at SS, hold +5.4 ps at FF,
        port skew 25.8 ps, clock-pin slew 52.0 ps), on the present RTL
      - slice drt-26
    * - Hit throughput
@@ -60,27 +59,31 @@ Signed off and met
    * - Flops behind clock gates
      - at least 90%
      - 99.92% of the unit
-     - top drt-6, slice drt-22
+     - top drt-9, slice drt-26
    * - SLVT cells
      - at most 28% a level
      - slice 9.10%, top 0%
-     - top drt-6, slice drt-26
+     - top drt-9, slice drt-26
    * - Idle standard-cell power
      - 15% of full load
-     - 8.32%
-     - top drt-7, slice drt-22
+     - 6.90%
+     - top drt-9, slice drt-26
    * - Slice outline
      - about 2:1
      - 217.19 x 109.89 um (1.98:1)
      - slice drt-26
    * - Channels between slices
      - at most 10 um
-     - 7.98 to 8.03 um
-     - top drt-6
+     - 7.980 to 8.028 um
+     - top drt-9
    * - Slice static IR drop
      - 0.6% a rail
      - VDD 0.444%, VSS 0.554%
      - sign-off of slice drt-26
+   * - Top static IR drop, fed at the bump pads, and the sum
+     - 1.8% a rail, 2.4% together
+     - top VDD 1.027%, VSS 1.477%; sums 1.471% and 2.031%
+     - sign-off of top drt-9, ``check-ir_drop``
    * - Control outputs after reset, four-state
      - no unknown
      - pass
@@ -90,12 +93,9 @@ Open
 ----
 
 Items with a key in brackets stand in ``signoff/pending`` under that key,
-with the same figure. The top's figures come from its whole sign-off in
-``make signoff`` on a clean checkout of commit 2c2b1ca, as that run printed
-them (three items of each check; its report was not read). The project
-checks that need both levels' routed netlists were last read on the top's
-drt-8, of the RTL before the top's last change, with the slice's drt-23,
-unless a row says otherwise.
+with the same figure. The top's figures come from its whole sign-off on
+drt-9, and the project checks that need both levels' routed netlists
+were run on drt-9 with the slice's drt-26.
 
 .. list-table::
    :header-rows: 1
@@ -106,47 +106,33 @@ unless a row says otherwise.
      - Cause
    * - Top routing (``top_routing``, ``rseq_top:routing``, ``rseq_top:drc``,
        ``rseq_top:lvs``)
-     - 41 rule items of the routing check fail (corner spacing on M2 11, M3
-       14 and M4 24 among them), 21 DRC rules (M2.S.6 8, M3.S.6 10, M3.W.1
-       16 among them) and 1,536 LVS shorts, some of them VDD to VSS
+     - 84,973 router violations after the one pass; in the sign-off 41 of
+       44 routing items (12,862 shorts), 21 of 24 DRC rules (M4 bends
+       6,187 the largest) and 1,536 LVS shorts, some of them VDD to VSS
      - The top gets one detailed-route pass, and the flow routes none of
-       its leftovers again; its global route on 8 threads left 28 overflows
-       (grt-18).
+       its leftovers again; 44,130 of the 51,537 listed violations lie at
+       x 320 to 560 um, where the spine's cells gather; the global route
+       left 28 overflows.
    * - Top timing (``rseq_top:slack``, ``rseq_top:clocks``)
      - setup -284.2 ps at SS (2,725 of 23,462 endpoints, -110.8 ns in all),
-       output setup -59.0 ps at SS, setup -74.0 ps at TT; port registers
-       69.7 ps from their mean at SS (246 of 732 over 45.45 ps); clock-pin
-       slew 120.95 ps at TT (61 pins over 60 ps)
+       -74.0 ps at TT, output setup -59.0 ps at SS, hold -17.1 ps at FF;
+       port registers up to 71.5 ps from their mean (limit 45.45 ps);
+       clock-pin slew 120.95 ps at TT (61 pins over 60 ps)
      - The worst path runs from a slice's response into the merge's lane
-       select, as at global route on 8 threads (grt-18, -199.1 ps).
+       select, which the global route already missed by 199.1 ps.
    * - Top slew on the routed wires (``rseq_top:electrical``)
      - 460 pins over 0.32 ns at SS (0.4049 ns at a scan flop's enable), 125
-       at TT and 114 at FF
+       at TT and 114 at FF, in both modes
      - The top's ECO on the routed database repairs no slew.
-   * - Top record (``rseq_top:record``)
-     - cell area 9,962.3 um2, excepted endpoints 3,083 and power 252.23 mW
-       against drt-6's 9,617.5, 3,191 and 245.91 in ``runs/signoff.csv``
-     - No whole run of the top of the present RTL has been made with
-       ``--record``.
    * - Flat timing of the unit (``flat_timing``)
-     - func setup -359.9 ps at SS, func hold -2.4 ps at SS and -42.7 ps at
-       FF, shift met (top drt-8, slice drt-23)
+     - func setup -280.6 ps at SS, func hold -17.4 ps at SS and -30.5 ps at
+       FF, shift hold -8.2 ps at FF (top drt-9, slice drt-26)
      - The top's own timing, as above.
    * - Power at one header per four cycles (``power_ratios``)
-     - 40.33% of full load, against 40%; idle 7.17% (top drt-8, slice
-       drt-23)
+     - 41.49% of full load, against 40%; idle 6.90% (top drt-9, slice
+       drt-26)
      - The clock network keeps much of its power at a quarter of the header
        rate (the record of power by unit).
-   * - Static IR drop of the top (``top_ir_at_bumps``)
-     - fed at the bump pads on drt-8: VSS 2.581% and VDD 1.95% against the
-       top's 1.8% share; with the slice's drt-23 VSS 3.119% and VDD 2.378%
-       against 2.4%; with the register files' own straps (built by the
-       flow to global route, not routed), the same check on drt-8's grid
-       rebuilt reads VSS 1.4729% and VDD 1.0266% with each slice at
-       drt-23's 41.5 mW, 2.011% and 1.455% with the slice's own drop
-     - The top's worst drop was at a victim-buffer register file in the
-       spine, on M6 between the spine's M7 straps and on M8 and M9 out to
-       the pads.
    * - Slice utilization (``slice_utilization``)
      - 59.44% routed (drt-26, fill and decap left out), against 56% within
        one point on the outline fixed at freeze
@@ -164,14 +150,16 @@ unless a row says otherwise.
      - The remaining refusals come from slices with all 40 miss entries in
        use.
    * - Top cell count
-     - 49,372 cells in the synthesis report of drt-7's netlist, against a
-       ceiling of 34,000 (the size check, which allows 1.5 times, passes)
+     - 49,770 synthesized cells (the sign-off of drt-9), against a ceiling
+       of 34,000 (the size check, which allows 1.5 times, passes)
      - The top's own logic came out at about 2.75 times the plan's 17,000
        cells.
    * - Hand-off views and reports
-     - ``make handoff`` not run on drt-7
-     - The views and the power and IR reports are written only from a
-       release build.
+     - ``make handoff`` on drt-9 and drt-26: every view written and read
+       back; the power report fails on the quarter-load share (41.51%), the
+       IR report passes
+     - The quarter-load power, as above; the views are not of a release
+       build.
 
 What integration must know
 --------------------------
@@ -188,8 +176,8 @@ What integration must know
 * The integration notes give two side-by-side placements that keep the pad
   phase that the unit's grid was planned with.
 * The top's IR figure above is fed at the bump pads, 16 um pads on a 50 um
-  grid per rail, as the integration notes give them, and with the slice
-  misses the requirement's 2.4% on VSS.
+  grid per rail, as the integration notes give them; with the slice's own
+  drop it is within the requirement's 2.4% on both rails (VSS 2.031%).
 * The SRAM and register-file views are typical only, so each timing and
   power figure that involves an SRAM is an estimate. The GDS holds the SRAMs
   and register files as empty cells.

@@ -631,11 +631,10 @@ twice the current and the drop would double. Fed so, the spine's grid alone
 does not keep the top's 1.8% share: the routed top of drt-8 reads VSS 2.58%
 and VDD 1.95%, worst at a victim register file, whose current crosses M6 to
 the spine's M7 straps and then runs on M8 and M9 to the pads. The register
-files therefore get M5, M6 and M7 straps of their own up to M8, and drt-8
-with its grid rebuilt so reads 1.47% and 1.03%, with each slice drawing the
-41.5 mW of its own run on drt-23. With the drop of the slice of the
-present RTL (drt-26: VSS 0.554%, VDD 0.444%) the sums are 2.03% and 1.47%
-against 2.4%.
+files therefore get M5, M6 and M7 straps of their own up to M8. The
+routed top of the present RTL with that grid (drt-9) reads VSS 1.477% and
+VDD 1.027%, and with the drop of the slice (drt-26: VSS 0.554%, VDD
+0.444%) the sums are 2.031% and 1.471% against 2.4%.
 
 The grid in a slice has M1 and M2 rails, M5 and M6 straps, and M7 straps that
 are the slice's supply pins. The slice's own IR run is fed where the top's M8

@@ -727,4 +727,109 @@ repaired). The hold repair then found 836 endpoints, stayed at -39.7 ps
 on ``u_dispatch.lookup_entry[18]`` through its iterations and ended with 2
 hold buffers inserted (RSZ-0064, not all repaired). The flow's last reading
 is setup -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (TNS -26.4 ps). The
-step took 65 minutes. grt-18 has not been detailed-routed.
+step took 65 minutes. grt-18 itself was not detailed-routed; the build of
+the next section repeats it and routes it.
+
+Both levels from an empty build folder, the top routed (drt-9)
+--------------------------------------------------------------
+
+On this machine, from an empty build folder, with the flow of commit
+8a81569 (the flow of 2c2b1ca with only pending rows and documents
+changed): ``make slice-final slice-views`` (53 minutes to the final
+database, then the views one corner a session), ``make signoff-slice``,
+then ``make top-final`` with the flow's own settings (``TOP_CORES`` 4,
+``TOP_DRT_CORES`` 8), as ``make signoff`` runs them.
+
+The slice came out as drt-26: its whole sign-off (``signoff run -j 4``)
+ends SIGNOFF PASS with 29 checks passed (setup +13.3 ps at SS, hold
++5.4 ps at FF, power 41.64 mW, 40,953 synthesized cells; the record check
+passes against drt-26's row), and the router's report keeps the same 7
+violations.
+
+The top on 4 threads repeats the 8-thread build of the section above to
+its global route: the tree reads setup -68.2 ps and hold +10.0 ps with 53
+of 733 port registers over 45.5 ps (cts-23's figures), and the global
+route -228.9 ps before and -199.1 ps (TNS -28.4 ns) and hold -11.3 ps after
+its repairs (grt-18's). Stage times: synthesis and placement 16 minutes,
+tree 28, global route 33.
+
+Detailed route, one pass on 8 threads::
+
+    pass 0   48 min 39 s   84,973 violations   peak 32.8 GB
+    Total number of vias = 1,175,351
+
+Of the 51,537 markers that the router's report lists (at most 10,000 of a
+type), 44,130 lie at x 320 to 560 um, 11,622 touch VDD or VSS, and by layer
+M2 15,060, M3 13,256, M4 13,101, M5 3,143 (a scratch count over
+``5_route_drc_drt.rpt``, not committed). By 80 um column::
+
+    x (um)   0    80   160   240    320     400     480    560    640  720  800  880
+    count   10   177   335  2,588  10,259  24,198  9,673  3,627  501  134   27    8
+
+The picture (``runs/rseq_top_route.png``) shows the placement density of
+drt-9: the spine's cells gather between x 300 and 720 um, below the middle
+slices. The flow's final report reads setup -284.15 ps (TNS -109.5 ns).
+
+Whole sign-off of drt-9, ``signoff run signoff/rseq_top.toml -j 10
+--record`` (48 minutes): SIGNOFF FAIL, 23 checks passed; open on the
+pending rows: routing, drc, lvs, slack, clocks, electrical; failed: record,
+whose pending row had nothing left under it once ``--record`` had written
+drt-9's figures into ``runs/signoff.csv``. Passed among others: gatesim,
+equiv, rtl, crossings, macros, grid, placement, power (252.2 mW at TT),
+ir (VSS 1.477% at ``u_slice3``, VDD 1.027% at ``u_victims.g_low[1]``,
+against 1.8%), levels and goals.
+
+==========  ================================================================
+check       failed items and figures
+==========  ================================================================
+slack       setup -284.2 ps at SS (``u_slice3/resp_id[0]`` into
+            ``u_merge.lane_select[3]``, 2,725 of 23,462 endpoints,
+            -110.8 ns), -74.0 ps at TT (into the root gate
+            ``u_top_gate.u_icg_3/ENA``, 10 endpoints); output setup
+            -59.0 ps at SS (``axi_araddr[63]``, 6 of 438); hold -17.1 ps at
+            FF in both modes (``u_merge.replay_request_tail[26]`` into
+            ``u_early_headers.request_tail[3][26]``, 58 endpoints)
+clocks      port registers 69.7, 71.5 and 70.6 ps from the mean at SS, TT
+            and FF (limit 45.45 ps; 246, 107, 61 of 732 over); clock-pin
+            slew 120.95 ps at TT in both modes (61 of 10,868 pins over 60 ps)
+electrical  slew over 0.32 ns in both modes: 460 pins at SS (0.4049 ns at
+            the scan enable ``_85477_/SE``), 125 at TT, 114 at FF
+routing     41 of 44 items: 12,862 shorts; end-of-line keep-outs M2 9,651
+            and M4 8,307; metal spacing M3 8,069; shorts M4 6,206 and M2
+            4,336; cut spacing V3 2,832 and the rest of the router's rules
+drc         21 of 24 rules: M4.AUX.3 6,187, M4.S.1 4,442, M4.S.2 3,088,
+            V4.S.1-2-3 1,034, M5.S.2 614, down to M7.S.1 with 2
+lvs         1,536 shorts, VDD to VSS with signal nets among them
+==========  ================================================================
+
+These are the figures that ``make signoff`` on a clean checkout of
+2c2b1ca printed for its items, so the build repeats across machines. The
+routing, DRC and LVS items follow from the one detailed-route pass and its
+84,973 violations, which the flow does not route again; the electrical
+items from the routed wires, on which the top's ECO repairs no slew; the
+setup items from the merge's response paths, which the global route
+already missed by 199.1 ps. None of them was mended in this build.
+
+A second whole run, ``make signoff-top SIGNOFF_CORES=10``, with the pending
+rows as committed (no row for record) and the csv as ``--record`` wrote
+it: SIGNOFF OPEN rseq_top (not signed off), 24 passed; open: routing, drc,
+lvs, slack, clocks, electrical, with the same items; the record check
+passes (43 of 43). The target then fails, as it must on anything but
+SIGNOFF PASS. ``make handoff`` on drt-9 and drt-26 wrote every view and
+read it back (``handoff_check`` PASS); its power report fails on the
+quarter-load share (41.51%, the checks' 41.49%), and its IR report, run
+again after that second sign-off run, passes (sums VDD 1.471%, VSS
+2.031%; x 1.25: 1.839% and 2.538%).
+
+Project checks on drt-9 and drt-26 (``make checks``, 2 threads):
+flat_timing FAIL (func setup -280.6 ps at SS, TNS -107.3 ns; func hold
+-17.4 ps at SS and -30.5 ps at FF; shift hold -8.2 ps at FF, +41.4 ps at
+SS), power_ratios FAIL (idle 6.90%, met; one header per four cycles 41.49%
+against 40%), ir_drop PASS (VDD 0.444% + 1.027% = 1.471%, VSS 0.554% +
+1.477% = 2.031%, against 2.4%; run once the top's sign-off had written its
+report), gated_flops PASS (99.92%), vt_share PASS (top 0% SLVT), outline
+PASS (channels 7.980 to 8.028 um), scan_shift PASS, sram_accesses PASS.
+reset_xcheck failed in its Yosys step, which read the RTL without the
+synthesis's ``--compat=vcs`` and stopped on ``context_fetch``'s use of two
+signals above their declarations; with the option it passes (875 core and
+76 register samples, none unknown).

@@ -124,6 +124,7 @@ top grt-17      global route        -219.1   -8.73e4     -101.1   36          n/
 top place-50    placement, repair   -0.2     -0.2        n/a      n/a         n/a     n/a          design_faults.rst (functional, slice drt-26 views)
 top cts-23      tree, repair        -68.2    -2.59e3     +10.0    n/a         n/a     n/a          design_faults.rst (slice drt-26 views)
 top grt-18      global route, both  -199.1   -2.84e4     -11.3    28          n/a     n/a          design_faults.rst (slice drt-26 views; not detailed-routed)
+top drt-9       final, sign-off     -284.2   -1.10e5     -17.1    28          84,973  69.96%       design_faults.rst (grt-18 built again on 4 threads, one pass; sign-off OPEN, 24 passed)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

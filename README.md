@@ -21,9 +21,8 @@ there.
 
 ![Routed top: four slices in a row over the spine](runs/rseq_top_route.png)
 
-The second picture is the last detailed route of the top (drt-8, one
-router pass, of the RTL before commit 3faaa1d, drawn by
-`flow/rseq_top/layout_image.tcl`): the four slices in dark red along the
+The second picture is the routed top of the present RTL (drt-9, one
+router pass, drawn by `flow/rseq_top/layout_image.tcl`): the four slices in dark red along the
 top, and the spine below them as a density map of its cells, with its
 register files as the upright boxes.
 
@@ -37,23 +36,20 @@ change with its reason.
 
 | Level | Stage reached on the present RTL | Last finished layout |
 |---|---|---|
-| Slice | whole sign-off, **SIGNOFF PASS** (28 checks): drt-26, built with the flow of commit bd661b0 | drt-26 of the present RTL (flow of commit bd661b0, record at the commit that adds it to [runs/design_faults.rst](runs/design_faults.rst)) |
-| Top | whole sign-off, **SIGNOFF FAIL**: `make signoff` on a clean checkout of commit 2c2b1ca builds the top to GDS and fails its slack, clocks, electrical, routing, DRC, LVS and record checks, each a row of `signoff/pending` with the figures that the run printed (its report was not read); on 8 threads the flow's stages were read to global route (place-50, cts-23, grt-18), and the crossing check passes on place-50 | none: no top has passed its sign-off; the last detailed route of the top is drt-8 (commit bbb7884, the RTL before 3faaa1d), with 69,502 router violations after one pass |
+| Slice | whole sign-off, **SIGNOFF PASS** (29 checks): drt-26, built with the flow of commit bd661b0 and again from an empty build folder with the flow of commit 8a81569, with the same figures | drt-26 of the present RTL (record at the commit that adds it to [runs/design_faults.rst](runs/design_faults.rst)) |
+| Top | whole sign-off, **SIGNOFF OPEN**, not signed off (24 checks passed): drt-9, as `make top-final` builds it from an empty build folder; slack, clocks, electrical, routing, DRC and LVS fail, each a row of `signoff/pending` with its figures (the figures that `make signoff` on a clean checkout of commit 2c2b1ca printed too) | none: no top has passed its sign-off; drt-9 is the last routed top, with 84,973 router violations after its one pass |
 
 Every miss stands in `signoff/pending` with its figure. Open: the top's
-timing (in `make signoff` on 2c2b1ca setup -284.2 ps at SS and port
-registers 69.7 ps from their mean; on 8 threads -199.1 ps and hold
--11.3 ps after global route's repairs, grt-18), its electrical slew on the
-routed wires, its global-route overflow, the leftovers of its one
-detailed-route pass (routing, DRC and 1,536 LVS shorts) and its whole
-sign-off, whose figures in `runs/signoff.csv` are still drt-6's (its crossing
-check, which covers the mended register bridge, passes on place-50's
-database alone);
-flat timing, the power ratios and the IR sum on the
-routed netlists of the present RTL (the last figures are of the top's drt-8
-with the slice's drt-23, both of earlier RTL); the slice's utilization
-(59.44% against 56%); hits on lines that share one context SRAM (49.85%);
-the full-load rate on two of ten seeds; the 1.0 release.
+timing (drt-9: setup -284.2 ps at SS, hold -17.1 ps at FF, port registers
+up to 71.5 ps from their mean, clock-pin slew 120.95 ps), its slew on the
+routed wires (460 pins over 0.32 ns at SS), its global-route overflow (28),
+the leftovers of its one detailed-route pass (84,973 router violations;
+the sign-off's routing, DRC and 1,536 LVS shorts) and so its whole
+sign-off (its crossing check, which covers the mended register bridge,
+passes); flat timing of the unit (setup -280.6 ps) and power at one
+header per four cycles (41.49%), both on drt-9 with the slice's drt-26;
+the slice's utilization (59.44% against 56%); hits on lines that share one
+context SRAM (49.85%); the full-load rate on two of ten seeds; the 1.0 release.
 
 Outside the build and CI: the trial of a second slice ECO (`make
 slice-close-trial`, `flow/rseq_slice/close.mk` and
@@ -67,8 +63,9 @@ self-checking testbench (twelve runs, all passing, with coverage and
 mutants at both levels), constraints by mode for both levels, the slice
 flow to a signed-off routed database, GDS and views, the top flow to
 GDS (not closed), the project's own checks with their make targets, the
-hand-off scripts (`make handoff`; read on a routed slice; `make signoff`
-runs it on the routed top as well, and that result was not read), and the measurement of every clock gate's open share
+hand-off scripts (`make handoff`: on drt-9 and drt-26 every view is
+written and read back, and its power report fails on the quarter-load
+share), and the measurement of every clock gate's open share
 (`scripts/gate_activity.py`, [runs/power_by_unit.rst](runs/power_by_unit.rst)).
 
 ## Targets and results
@@ -85,10 +82,11 @@ the SRAMs' typical-only views.
 | Core clock, slice, SS 0.63 V 100 C | 909 ps | setup +13.3 ps at SS, hold +5.4 ps at FF (met); the flow's readings: +4.9 ps and +6.0 ps after the tree, +15.4 ps and +12.8 ps on the global route's wires | sign-off of drt-26; cts-18, grt-16 ([record](runs/design_faults.rst)) |
 | Slice clock tree | port skew 45.5 ps about the mean; clock-pin slew 60 ps at TT | port skew 25.8 ps at SS, 0 of 776 port registers over; clock-pin slew 52.0 ps, 0 of 7,401 pins over (met) | sign-off of drt-26 |
 | Slice detailed route | no violations | none in the sign-off's routing check, DRC and LVS pass (met); the router's own report keeps 7 (8 after five passes, 7 after the ECO's reroute) | drt-26 ([record](runs/design_faults.rst)) |
-| Core clock, top, SS | 909 ps | on drt-26's views: placed -0.2 ps (place-50); after the tree and its repairs -68.2 ps, TNS -2.59 ns, hold +10.0 ps (cts-23); on the global route's wires -228.9 ps before repair, -199.1 ps (TNS -24.9 ns) after its setup repair, and after its hold repair setup -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (grt-18) (open); on cts-18's views the tree read -125.9 ps (cts-22) | place-50, cts-23, grt-18; cts-22 ([record](runs/design_faults.rst)) |
-| Top clock tree | balanced to the slices' views | cts-23, at SS on placement's estimate: 53 of 733 port registers more than 45.5 ps from the mean (worst 52.7 ps), clock-pin slew 61.2 ps with 1 of 11,225 sink pins over 60 ps (open) | cts-23 ([record](runs/design_faults.rst)) |
+| Core clock, top, SS | 909 ps | routed (drt-9), its sign-off: setup -284.2 ps at SS (2,725 endpoints, -110.8 ns), -74.0 ps at TT, hold -17.1 ps at FF (open); on the way, on drt-26's views: placed -0.2 ps (place-50), after the tree -68.2 ps and hold +10.0 ps (cts-23), after global route's repairs -199.1 ps (TNS -28.4 ns) and hold -11.3 ps (grt-18); drt-9's build repeats these figures on 4 threads | sign-off of drt-9; place-50, cts-23, grt-18 ([record](runs/design_faults.rst)) |
+| Top clock tree | port skew 45.45 ps about the mean; clock-pin slew 60 ps at TT | routed (drt-9), its sign-off: port registers up to 69.7 ps at SS, 71.5 ps at TT and 70.6 ps at FF from the mean (246, 107 and 61 of 732 over), clock-pin slew 120.95 ps with 61 of 10,868 pins over (open); after the tree on placement's estimate 52.7 ps and 61.2 ps (cts-23) | sign-off of drt-9; cts-23 ([record](runs/design_faults.rst)) |
 | Top global route | no overflow | 28 overflows after its five rounds (grt-18, open) | grt-18 ([record](runs/design_faults.rst)) |
-| Top detailed route | no violations | in the top's sign-off in `make signoff` on 2c2b1ca: 41 rule items of the routing check fail (corner spacing on M2 11, M3 14, M4 24 among them), 21 DRC rules and 1,536 LVS shorts (open) | `make signoff` on 2c2b1ca (pending rows) |
+| Top detailed route | no violations | 84,973 router violations after the one pass (48 min on 8 threads); in the sign-off 41 of 44 routing items fail (12,862 shorts), 21 of 24 DRC rules and LVS with 1,536 shorts (open) | drt-9 and its sign-off ([record](runs/design_faults.rst)) |
+| Top slew | 0.32 ns at every pin | routed (drt-9): 460 pins over at SS (worst 0.4049 ns at a scan flop's enable), 125 at TT, 114 at FF, in both modes (open; the top's ECO repairs no slew) | sign-off of drt-9 |
 | Hit throughput | one header per cycle (100%) | 100.00% on the workload's random keys, and 999 of 999 on 32 lines of one slice in sets 4 and 8 apart with every result 10 cycles after its header (met); 49.85% on 32 lines that share one context SRAM, results up to 44 cycles after their headers, no retries (open, pending row) | bench `+test=workload`, `+test=limits` in the sign-off of drt-26 |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` in the sign-off of drt-26 |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed (sign-off of drt-26); 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95%, a sweep last run before commit 0a9d3e8 (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` |
@@ -96,17 +94,17 @@ the SRAMs' typical-only views.
 | SRAM accesses per hit header | at most 3 | 3.000 | `scripts/sram_accesses.py` on the RTL |
 | Slice utilization | 56% | 59.44% routed, fill and decap left out (drt-26); 57.46% placed, 58.82% counted with the floorplan's 5% growth (open, pending row) | `make check-outline` on drt-26; `scripts/check_floorplan.py` in CI |
 | Slice outline | about 2:1, ports on the long south edge | core 215.03 x 107.73 um, die 217.19 x 109.89 um (1.98:1), 389 signal pins on the south edge | drt-26, `make check-outline` |
-| Channels between slices | at most 10 um | 7.98 to 8.03 um on the routed top; the floorplan is unchanged since | drt-6 of the top, `make check-outline` |
-| SLVT cells per level | at most 28% | slice 9.10% (drt-26); top 0% (drt-6, earlier RTL) | `make check-vt_share` |
-| Flops behind clock gates | at least 90% | slice: 7,401 of 7,401 (drt-26); the unit on the final netlists of earlier RTL: 99.92% (top 10,804 of 10,836, each slice 6,828 of 6,828) | `scripts/gated_flops.py` on drt-26's netlist; drt-22 with drt-6 of the top, `make check-gated_flops` |
-| Idle power | at most 15% of full load | 7.17% (met) on the routed netlists of the top's drt-8 and the slice's drt-23, both of earlier RTL | `make check-power_ratios` ([record](runs/design_faults.rst)) |
-| One header per four cycles | at most 40% of full load | 40.33% (open) on the same netlists | `make check-power_ratios` ([record](runs/design_faults.rst)) |
-| Flat timing of the unit | no negative slack in either mode at SS and FF | on the routed netlists of the top's drt-8 and the slice's drt-23 (earlier RTL): func setup -359.9 ps at SS, func hold -2.4 ps at SS and -42.7 ps at FF, shift met (open) | `make check-flat_timing` ([record](runs/design_faults.rst)) |
-| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice: VDD 0.444%, VSS 0.554% (met); top, estimate: its `ir` check on drt-8 with the register files' grid rebuilt by script and each slice at 41.5163 mW reads VSS 1.4729% and VDD 1.0266%, so the sums with drt-26 are 2.027% and 1.471% (open: the top's `ir` check is not among the failing checks that `make signoff` on 2c2b1ca printed, and its figures were not read; fed at the bump pads, drt-8 with its own grid read VSS 2.581%) | sign-off of drt-26; drt-8, `signoff run --only ir` ([record](runs/design_faults.rst)) |
-| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains shift as traced, 7,401 of 7,401 scan flops on them (drt-26); whole unit on routed netlists of earlier RTL: 9 chains with lockup latches between slices, 37,967 of 37,967 scan flops shift as traced (drt-5 of the top with drt-12) | `make check-scan_shift` |
+| Channels between slices | at most 10 um | 7.980 to 8.028 um on the routed top | drt-9, `make check-outline` |
+| SLVT cells per level | at most 28% | slice 9.10% (drt-26); top 0%, 0 of 64,415 cells (drt-9) | `make check-vt_share` |
+| Flops behind clock gates | at least 90% | the unit on the final netlists of drt-9 and drt-26: 99.92% (top 10,804 of 10,836, each slice 7,401 of 7,401) | `make check-gated_flops` |
+| Idle power | at most 15% of full load | 6.90% (met) on the routed netlists of the top's drt-9 and the slice's drt-26 | `make check-power_ratios` ([record](runs/design_faults.rst)) |
+| One header per four cycles | at most 40% of full load | 41.49% (open) on the same netlists | `make check-power_ratios` ([record](runs/design_faults.rst)) |
+| Flat timing of the unit | no negative slack in either mode at SS and FF | on the routed netlists of the top's drt-9 and the slice's drt-26: func setup -280.6 ps at SS (TNS -107.3 ns), func hold -17.4 ps at SS and -30.5 ps at FF, shift hold -8.2 ps at FF (open) | `make check-flat_timing` ([record](runs/design_faults.rst)) |
+| Static IR drop | 0.6% slice, 1.8% top at full load; 2.4% per rail together | slice: VDD 0.444%, VSS 0.554%; top, fed at the bump pads: VDD 1.027%, VSS 1.477% at 252.2 mW; sums VDD 1.471%, VSS 2.031% (met) | sign-off of drt-26 and of drt-9, `make check-ir_drop` |
+| Scan chains | 8 per slice, 8 + 1 at the top | slice: 8 chains shift as traced, 7,401 of 7,401 scan flops on them (drt-26); whole unit on the routed netlists of drt-9 and drt-26: 9 chains with lockup latches between slices, 40,440 of 40,440 scan flops shift as traced | `make check-scan_shift` |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | slice: lines and branches 100%, mutants 93.3% and 95.0% of control mutants (sign-off of drt-26); top: 29 of 30 and 20 of 20; the survivors are listed as equivalent in the verification plan | sign-off of drt-26; `make bench-top` on commit 0a9d3e8 |
 | Cells, synthesized | ceilings 44,000 slice and 34,000 top (plan 22,000 and 17,000) | slice 40,953 (sign-off of drt-26); top 49,783 in this build's synthesis, over its 34,000 ceiling but under the 1.5 times the size check allows (open) | drt-26; top synthesis of place-50 |
-| Sign-off | `signoff` PASS at every level | slice: SIGNOFF PASS on drt-26, 28 checks passed (met); top: SIGNOFF FAIL on slack, clocks, electrical, routing, drc, lvs and record (open, each a pending row) | sign-off of drt-26 ([record](runs/design_faults.rst)); `make signoff` on 2c2b1ca |
+| Sign-off | `signoff` PASS at every level | slice: SIGNOFF PASS on drt-26, 29 checks passed (met); top: SIGNOFF OPEN on drt-9, 24 checks passed, slack, clocks, electrical, routing, drc and lvs failing on pending rows (open) | sign-off of drt-26 and of drt-9 ([record](runs/design_faults.rst)) |
 
 The slice is larger than planned because the miss entries (40 of them, set
 by the full-load rate) and the write-combining buffer are flops. Its core
@@ -141,7 +139,7 @@ models need rumur (Debian package `rumur`), outside CI.
 
 `runs/signoff.csv` holds the sign-off's main figures of each level, written
 by `signoff run --record` (the last are the whole runs on the slice's drt-26
-and the top's drt-6) and never edited by hand.
+and the top's drt-9) and never edited by hand.
 
 `build/` holds every result and is never committed. Each stage depends on a
 stamp of its sources' content (`build/stamps`), so a checkout over a kept
