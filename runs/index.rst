@@ -125,6 +125,12 @@ top place-50    placement, repair   -0.2     -0.2        n/a      n/a         n/
 top cts-23      tree, repair        -68.2    -2.59e3     +10.0    n/a         n/a     n/a          design_faults.rst (slice drt-26 views)
 top grt-18      global route, both  -199.1   -2.84e4     -11.3    28          n/a     n/a          design_faults.rst (slice drt-26 views; not detailed-routed)
 top drt-9       final, sign-off     -284.2   -1.10e5     -17.1    28          84,973  69.96%       design_faults.rst (grt-18 built again on 4 threads, one pass; sign-off OPEN, 24 passed)
+top drt-10      ECO reroute         n/a      n/a         n/a      28          24,566  n/a          design_faults.rst (drt-9's pass rerouted, stopped in its third pass, no database)
+top place-51    placement, repair   -44.1    -1.31e4     n/a      0           n/a     n/a          design_faults.rst (69 um spine, density 0.25; not routed)
+top cts-24      tree, repair        -301.4   -2.01e5     +9.8     n/a         n/a     n/a          design_faults.rst (place-51; port registers 283.2 ps from the mean)
+top place-52    placement, repair   -8.3     -8.8        n/a      10          n/a     n/a          design_faults.rst (69 um spine, density 0.35; not routed)
+top cts-25      tree, repair        -211.4   -1.08e5     +9.9     n/a         n/a     n/a          design_faults.rst (place-52; port registers 196.7 ps from the mean)
+top grt-19      global route        -228.9   -1.99e5     -87.3    86          n/a     n/a          design_faults.rst (cts-25, before its repairs; stopped in the setup repair)
 ==============  ==================  =======  ==========  =======  ==========  ======  ===========  ==================================
 
 For place-15, place-21, place-22 and place-24 to place-29 the WNS column

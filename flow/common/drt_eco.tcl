@@ -67,6 +67,17 @@ if { $eco_slew || $eco_hold || $eco_edit } {
   if { $eco_hold } {
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   }
+  # A cell that the repair resized may no longer fit its place, so it is
+  # unlocked and legalization can move it off its neighbours: the top's
+  # slew repair on drt-9 resized 16 cells, 8 of which then overlapped a
+  # locked neighbour (DPL-0033).
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name]
+         && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName] } {
+      $inst setPlacementStatus PLACED
+    }
+  }
   detailed_placement
   check_placement -verbose
 

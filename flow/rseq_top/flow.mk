@@ -84,7 +84,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call stamp,top_grt,flow/r
     flow/rseq_top/grt_pre.tcl flow/rseq_top/global_route.tcl)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/rseq_top/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 
-# The router's own result and report are kept beside the reroute's
+# The router's own result and report are kept beside the reroute's. A
+# reroute that stops on pins without an access point names their nets in
+# TOP_ECO_ACCESS_NETS and runs again (flow/common/drt_eco.tcl), at most
+# three times more.
+TOP_ECO_ACCESS_NETS = $(TOP_RESULTS)/5_2_route_access_nets.txt
+TOP_LOGS = $(TOP_WORK)/logs/asap7/rseq_top/base
 include flow/rseq_top/drt.mk flow/rseq_top/eco.mk
 $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top_drt,flow/rseq_top/drt.mk flow/rseq_top/drt_pre.tcl)
 	$(TOP_ORFS) $(TOP_DRT_ARGS) do-5_2_route
@@ -94,8 +99,13 @@ $(TOP_RESULTS)/5_2_route_drt.odb: $(TOP_RESULTS)/5_1_grt.odb $(call stamp,top_dr
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_drt.odb $(call stamp,top_eco, \
     flow/rseq_top/eco.mk flow/common/drt_eco.tcl flow/common/eco_vt.tcl)
-	$(TOP_ORFS) $(TOP_ECO_ARGS) run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_route_eco
+	rm -f $(TOP_ECO_ACCESS_NETS)
+	for attempt in 1 2 3 4; do \
+	  $(TOP_ORFS) $(TOP_ECO_ARGS) ECO_ACCESS_NETS=$(TOP_ECO_ACCESS_NETS) \
+	    run RUN_SCRIPT=$(CURDIR)/flow/common/drt_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && break; \
+	  grep -q "FLW-0976" $(TOP_LOGS)/5_2_route_eco.log && [ $$attempt -lt 4 ] || exit 1; \
+	  mv $(TOP_LOGS)/5_2_route_eco.log $(TOP_LOGS)/5_2_route_eco_stop$$attempt.log; \
+	done
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Final database, netlist, SPEF and GDS
