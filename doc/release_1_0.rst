@@ -15,10 +15,12 @@ during the tag clear, hits on lines that share one context SRAM, register
 reads cut by a core reset). The slice of the present RTL passes its whole
 sign-off on drt-26, but misses its 56% utilization (59.44% routed). The top
 of the present RTL is routed (drt-9, one detailed-route pass, built from an
-empty build folder as ``make signoff`` builds it), and its whole sign-off
+empty build folder as ``make signoff`` built it at commit b8442c0), and its whole sign-off
 ends SIGNOFF OPEN, not signed off, with 24 checks passed: its slack (setup -284.2 ps at SS),
 clocks, electrical, routing, DRC and LVS (1,536 shorts) checks fail, as the
-table below gives. The figures below come from the runs that they name.
+table below gives. The present flow also repairs slew on the routed database and routes
+again what the router's pass leaves; its top has not been finished or
+signed off. The figures below come from the runs that they name.
 No release commit has been chosen, ``signoff run --release`` has not been
 made, and the last table is left to be filled from the release run.
 
@@ -109,10 +111,11 @@ were run on drt-9 with the slice's drt-26.
      - 84,973 router violations after the one pass; in the sign-off 41 of
        44 routing items (12,862 shorts), 21 of 24 DRC rules (M4 bends
        6,187 the largest) and 1,536 LVS shorts, some of them VDD to VSS
-     - The top gets one detailed-route pass, and the flow routes none of
-       its leftovers again; 44,130 of the 51,537 listed violations lie at
-       x 320 to 560 um, where the spine's cells gather; the global route
-       left 28 overflows.
+     - drt-9 got one detailed-route pass and no reroute of its
+       leftovers; 44,130 of the 51,537 listed violations lie at x 320 to
+       560 um, where the spine's cells gather; the global route left 28
+       overflows. The present ECO's two reroute passes on that pass
+       (drt-10) left 24,566 violations, and its top was not finished.
    * - Top timing (``rseq_top:slack``, ``rseq_top:clocks``)
      - setup -284.2 ps at SS (2,725 of 23,462 endpoints, -110.8 ns in all),
        -74.0 ps at TT, output setup -59.0 ps at SS, hold -17.1 ps at FF;
@@ -123,7 +126,9 @@ were run on drt-9 with the slice's drt-26.
    * - Top slew on the routed wires (``rseq_top:electrical``)
      - 460 pins over 0.32 ns at SS (0.4049 ns at a scan flop's enable), 125
        at TT and 114 at FF, in both modes
-     - The top's ECO on the routed database repairs no slew.
+     - drt-9's ECO on the routed database repaired no slew; the present
+       ECO repairs it on the global route's wires, not yet measured on a
+       routed top.
    * - Flat timing of the unit (``flat_timing``)
      - func setup -280.6 ps at SS, func hold -17.4 ps at SS and -30.5 ps at
        FF, shift hold -8.2 ps at FF (top drt-9, slice drt-26)
