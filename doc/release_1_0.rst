@@ -19,7 +19,8 @@ empty build folder as ``make signoff`` built it at commit b8442c0), and its whol
 ends SIGNOFF OPEN, not signed off, with 24 checks passed: its slack (setup -284.2 ps at SS),
 clocks, electrical, routing, DRC and LVS (1,536 shorts) checks fail, as the
 table below gives. The present flow also repairs slew on the routed database and routes
-again what the router's pass leaves; its top has not been finished or
+again what the router's pass leaves; its top (drt-11) was built to its
+final database with 24,566 router violations left and has not been
 signed off. The figures below come from the runs that they name.
 No release commit has been chosen, ``signoff run --release`` has not been
 made, and the last table is left to be filled from the release run.
@@ -115,7 +116,7 @@ were run on drt-9 with the slice's drt-26.
        leftovers; 44,130 of the 51,537 listed violations lie at x 320 to
        560 um, where the spine's cells gather; the global route left 28
        overflows. The present ECO's two reroute passes on that pass
-       (drt-10) left 24,566 violations, and its top was not finished.
+       (drt-10, drt-11) left 24,566 violations; drt-11 was not signed off.
    * - Top timing (``rseq_top:slack``, ``rseq_top:clocks``)
      - setup -284.2 ps at SS (2,725 of 23,462 endpoints, -110.8 ns in all),
        -74.0 ps at TT, output setup -59.0 ps at SS, hold -17.1 ps at FF;

@@ -126,7 +126,7 @@ top cts-23      tree, repair        -68.2    -2.59e3     +10.0    n/a         n/
 top grt-18      global route, both  -199.1   -2.84e4     -11.3    28          n/a     n/a          design_faults.rst (slice drt-26 views; not detailed-routed)
 top drt-9       final, sign-off     -284.2   -1.10e5     -17.1    28          84,973  69.96%       design_faults.rst (grt-18 built again on 4 threads, one pass; sign-off OPEN, 24 passed)
 top drt-10      ECO reroute         n/a      n/a         n/a      28          24,566  n/a          design_faults.rst (drt-9's pass rerouted, stopped in its third pass, no database)
-top drt-11      ECO reroute, 2      n/a      n/a         n/a      28          24,566  n/a          design_faults.rst (the committed ECO on drt-9's pass; not signed off)
+top drt-11      final, no sign-off  -268.7   -9.01e4     -17.7    28          24,566  n/a          design_faults.rst (the committed ECO on drt-9's pass; not signed off)
 top place-51    placement, repair   -44.1    -1.31e4     n/a      0           n/a     n/a          design_faults.rst (69 um spine, density 0.25; not routed)
 top cts-24      tree, repair        -301.4   -2.01e5     +9.8     n/a         n/a     n/a          design_faults.rst (place-51; port registers 283.2 ps from the mean)
 top place-52    placement, repair   -8.3     -8.8        n/a      10          n/a     n/a          design_faults.rst (69 um spine, density 0.35; not routed)

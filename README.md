@@ -37,7 +37,7 @@ change with its reason.
 | Level | Stage reached on the present RTL | Last finished layout |
 |---|---|---|
 | Slice | whole sign-off, **SIGNOFF PASS** (29 checks): drt-26, built with the flow of commit bd661b0 and again from an empty build folder with the flow of commit 8a81569, with the same figures | drt-26 of the present RTL (record at the commit that adds it to [runs/design_faults.rst](runs/design_faults.rst)) |
-| Top | whole sign-off, **SIGNOFF OPEN**, not signed off (24 checks passed): drt-9, as `make top-final` built it from an empty build folder at commit b8442c0 (one router pass, no reroute); slack, clocks, electrical, routing, DRC and LVS fail, each a row of `signoff/pending` with its figures (the figures that `make signoff` on a clean checkout of commit 2c2b1ca printed too). The present flow's ECO step also repairs slew and routes again what the router's pass leaves: on drt-9's pass its two reroute passes went from 84,973 router violations to 24,566 (drt-10, stopped after them), and the committed step repeats that figure (24,566, drt-11); drt-11 has not been signed off | none: no top has passed its sign-off; drt-9 is the last top with a final database, with 84,973 router violations after its one pass |
+| Top | whole sign-off, **SIGNOFF OPEN**, not signed off (24 checks passed): drt-9, as `make top-final` built it from an empty build folder at commit b8442c0 (one router pass, no reroute); slack, clocks, electrical, routing, DRC and LVS fail, each a row of `signoff/pending` with its figures (the figures that `make signoff` on a clean checkout of commit 2c2b1ca printed too). The present flow's ECO step also repairs slew and routes again what the router's pass leaves: on drt-9's pass its two reroute passes went from 84,973 router violations to 24,566 (drt-10, stopped after them), and the committed step repeats that figure (24,566, drt-11); drt-11 has not been signed off | none: no top has passed its sign-off; drt-11 is the last top with a final database and GDS (24,566 router violations, not signed off), drt-9 the last one run through the whole sign-off |
 
 Every miss stands in `signoff/pending` with its figure. Open: the top's
 timing (drt-9: setup -284.2 ps at SS, hold -17.1 ps at FF, port registers
@@ -87,7 +87,7 @@ the SRAMs' typical-only views.
 | Top clock tree | port skew 45.45 ps about the mean; clock-pin slew 60 ps at TT | routed (drt-9), its sign-off: port registers up to 69.7 ps at SS, 71.5 ps at TT and 70.6 ps at FF from the mean (246, 107 and 61 of 732 over), clock-pin slew 120.95 ps with 61 of 10,868 pins over (open); after the tree on placement's estimate 52.7 ps and 61.2 ps (cts-23) | sign-off of drt-9; cts-23 ([record](runs/design_faults.rst)) |
 | Top global route | no overflow | 28 overflows after its five rounds (grt-18, open) | grt-18 ([record](runs/design_faults.rst)) |
 | Top detailed route | no violations | 84,973 router violations after the one pass (48 min on 8 threads); in the sign-off 41 of 44 routing items fail (12,862 shorts), 21 of 24 DRC rules and LVS with 1,536 shorts (open); the ECO's reroute of that pass: 98,968 after its first pass and 24,566 after its second (drt-10; drt-11, the committed step, 24,566), not signed off | drt-9 and its sign-off, drt-10, drt-11 ([record](runs/design_faults.rst)) |
-| Top slew | 0.32 ns at every pin | routed (drt-9): 460 pins over at SS (worst 0.4049 ns at a scan flop's enable), 125 at TT, 114 at FF, in both modes (open; drt-9's ECO repaired no slew; the present ECO repairs it to 25% under the limit on the global route's wires, 617 nets changed on drt-10, not measured on routed wires) | sign-off of drt-9; drt-10 |
+| Top slew | 0.32 ns at every pin | routed (drt-9): 460 pins over at SS (worst 0.4049 ns at a scan flop's enable), 125 at TT, 114 at FF, in both modes (open; drt-9's ECO repaired no slew; the present ECO repairs it to 25% under the limit on the global route's wires: 617 nets changed, and the flow's final report of drt-11 reads 79 pins over, worst 392.62 ps at the same scan enable, not yet read by a sign-off) | sign-off of drt-9; drt-11's final report |
 | Hit throughput | one header per cycle (100%) | 100.00% on the workload's random keys, and 999 of 999 on 32 lines of one slice in sets 4 and 8 apart with every result 10 cycles after its header (met); 49.85% on 32 lines that share one context SRAM, results up to 44 cycles after their headers, no retries (open, pending row) | bench `+test=workload`, `+test=limits` in the sign-off of drt-26 |
 | Hit latency, no contention | at most 12 cycles | 10 cycles | bench `+test=workload` in the sign-off of drt-26 |
 | Full load, 10% misses | one header per cycle | 98.34% of offered headers on the bench's seed (sign-off of drt-26); 94.20% to 98.54% over seeds 1 to 10, two seeds under the bench's 95%, a sweep last run before commit 0a9d3e8 (open; the 40 miss entries, [record](runs/miss_entries.rst)) | bench `+test=workload` |
